@@ -1,0 +1,264 @@
+Salon-ITU specification
+=======================
+
+Salon-ITU is the ray-triangle intersection and opacity test unit of one shader
+core. It holds up to 256 rays, takes node and triangle commands from the
+traversal unit, fetches their lines from the L1, and returns box and triangle
+results. It is one flat block, ``salon_itu``, closed at 1.0 GHz at the slow
+corner (SS, 0.63 V, 100 C) on ASAP7, with five SRAM macros. The ports,
+formats and registers are given in ``doc/interface.rst``. This document gives
+the arithmetic that decides every result, the units that compute it, and the
+block's timing, clocking and floorplan.
+
+Arithmetic
+----------
+
+Number rules
+~~~~~~~~~~~~
+
+Every floating-point operand is binary32. Subnormal operands are read as zero
+of the same sign, and a result that would be subnormal after rounding is
+replaced by zero of its sign. Overflow gives infinity. A NaN result is always
+0x7FC00000. Apart from these rules every operation is IEEE 754 with
+round-to-nearest-even (RNE) unless a directed rounding is named. In the text,
+``rne(x)`` is the exact value x rounded once, and ``a (*) b``, ``a (+) b`` and
+``a (-) b`` are single rounded operations.
+
+Ray load
+~~~~~~~~
+
+A ray is checked before anything is written (reasons in the interface). Then:
+
+1. The major axis kz is the axis of the largest direction magnitude, the lowest
+   axis on a tie. kx is the next axis after kz (x, y, z, x) and ky the one
+   after kx. If the direction's kz component is negative, kx and ky are swapped
+   (the winding swap).
+2. For each axis a, d'[a] is d[a], or 2^-64 with d[a]'s sign when d[a] is zero.
+   The reciprocal r[a] is ``rne(1 / d'[a])``. A zero direction component so
+   gives a reciprocal of exactly 2^64 in magnitude.
+3. The shear constants are Sz = r[kz], Sx = ``d[kx] (*) Sz`` and
+   Sy = ``d[ky] (*) Sz``.
+
+The ray state is held in three memories, one 128-bit word a ray. The
+magnitudes of Sx and Sy are at most 1.0 and tmin is never negative, so the
+axis order is kept in bits that are otherwise constant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - [31:0]
+     - [63:32]
+     - [95:64]
+     - [127:96]
+   * - ``u_ray_org``
+     - origin x
+     - origin y
+     - origin z
+     - tmin, with bit 127 holding the winding swap
+   * - ``u_ray_dir``
+     - direction x
+     - direction y
+     - direction z
+     - Sx, with bit 126 holding kz[0]
+   * - ``u_ray_rcp``
+     - r[x]
+     - r[y]
+     - r[z]
+     - Sy, with bit 126 holding kz[1]
+   * - ``u_hit_rec``
+     - closest t
+     - primitive id
+     - u
+     - v
+
+Box test
+~~~~~~~~
+
+A node holds an origin p, an exponent e for each axis and four children, each
+with an 8-bit low and high coordinate q on each axis, so that a child plane
+lies at p + q * 2^e. The test is conservative: it never misses a child that
+the exact test hits. It is computed per axis as follows, with o the ray origin
+and r the reciprocal.
+
+The node terms are formed once per node in binary32 with directed rounding.
+The entry node term is a lower bound and the exit node term an upper bound of
+(p - o) * r. With r positive, the entry term is ``rd(rd(p - o) * r)`` and the
+exit term ``ru(ru(p - o) * r)``. With r negative, the entry term is
+``rd(ru(p - o) * r)`` and the exit term ``ru(rd(p - o) * r)``. Here rd rounds
+toward minus infinity and ru toward plus infinity, at binary32 precision.
+
+The lanes work with 12-bit significands (the leading one and 11 fraction bits)
+and binary32 exponents. ``rd12`` and ``ru12`` round to that precision toward
+minus and plus infinity. For each child the entry plane is the low plane when
+r is positive and the high plane when r is negative, and the exit plane is the
+other one. The child terms are the exact products q * 2^e * ``rd12(r)`` for the
+entry plane and q * 2^e * ``ru12(r)`` for the exit plane. The slab distances
+are then
+
+- entry = ``rd12(entry node term + entry child term)``
+- exit = ``ru12(exit node term + exit child term)``
+
+each sum exact before its one rounding. The directed roundings have no
+subnormals and never round the wrong way. A result below the smallest normal
+in magnitude goes to zero or to the smallest normal of its sign, and one beyond
+the largest finite value goes to infinity or to the largest finite value,
+whichever of the two the direction allows. An infinite operand follows the
+IEEE rules, and a NaN entry counts as minus infinity and a NaN exit as plus
+infinity.
+
+An axis whose reciprocal is exactly 2^64 in magnitude has a zero direction
+component. For such an axis, when the entry is at most zero and the exit is at
+least zero, the ray lies within the slab for all t, and the entry becomes
+minus infinity and the exit plus infinity.
+
+The child's entry is the largest of its three entries and its exit the
+smallest of its three exits. A valid child hits when entry <= exit,
+exit >= tmin and entry <= the ray's closest t. The hit children are ordered by
+entry, with the lower child number first on a tie.
+
+Triangle test
+~~~~~~~~~~~~~
+
+The test is watertight in the sense of Woop, Benthin and Wald: a ray through a
+shared edge or vertex hits at least one of the triangles that share it. Let the
+vertices be A, B and C, o the ray origin and (kx, ky, kz), Sx, Sy and Sz as
+stored at load.
+
+1. Each vertex V is translated, ``V' = V (-) o`` on each axis.
+2. Each translated vertex is sheared:
+   ``Vx = V'[kx] (-) (Sx (*) V'[kz])``, ``Vy = V'[ky] (-) (Sy (*) V'[kz])`` and
+   ``Vz = Sz (*) V'[kz]``.
+3. The edge functions are ``U = rne(Cx*By - Cy*Bx)``,
+   ``V = rne(Ax*Cy - Ay*Cx)`` and ``W = rne(Bx*Ay - By*Ax)``. Each is the
+   difference of two exact products, rounded once, so that its sign is exact.
+   Where an operand is infinite or NaN, the IEEE rules for the two products and
+   the difference apply.
+4. The test misses when any of U, V and W is NaN, or when one of them is below
+   zero and another above zero.
+5. ``det = (U (+) V) (+) W``. The test misses when det is zero or NaN. A
+   triangle with det below zero is back-facing, and one with det above zero is
+   front-facing, and the ray's cull flags remove them.
+6. ``T = ((U (*) Az) (+) (V (*) Bz)) (+) (W (*) Cz)``. The test misses when T
+   is NaN.
+7. With tc the ray's closest t, the interval test passes when det is above zero,
+   ``T >= tmin (*) det`` and ``T <= tc (*) det``, or when det is below zero,
+   ``T <= tmin (*) det`` and ``T >= tc (*) det``.
+8. A passing candidate is divided: ``q = rne(1 / det)``, ``t = T (*) q``,
+   ``u = U (*) q`` and ``v = V (*) q``.
+
+Division is deferred until a test passes, as in the reference document
+FPGA Hardware Acceleration for Visualization with Use of the Ray Tracing
+Algorithm (section 3.1), and the translated vertices are shared by all three
+edge functions and by T (section 3.2).
+
+Opacity
+~~~~~~~
+
+A passing candidate is opaque when the ray is forced opaque. Otherwise, when
+the triangle has a micromap and ``CTRL`` bit 0 is set, its subtriangle state
+decides: transparent (0) is a miss, opaque (1) commits unless the ray is forced
+non-opaque, and unknown (2 or 3) goes to the any-hit port. A micromap that is
+not decoded when the candidate looks it up counts as unknown. Without a
+micromap, the candidate commits when the ray is forced opaque or the triangle is
+opaque and the ray is not forced non-opaque, and goes to the any-hit port
+otherwise. A candidate that goes to the any-hit port is decided by the shader's
+response.
+
+A committed candidate replaces the ray's hit record when its t is below the
+closest t at the commit stage (strictly below, so equal distances keep the
+earlier hit).
+
+Micromap index
+~~~~~~~~~~~~~~
+
+A micromap of level L divides the triangle into N^2 subtriangles, with
+N = 2^L, in rows along v. The candidate's u and v are clamped to [0, 1] (NaN
+reads as 0) and turned into fixed point with 16 fraction bits by truncation,
+uq = floor(u * 2^16) and vq = floor(v * 2^16). Then, with s = 16 - L:
+
+- i = min(uq >> s, N - 1) and j = min(vq >> s, N - 1)
+- if i + j > N - 1, j becomes N - 1 - i and the subtriangle is upright
+- else if i + j = N - 1, the subtriangle is upright
+- else it is inverted when (uq mod 2^s) + (vq mod 2^s) >= 2^s, and upright
+  otherwise
+- index = j * (2N - j) + 2i, plus 1 when inverted
+
+State ``index`` is then read from the decoded block.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Command and L1 interface
+     - ``cmd_if``
+     - Takes commands, reserves results and any-hit entries, allocates tags, sends L1 requests, drops stale responses and steers lines
+   * - Dispatch
+     - ``dispatch``
+     - Reads the ray state for each line, feeds the box lanes and the intersector, holds the one-line triangle buffer
+   * - Ray state
+     - ``ray_state``
+     - The four 256x128 memories and their access slots
+   * - Ray loader
+     - ``ray_loader``
+     - Checks each ray, has its reciprocals and shear constants computed, writes its state
+   * - Divider
+     - ``fp_divider``
+     - One reciprocal and up to three products an operation, shared by loads and hits
+   * - Box lanes
+     - ``box_node``, ``box_lane``
+     - Node terms once per node, one child box per lane per cycle, hit mask and order
+   * - Triangle intersector
+     - ``tri_isect``
+     - Translation, shear, edge functions, det, T and the interval test
+   * - Commit
+     - ``hit_commit``, ``anyhit_park``
+     - Opacity routing, closest-hit compare and write-back with forwarding, the any-hit park
+   * - Micromap decoder
+     - ``omm_decode``
+     - Micromap tags, fills, decoding into the 64x256 cache, and lookups
+   * - Results
+     - ``result_queue``
+     - Collects results from every unit into the result port
+   * - Registers
+     - ``apb_regs``
+     - APB3 slave on ``pclk``, configuration and counters on ``clk``
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+Inside the block every unit runs on ``clk`` and resets synchronously on
+``rst``, the synchronized main reset. The rules below hold between the units.
+
+- ``tri_isect`` takes a triangle job when ``tri_ready`` is high, at most one
+  every 6 cycles, and issues one vertex every two cycles. Every job gives
+  exactly one ``cand_valid`` or one ``miss_valid``, in job order, at most 26
+  cycles after the job is taken. Its outputs never wait.
+- A candidate goes to ``fp_divider`` (``hit_*``) and to ``hit_commit``
+  (``cand_*``) in the same cycle. The divider finishes hit operations in order,
+  at most 15 cycles after they arrive. A hit operation waits at most 4 cycles
+  for a load operation in progress, and a load operation starts only when no
+  hit operation waits. Each operation occupies the divider for at most 5
+  cycles. ``load_starved`` is high while a load operation has waited 64 cycles
+  or more, and dispatch then takes no new triangle until the load has started.
+- ``box_node`` takes a node job every 4 / ``BOX_LANES`` cycles (rounded up)
+  and gives one result for each job, in order, without waiting.
+- ``hit_commit`` gets every test's outcome: candidates from the intersector,
+  misses, micromap states and any-hit responses. A micromap lookup answers
+  exactly 3 cycles after it is asked. ``commit_slot`` is high in the cycles in
+  which ``u_hit_rec`` is free for a commit, and a commit compares, writes the
+  record and drives ``fwd_*`` in one such cycle. Every holder of a closest t for
+  an in-flight test lowers it to ``fwd_t`` when ``fwd_ray`` matches, in the same
+  edge. ``hit_commit`` gives at most one result a cycle.
+- The result queue always takes a result, because ``cmd_if`` and the ray loader
+  reserve space for every result before they accept the command or ray that
+  will give it.
+- ``omm_decode`` is told of every accepted triangle line with a micromap
+  (``prefetch_*``). When the micromap is neither cached nor being filled and
+  its line buffer is free, it asks ``cmd_if`` for a fill, and it always takes
+  the fill line when it arrives.

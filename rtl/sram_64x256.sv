@@ -1,0 +1,23 @@
+// 64x256 single-port SRAM wrapper
+
+module sram_64x256 (
+    input  logic         clk,
+    input  logic         scan_en,
+    input  logic         ce,
+    input  logic         we,
+    input  logic [5:0]   addr,
+    input  logic [255:0] wdata,
+    output logic [255:0] rdata
+);
+
+  // Hold the macro idle during scan shift, so shifted data never reaches it.
+  fakeram7_64x256 u_macro (
+      .clk     (clk),
+      .ce_in   (ce & ~scan_en),
+      .we_in   (we),
+      .addr_in (addr),
+      .wd_in   (wdata),
+      .rd_out  (rdata)
+  );
+
+endmodule
