@@ -141,7 +141,7 @@ executed. The traversal unit must wait for the results of all tests of a ray
 before it reads the ray out or releases it. A release completes when no
 any-hit entry of the ray is left (a cancelled entry waits for its own
 response), and its result tells the traversal unit that the slot can be loaded
-again.
+again. A release of a slot that was never loaded completes at once.
 
 If both force flags are set, force opaque wins. If both cull flags are set,
 every triangle misses.
@@ -227,8 +227,9 @@ Rays
      - Reserved, must be zero
 
 A ray is accepted at most once every 15 cycles. Its result (ray loaded or ray
-rejected) leaves after its state is written. A rejected ray leaves the slot's
-earlier contents unchanged. Loading a slot sets its hit record to distance
+rejected) leaves after its state is written. A ray that breaks several rules is rejected with the lowest reason number. A
+rejected ray leaves the slot's earlier contents, its hit record included,
+unchanged. Loading a slot sets its hit record to distance
 tmax, primitive id 0xFFFFFFFF and barycentrics zero. Subnormal components are
 read as zero, and a tmin of -0 is stored as +0.
 
@@ -371,7 +372,8 @@ The APB3 port is on ``pclk``. Every access takes at least four ``pclk``
 cycles, because it crosses to ``clk`` by a four-phase handshake with held
 address and data. Byte addresses are word aligned, and ``apb_paddr[1:0]`` is
 ignored. An access to an address not listed completes with ``apb_pslverr`` set
-and no effect, as does every access while ``clk`` is in reset.
+and no effect, as does every access while ``clk`` is in reset. A write to a
+read-only register completes normally and has no effect.
 
 .. list-table::
    :header-rows: 1

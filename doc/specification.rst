@@ -145,7 +145,9 @@ stored at load.
    ``T >= tmin (*) det`` and ``T <= tc (*) det``, or when det is below zero,
    ``T <= tmin (*) det`` and ``T >= tc (*) det``.
 8. A passing candidate is divided: ``q = rne(1 / det)``, ``t = T (*) q``,
-   ``u = U (*) q`` and ``v = V (*) q``.
+   ``u = U (*) q`` and ``v = V (*) q``. So u is the weight of vertex A and v
+   that of vertex B, and an edge function that is exactly zero can give a
+   barycentric of -0.
 
 Division is deferred until a test passes, as in the reference document
 FPGA Hardware Acceleration for Visualization with Use of the Ray Tracing
@@ -262,3 +264,125 @@ Inside the block every unit runs on ``clk`` and resets synchronously on
   (``prefetch_*``). When the micromap is neither cached nor being filled and
   its line buffer is free, it asks ``cmd_if`` for a fill, and it always takes
   the fill line when it arrives.
+
+Rates and latency
+-----------------
+
+The block sustains one triangle test every 6 cycles and one child box per lane
+per cycle, with both streams saturated. Node reads of the ray state use the
+even cycles, and everything else on the ray-state memories (commits, triangle
+reads, readouts and ray loads) uses the odd cycles, in that order of priority.
+A node read so never slips. With one lane a node needs one read in four
+cycles. Odd-cycle demand is one triangle read in six cycles, at most one commit
+or accept in six, and one load and one readout a ray, well under the half of
+the cycles that the odd slots give.
+
+The divider is shared by ray loads and hits. Each operation occupies it for at
+most 5 cycles. A ray costs three load operations and one hit operation for each
+candidate that passes its interval test, and its K triangle tests give the
+intersector 6K cycles. The triangle rate therefore holds while
+5(3 + P) <= 6K for a ray with P passing candidates, for example K = 4 with one
+pass. Hits go first. A load starts only when no hit waits, so a hit waits at
+most 4 cycles. A load that has waited 64 cycles stops triangle dispatch until
+it starts.
+
+The opaque-hit latency counts from the cycle in which the L1 response transfer
+of the triangle's line is accepted to the cycle in which the hit is committed.
+Its bound is 64 cycles, and neither the latency bound nor the one-cycle commit
+can absorb extra stages, because the traversal unit's scheduling fixes them.
+
+.. list-table:: Opaque triangle, worst case
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Response skid and steering
+     - 2
+   * - Wait behind the triangle being issued
+     - 5
+   * - Ray-state read on an odd slot and operand register
+     - 3
+   * - Three vertices at one per two cycles
+     - 6
+   * - Translate and shear of the last vertex
+     - 5
+   * - Last two edge functions on one shared unit
+     - 7
+   * - det, T and the interval test
+     - 8
+   * - Divider wait, reciprocal and products
+     - 4 + 7 + 4
+   * - Commit on an odd slot
+     - 2
+   * - Total
+     - 53
+
+The 11 spare cycles pay for stages that timing needs. Each intersector stage's
+worst path must still use at least 70% of the period less the setup
+uncertainty, which is 0.7 x (1000 - 30) = 679 ps at SS.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup and hold uncertainty
+     - Domain
+   * - ``clk``
+     - 1.0 ns
+     - 30 ps and 8 ps
+     - Everything but the APB slave
+   * - ``pclk``
+     - 5.0 ns
+     - 150 ps and 8 ps
+     - APB slave, asynchronous to ``clk``
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz,
+``scan_en`` and ``test_mode`` are high and every register shifts. The ASAP7
+scan flip-flops have no asynchronous reset, so every register resets
+synchronously, and only the two reset synchronizers hold asynchronous flops.
+With ``test_mode`` high the reset pins drive their domains directly, so that
+scan capture controls the resets. The APB slave reaches the ``clk`` registers
+through a four-phase request and acknowledge handshake with held address and
+data, each direction through a two-stage synchronizer.
+
+Every register bank with an enable is clocked through an integrated clock gate
+(``clock_gate``) whose test enable is ``scan_en``. There are 16 scan chains on
+``clk`` and one on ``pclk``, with the ``clk`` chains within 10% of each other
+in length. The chains are stitched by location after placement, and no chain
+ends on a synchronizer's first stage. The SRAM wrappers hold the macros idle
+while ``scan_en`` is high.
+
+The SRAM macros have typical views only, so timing through them carries a 10%
+derate, and every figure that rests on them is an estimate.
+
+Micromap cache
+~~~~~~~~~~~~~~
+
+The decoder keeps 32 micromap tags in flip-flops, each with two words of the
+64x256 cache (128 states a word), so a level-4 micromap fits in one tag. A
+tag's key is the micromap's line address, format and level, with levels 5 to 7
+read as 4, so one address named with another format or level takes a tag of
+its own. A round-robin pointer steps at each allocation and picks the next
+tag, whether or not it is valid. A micromap therefore stays cached until 32
+further micromaps have been allocated after it, an invalidation, or ``rst_n``.
+
+A triangle line with a micromap is announced to the decoder when it is
+accepted. When the micromap is neither cached nor being filled, and the line
+buffer is free, a tag is allocated and the fill is requested. Otherwise
+nothing is requested. After the fill line is taken, decoding takes one cycle
+per code plus one per cache word written. A level-4 run-length line takes at
+most 170 codes. A lookup sees the micromap as decoded from the cycle after its
+last word is written, and a lookup that reads the cache delays a pending word
+write by one cycle.
+
+Lookups are answered exactly three cycles after they are asked, one per
+cycle. A lookup whose micromap is not decoded, or whose triangle has no
+micromap, returns state 3. ``CTRL`` bit 0 stops new fills, and the commit unit
+ignores the state while it is clear. An invalidation clears every tag at once.
+A lookup already in flight, or asked in the same cycle, answers from before the
+invalidation. A fill whose request has been sent is taken when it arrives and
+thrown away, and a decode in progress stops.
