@@ -22,13 +22,18 @@
     "rtl/fp32_edge.sv",
     "rtl/fp32_edge_align.sv",
     "rtl/fp32_edge_products.sv",
+    "rtl/fp32_leading_zeros.sv",
     "rtl/fp32_mul.sv",
+    "rtl/fp32_mul_carry.sv",
+    "rtl/fp32_mul_finish.sv",
     "rtl/fp32_mul_operands.sv",
     "rtl/fp32_mul_round.sv",
     "rtl/fp32_mul_tree.sv",
     "rtl/fp32_normalize.sv",
     "rtl/fp32_pack.sv",
+    "rtl/fp32_product_fraction.sv",
     "rtl/fp32_product_normalize.sv",
+    "rtl/fp32_product_pack.sv",
     "rtl/fp32_product_round.sv",
     "rtl/fp32_product_special.sv",
     "rtl/fp32_recip.sv",
