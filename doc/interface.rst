@@ -271,7 +271,9 @@ return the epoch in its response.
      - Epoch, as received in the request
 
 The park holds 32 entries. Requests leave in the order in which candidates are
-parked. The shader must answer the requests of one ray in the order in which it
+parked, and responses are taken at most one every two cycles. The t, u and v
+of a request and of the hit record are never -0, because their sign bits are
+cleared when the division ends. The shader must answer the requests of one ray in the order in which it
 received them. Responses of different rays may come in any order. A response
 is matched to the oldest entry of its ray whose request has been sent. It is
 dropped, and counted in ``AHIT_DROPS``, when its epoch is not the current one
@@ -452,7 +454,7 @@ read-only register completes normally and has no effect.
      - ``OMM_UNKNOWN``
      - RW
      - 0
-     - Candidates sent to the any-hit port because their micromap was not decoded in time
+     - Candidates sent to the any-hit port with an unknown micromap state (2 or 3), which includes micromaps not decoded in time
 
 Counters count events in ``clk`` and saturate at 0xFFFFFFFF. A write to a
 counter clears it. When a write and a counted event fall in the same ``clk``

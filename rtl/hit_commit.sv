@@ -59,4 +59,633 @@ module hit_commit
     output logic         count_omm_unknown
 );
 
+  localparam int QUEUE_DEPTH = 4;
+  localparam int RESULT_DEPTH = 8;
+
+  // Results that can wait are taken only up to this fill level, so that a miss
+  // and a commit, which cannot wait, always find room behind them.
+  localparam int RESULT_SHARED_LIMIT = 4;
+
+  // candidate queue
+  test_info_t             queue_info    [QUEUE_DEPTH];
+  logic [30:0]            queue_closest [QUEUE_DEPTH];
+  logic [31:0]            queue_prim    [QUEUE_DEPTH];
+  logic                   queue_opaque  [QUEUE_DEPTH];
+  omm_desc_t              queue_omm     [QUEUE_DEPTH];
+  logic                   queue_lookup  [QUEUE_DEPTH];
+  logic [30:0]            queue_t       [QUEUE_DEPTH];
+  logic [30:0]            queue_u       [QUEUE_DEPTH];
+  logic [30:0]            queue_v       [QUEUE_DEPTH];
+  logic [1:0]             queue_state   [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_live;
+  logic [QUEUE_DEPTH-1:0] queue_divided;
+  logic [QUEUE_DEPTH-1:0] queue_looked;
+  logic [1:0]             queue_write;
+  logic [1:0]             queue_divide;
+  logic [1:0]             queue_read;
+  logic [30:0]            candidate_closest;
+  logic                   candidate_lookup;
+
+  // micromap lookups in flight
+  logic [2:0]             lookup_pending;
+  logic [1:0]             lookup_index  [3];
+
+  // queue head and its route
+  test_info_t             head_info;
+  logic [7:0]             head_ray;
+  logic [1:0]             next_read;
+  test_info_t             next_info;
+  logic                   head_lookup_now;
+  logic                   head_ready;
+  logic                   head_ready_soon;
+  logic [1:0]             head_state;
+  logic [30:0]            head_closest;
+  logic                   head_closer;
+  logic                   route_commit;
+  logic                   route_anyhit;
+  logic                   route_transparent;
+  logic                   route_unknown;
+  logic                   exit;
+  logic                   exit_commit;
+  logic                   exit_anyhit;
+  logic                   exit_transparent;
+
+  // commit register
+  logic                   commit_valid;
+  logic                   commit_closer;
+  logic [7:0]             commit_ray;
+  logic [30:0]            commit_t;
+  logic [30:0]            commit_u;
+  logic [30:0]            commit_v;
+  logic [31:0]            commit_prim;
+  logic [9:0]             commit_cookie;
+  logic                   commit_anyhit;
+  logic                   commit_end;
+  logic [4:0]             commit_index;
+  logic                   commit_free;
+  logic                   commit_load;
+  logic                   commit_now;
+  logic                   commit_write;
+  logic                   commit_clock;
+
+  // park connections
+  logic                   accept_valid;
+  logic                   accept_take;
+  logic [4:0]             accept_index;
+  logic [7:0]             accept_ray;
+  logic [30:0]            accept_t;
+  logic [30:0]            accept_u;
+  logic [30:0]            accept_v;
+  logic [31:0]            accept_prim;
+  logic [30:0]            accept_closest;
+  logic [9:0]             accept_cookie;
+  logic                   accept_end;
+  logic [30:0]            accept_closest_current;
+  logic                   accept_closer;
+  logic                   park_result_valid;
+  logic                   park_result_take;
+  logic [7:0]             park_result_ray;
+  logic [9:0]             park_result_cookie;
+  logic [1:0]             park_result_outcome;
+  logic                   park_result_end;
+  logic                   park_count_request;
+  logic                   park_count_drop;
+
+  // result buffer
+  logic [7:0]             result_ray     [RESULT_DEPTH];
+  logic [9:0]             result_cookie  [RESULT_DEPTH];
+  logic [1:0]             result_outcome [RESULT_DEPTH];
+  logic                   result_end     [RESULT_DEPTH];
+  logic                   result_anyhit  [RESULT_DEPTH];
+  logic [2:0]             result_write;
+  logic [2:0]             result_read;
+  logic [3:0]             result_count;
+  logic [3:0]             result_count_next;
+  logic                   result_space;
+  logic                   result_pop;
+  logic                   shared_push;
+  logic [7:0]             shared_ray;
+  logic [9:0]             shared_cookie;
+  logic [1:0]             shared_outcome;
+  logic                   shared_end;
+  logic                   shared_anyhit;
+  logic [2:0]             commit_position;
+  logic [2:0]             shared_position;
+  logic [1:0]             push_count;
+
+  // take candidates in order
+  assign candidate_closest = (fwd_valid && fwd_ray == cand.info.ray) ? fwd_t[30:0] : cand.closest_t[30:0];
+  assign candidate_lookup = !cand.info.flags.force_opaque && cand.omm.present && omm_enable;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_write <= '0;
+      queue_divide <= '0;
+      queue_read <= '0;
+    end else begin
+      if (cand_valid) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (div_done) begin
+        queue_divide <= queue_divide + 2'd1;
+      end
+      if (exit) begin
+        queue_read <= queue_read + 2'd1;
+      end
+    end
+  end
+
+  // ask the micromap decoder as the division completes
+  assign omm_lookup_valid = div_done && queue_lookup[queue_divide];
+  assign omm_lookup_desc = queue_omm[queue_divide];
+  assign omm_lookup_u = {1'b0, div_u[30:0]};
+  assign omm_lookup_v = {1'b0, div_v[30:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_pending <= '0;
+    end else begin
+      lookup_pending <= {lookup_pending[1:0], omm_lookup_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_index[0] <= queue_divide;
+    lookup_index[1] <= lookup_index[0];
+    lookup_index[2] <= lookup_index[1];
+  end
+
+  // queue entries
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : queue
+    test_info_t  info;
+    logic [31:0] prim;
+    logic        opaque;
+    omm_desc_t   omm;
+    logic        lookup;
+    logic [30:0] t;
+    logic [30:0] u;
+    logic [30:0] v;
+    logic [1:0]  state;
+    logic [30:0] closest;
+    logic        push_select;
+    logic        divide_select;
+    logic        lookup_select;
+    logic        forward_select;
+    logic        push_clock;
+    logic        divide_clock;
+    logic        lookup_clock;
+    logic        closest_clock;
+
+    assign push_select = cand_valid && queue_write == 2'(i);
+    assign divide_select = div_done && queue_divide == 2'(i);
+    assign lookup_select = lookup_pending[2] && lookup_index[2] == 2'(i);
+    assign forward_select = fwd_valid && queue_live[i] && info.ray == fwd_ray;
+
+    // mark the entry's progress
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        queue_live[i] <= 1'b0;
+        queue_divided[i] <= 1'b0;
+        queue_looked[i] <= 1'b0;
+      end else if (push_select) begin
+        queue_live[i] <= 1'b1;
+        queue_divided[i] <= 1'b0;
+        queue_looked[i] <= 1'b0;
+      end else begin
+        if (exit && queue_read == 2'(i)) begin
+          queue_live[i] <= 1'b0;
+        end
+        if (divide_select) begin
+          queue_divided[i] <= 1'b1;
+        end
+        if (lookup_select) begin
+          queue_looked[i] <= 1'b1;
+        end
+      end
+    end
+
+    // hold the candidate
+    clock_gate u_push_gate (
+        .clk        (clk),
+        .enable     (push_select),
+        .test_enable(scan_en),
+        .gated_clk  (push_clock)
+    );
+
+    always_ff @(posedge push_clock) begin
+      info <= cand.info;
+      prim <= cand.prim_id;
+      opaque <= cand.opaque;
+      omm <= cand.omm;
+      lookup <= candidate_lookup;
+    end
+
+    assign queue_info[i] = info;
+    assign queue_prim[i] = prim;
+    assign queue_opaque[i] = opaque;
+    assign queue_omm[i] = omm;
+    assign queue_lookup[i] = lookup;
+
+    // hold the quotients
+    clock_gate u_divide_gate (
+        .clk        (clk),
+        .enable     (divide_select),
+        .test_enable(scan_en),
+        .gated_clk  (divide_clock)
+    );
+
+    // The divider can return -0 for a zero distance or barycentric, so every
+    // sign is cleared here and values are compared as unsigned integers.
+    always_ff @(posedge divide_clock) begin
+      t <= div_t[30:0];
+      u <= div_u[30:0];
+      v <= div_v[30:0];
+    end
+
+    assign queue_t[i] = t;
+    assign queue_u[i] = u;
+    assign queue_v[i] = v;
+
+    // hold the micromap state
+    clock_gate u_lookup_gate (
+        .clk        (clk),
+        .enable     (lookup_select),
+        .test_enable(scan_en),
+        .gated_clk  (lookup_clock)
+    );
+
+    always_ff @(posedge lookup_clock) begin
+      state <= omm_lookup_state;
+    end
+
+    assign queue_state[i] = state;
+
+    // track the ray's closest t
+    clock_gate u_closest_gate (
+        .clk        (clk),
+        .enable     (push_select || forward_select),
+        .test_enable(scan_en),
+        .gated_clk  (closest_clock)
+    );
+
+    always_ff @(posedge closest_clock) begin
+      if (push_select) begin
+        closest <= candidate_closest;
+      end else begin
+        closest <= fwd_t[30:0];
+      end
+    end
+
+    assign queue_closest[i] = closest;
+
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        queue_forward_lowers: assert (!forward_select || fwd_t[30:0] < closest);
+      end
+    end
+  end
+
+  // Keep a copy of the head's ray in its own register, because the park's
+  // fill position count starts from it and the queue read mux is too slow.
+  assign next_read = queue_read + 2'(exit);
+
+  assign next_info = queue_info[next_read];
+
+  always_ff @(posedge clk) begin
+    if (cand_valid && queue_write == next_read) begin
+      head_ray <= cand.info.ray;
+    end else begin
+      head_ray <= next_info.ray;
+    end
+  end
+
+  // route the head candidate
+  assign head_info = queue_info[queue_read];
+  assign head_lookup_now = lookup_pending[2] && lookup_index[2] == queue_read;
+  assign head_ready = queue_live[queue_read] && queue_divided[queue_read]
+      && (!queue_lookup[queue_read] || queue_looked[queue_read] || head_lookup_now);
+  assign head_state = queue_looked[queue_read] ? queue_state[queue_read] : omm_lookup_state;
+
+  always_comb begin
+    route_commit = 1'b0;
+    route_anyhit = 1'b0;
+    route_transparent = 1'b0;
+    route_unknown = 1'b0;
+    if (head_info.flags.force_opaque) begin
+      route_commit = 1'b1;
+    end else if (queue_lookup[queue_read]) begin
+      if (head_state == OMM_TRANSPARENT) begin
+        route_transparent = 1'b1;
+      end else if (head_state == OMM_OPAQUE) begin
+        route_commit = !head_info.flags.force_non_opaque;
+        route_anyhit = head_info.flags.force_non_opaque;
+      end else begin
+        route_anyhit = 1'b1;
+        route_unknown = 1'b1;
+      end
+    end else if (queue_opaque[queue_read] && !head_info.flags.force_non_opaque) begin
+      route_commit = 1'b1;
+    end else begin
+      route_anyhit = 1'b1;
+    end
+  end
+
+  assign commit_free = !commit_valid || commit_slot;
+  assign result_space = result_count <= 4'(RESULT_SHARED_LIMIT);
+
+  always_comb begin
+    exit = head_ready;
+    if (route_commit && !commit_free) begin
+      exit = 1'b0;
+    end
+    if (route_transparent && !result_space) begin
+      exit = 1'b0;
+    end
+  end
+
+  assign exit_commit = exit && route_commit;
+  assign exit_anyhit = exit && route_anyhit;
+  assign exit_transparent = exit && route_transparent;
+
+  // compare against the closest t, bypassing this cycle's commit
+  assign head_closest = (fwd_valid && fwd_ray == head_ray) ? fwd_t[30:0] : queue_closest[queue_read];
+  assign head_closer = queue_t[queue_read] < head_closest;
+  assign accept_closest_current = (fwd_valid && fwd_ray == accept_ray) ? fwd_t[30:0] : accept_closest;
+  assign accept_closer = accept_t < accept_closest_current;
+
+  // Hold accepted candidates back for a cycle when the head will be ready
+  // next cycle, so that an opaque candidate never waits two slots.
+  assign head_ready_soon = (div_done && queue_divide == queue_read && !queue_lookup[queue_read])
+      || (lookup_pending[1] && lookup_index[1] == queue_read);
+
+  // load the commit register, opaque candidates first
+  assign accept_take = !head_ready && !head_ready_soon && commit_free;
+  assign commit_load = exit_commit || (accept_valid && accept_take);
+
+  clock_gate u_commit_gate (
+      .clk        (clk),
+      .enable     (commit_load),
+      .test_enable(scan_en),
+      .gated_clk  (commit_clock)
+  );
+
+  always_ff @(posedge commit_clock) begin
+    if (exit_commit) begin
+      commit_closer <= head_closer;
+      commit_ray <= head_ray;
+      commit_t <= queue_t[queue_read];
+      commit_u <= queue_u[queue_read];
+      commit_v <= queue_v[queue_read];
+      commit_prim <= queue_prim[queue_read];
+      commit_cookie <= head_info.cookie;
+      commit_anyhit <= 1'b0;
+      commit_end <= 1'b0;
+      commit_index <= head_info.park_index;
+    end else begin
+      commit_closer <= accept_closer;
+      commit_ray <= accept_ray;
+      commit_t <= accept_t;
+      commit_u <= accept_u;
+      commit_v <= accept_v;
+      commit_prim <= accept_prim;
+      commit_cookie <= accept_cookie;
+      commit_anyhit <= 1'b1;
+      commit_end <= accept_end;
+      commit_index <= accept_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_valid <= 1'b0;
+    end else if (commit_load) begin
+      commit_valid <= 1'b1;
+    end else if (commit_slot) begin
+      commit_valid <= 1'b0;
+    end
+  end
+
+  // write the record and forward in the commit slot
+  assign commit_now = commit_valid && commit_slot;
+  assign commit_write = commit_now && commit_closer;
+  assign rec_write = commit_write;
+  assign rec_write_ray = commit_ray;
+  assign rec_write_data = {1'b0, commit_v, 1'b0, commit_u, commit_prim, 1'b0, commit_t};
+  assign fwd_valid = commit_write;
+  assign fwd_ray = commit_ray;
+  assign fwd_t = {1'b0, commit_t};
+
+  // any-hit park
+  assign park_result_take = !head_ready && result_space;
+
+  anyhit_park u_park (
+      .clk              (clk),
+      .rst              (rst),
+      .scan_en          (scan_en),
+      .epoch            (epoch),
+      .park_free        (park_free),
+      .park_free_index  (park_free_index),
+      .park_reserve     (park_reserve),
+      .free_miss_valid  (miss_valid && miss_info.park_reserved),
+      .free_miss_index  (miss_info.park_index),
+      .free_route_valid ((exit_commit || exit_transparent) && head_info.park_reserved),
+      .free_route_index (head_info.park_index),
+      .free_commit_valid(commit_now && commit_anyhit),
+      .free_commit_index(commit_index),
+      .fill_valid       (exit_anyhit),
+      .fill_index       (head_info.park_index),
+      .fill_ray         (head_ray),
+      .fill_t           (queue_t[queue_read]),
+      .fill_u           (queue_u[queue_read]),
+      .fill_v           (queue_v[queue_read]),
+      .fill_prim        (queue_prim[queue_read]),
+      .fill_closest     (head_closest),
+      .fill_cookie      (head_info.cookie),
+      .fwd_valid        (fwd_valid),
+      .fwd_ray          (fwd_ray),
+      .fwd_t            (fwd_t[30:0]),
+      .hold             (head_ready),
+      .accept_valid     (accept_valid),
+      .accept_take      (accept_take),
+      .accept_index     (accept_index),
+      .accept_ray       (accept_ray),
+      .accept_t         (accept_t),
+      .accept_u         (accept_u),
+      .accept_v         (accept_v),
+      .accept_prim      (accept_prim),
+      .accept_closest   (accept_closest),
+      .accept_cookie    (accept_cookie),
+      .accept_end       (accept_end),
+      .result_valid     (park_result_valid),
+      .result_take      (park_result_take),
+      .result_ray       (park_result_ray),
+      .result_cookie    (park_result_cookie),
+      .result_outcome   (park_result_outcome),
+      .result_end       (park_result_end),
+      .release_ray      (release_ray),
+      .release_busy     (release_busy),
+      .shd_ahit_valid   (shd_ahit_valid),
+      .shd_ahit_ready   (shd_ahit_ready),
+      .shd_ahit_data    (shd_ahit_data),
+      .shd_ahres_valid  (shd_ahres_valid),
+      .shd_ahres_ready  (shd_ahres_ready),
+      .shd_ahres_data   (shd_ahres_data),
+      .count_request    (park_count_request),
+      .count_drop       (park_count_drop)
+  );
+
+  // pick the result that can wait
+  assign shared_push = exit_transparent || (park_result_valid && park_result_take);
+
+  always_comb begin
+    if (exit_transparent) begin
+      shared_ray = head_ray;
+      shared_cookie = head_info.cookie;
+      shared_outcome = OUT_MISS;
+      shared_end = 1'b0;
+      shared_anyhit = 1'b0;
+    end else begin
+      shared_ray = park_result_ray;
+      shared_cookie = park_result_cookie;
+      shared_outcome = park_result_outcome;
+      shared_end = park_result_end;
+      shared_anyhit = 1'b1;
+    end
+  end
+
+  // buffer results, the miss first, then the commit, then the shared one
+  assign commit_position = result_write + 3'(miss_valid);
+  assign shared_position = commit_position + 3'(commit_now);
+  assign push_count = 2'(miss_valid) + 2'(commit_now) + 2'(shared_push);
+  assign result_pop = result_count != '0;
+  assign result_count_next = result_count + 4'(push_count) - 4'(result_pop);
+
+  for (genvar i = 0; i < RESULT_DEPTH; i++) begin : result
+    logic [7:0] ray;
+    logic [9:0] cookie;
+    logic [1:0] outcome;
+    logic       search_end;
+    logic       anyhit;
+    logic       miss_select;
+    logic       commit_select;
+    logic       shared_select;
+    logic       write_clock;
+
+    assign miss_select = miss_valid && result_write == 3'(i);
+    assign commit_select = commit_now && commit_position == 3'(i);
+    assign shared_select = shared_push && shared_position == 3'(i);
+
+    clock_gate u_write_gate (
+        .clk        (clk),
+        .enable     (miss_select || commit_select || shared_select),
+        .test_enable(scan_en),
+        .gated_clk  (write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+      if (miss_select) begin
+        ray <= miss_info.ray;
+        cookie <= miss_info.cookie;
+        outcome <= OUT_MISS;
+        search_end <= 1'b0;
+        anyhit <= 1'b0;
+      end else if (commit_select) begin
+        ray <= commit_ray;
+        cookie <= commit_cookie;
+        outcome <= commit_closer ? OUT_COMMITTED : OUT_NOT_CLOSER;
+        search_end <= commit_end;
+        anyhit <= commit_anyhit;
+      end else begin
+        ray <= shared_ray;
+        cookie <= shared_cookie;
+        outcome <= shared_outcome;
+        search_end <= shared_end;
+        anyhit <= shared_anyhit;
+      end
+    end
+
+    assign result_ray[i] = ray;
+    assign result_cookie[i] = cookie;
+    assign result_outcome[i] = outcome;
+    assign result_end[i] = search_end;
+    assign result_anyhit[i] = anyhit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_write <= '0;
+      result_read <= '0;
+      result_count <= '0;
+    end else begin
+      result_write <= result_write + 3'(push_count);
+      result_read <= result_read + 3'(result_pop);
+      result_count <= result_count_next;
+    end
+  end
+
+  // send one result a cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      res_valid <= 1'b0;
+    end else begin
+      res_valid <= result_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    res.kind <= RES_TRIANGLE;
+    res.ray <= result_ray[result_read];
+    res.cookie <= result_cookie[result_read];
+    res.payload <= {39'd0, result_anyhit[result_read], result_end[result_read], result_outcome[result_read]};
+  end
+
+  // count events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_commit <= 1'b0;
+      count_omm_unknown <= 1'b0;
+      count_ahit_request <= 1'b0;
+      count_ahit_drop <= 1'b0;
+    end else begin
+      count_commit <= commit_write;
+      count_omm_unknown <= exit_anyhit && route_unknown;
+      count_ahit_request <= park_count_request;
+      count_ahit_drop <= park_count_drop;
+    end
+  end
+
+  // remember the last slot's commit for the check below
+  logic        last_slot_write;
+  logic [7:0]  last_slot_ray;
+  logic [30:0] last_slot_t;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_slot_write <= 1'b0;
+    end else if (commit_slot) begin
+      last_slot_write <= commit_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_slot) begin
+      last_slot_ray <= commit_ray;
+      last_slot_t <= commit_t;
+    end
+  end
+
+  // check ordering and capacity
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      closer_than_last_slot: assert (!(commit_write && last_slot_write && commit_ray == last_slot_ray) || commit_t < last_slot_t);
+      candidate_forward_lowers: assert (!(cand_valid && fwd_valid && fwd_ray == cand.info.ray) || fwd_t[30:0] < cand.closest_t[30:0]);
+      queue_not_full: assert (!cand_valid || !queue_live[queue_write]);
+      division_expected: assert (!div_done || (queue_live[queue_divide] && !queue_divided[queue_divide]));
+      lookup_on_time: assert (omm_lookup_done == lookup_pending[2]);
+      anyhit_reserved: assert (!exit_anyhit || head_info.park_reserved);
+      head_ray_copy: assert (!queue_live[queue_read] || head_ray == head_info.ray);
+      result_not_full: assert (result_count_next <= 4'(RESULT_DEPTH));
+    end
+  end
+
 endmodule

@@ -1,0 +1,648 @@
+// Any-hit park
+
+module anyhit_park
+  import salon_pkg::*;
+(
+    input  logic         clk,
+    input  logic         rst,
+    input  logic         scan_en,
+    input  logic [2:0]   epoch,
+
+    output logic         park_free,
+    output logic [4:0]   park_free_index,
+    input  logic         park_reserve,
+
+    input  logic         free_miss_valid,
+    input  logic [4:0]   free_miss_index,
+    input  logic         free_route_valid,
+    input  logic [4:0]   free_route_index,
+    input  logic         free_commit_valid,
+    input  logic [4:0]   free_commit_index,
+
+    input  logic         fill_valid,
+    input  logic [4:0]   fill_index,
+    input  logic [7:0]   fill_ray,
+    input  logic [30:0]  fill_t,
+    input  logic [30:0]  fill_u,
+    input  logic [30:0]  fill_v,
+    input  logic [31:0]  fill_prim,
+    input  logic [30:0]  fill_closest,
+    input  logic [9:0]   fill_cookie,
+
+    input  logic         fwd_valid,
+    input  logic [7:0]   fwd_ray,
+    input  logic [30:0]  fwd_t,
+
+    input  logic         hold,
+
+    output logic         accept_valid,
+    input  logic         accept_take,
+    output logic [4:0]   accept_index,
+    output logic [7:0]   accept_ray,
+    output logic [30:0]  accept_t,
+    output logic [30:0]  accept_u,
+    output logic [30:0]  accept_v,
+    output logic [31:0]  accept_prim,
+    output logic [30:0]  accept_closest,
+    output logic [9:0]   accept_cookie,
+    output logic         accept_end,
+
+    output logic         result_valid,
+    input  logic         result_take,
+    output logic [7:0]   result_ray,
+    output logic [9:0]   result_cookie,
+    output logic [1:0]   result_outcome,
+    output logic         result_end,
+
+    input  logic [7:0]   release_ray,
+    output logic         release_busy,
+
+    output logic         shd_ahit_valid,
+    input  logic         shd_ahit_ready,
+    output logic [135:0] shd_ahit_data,
+    input  logic         shd_ahres_valid,
+    output logic         shd_ahres_ready,
+    input  logic [12:0]  shd_ahres_data,
+
+    output logic         count_request,
+    output logic         count_drop
+);
+
+  localparam int ENTRIES = PARK_ENTRIES;
+
+  // entry states
+  localparam logic [2:0] FREE      = 3'd0;
+  localparam logic [2:0] RESERVED  = 3'd1;
+  localparam logic [2:0] PARKED    = 3'd2;
+  localparam logic [2:0] SENT      = 3'd3;
+  localparam logic [2:0] CANCELLED = 3'd4;
+  localparam logic [2:0] DISCARDED = 3'd5;
+  localparam logic [2:0] ANSWERED  = 3'd6;
+
+  // count the set bits of a vector with an adder tree
+  function automatic logic [5:0] count_ones(input logic [31:0] bits);
+    logic [1:0] level1 [16];
+    logic [2:0] level2 [8];
+    logic [3:0] level3 [4];
+    logic [4:0] level4 [2];
+    for (int i = 0; i < 16; i++) begin
+      level1[i] = 2'(bits[2*i]) + 2'(bits[2*i+1]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      level2[i] = 3'(level1[2*i]) + 3'(level1[2*i+1]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      level3[i] = 4'(level2[2*i]) + 4'(level2[2*i+1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      level4[i] = 5'(level3[2*i]) + 5'(level3[2*i+1]);
+    end
+    return 6'(level4[0]) + 6'(level4[1]);
+  endfunction
+
+  // lowest set bit as an index
+  function automatic logic [4:0] lowest_index(input logic [31:0] bits);
+    logic [4:0] index;
+    index = '0;
+    for (int k = ENTRIES - 1; k >= 0; k--) begin
+      if (bits[k]) begin
+        index = 5'(k);
+      end
+    end
+    return index;
+  endfunction
+
+  // entry storage
+  logic [2:0]  entry_state    [ENTRIES];
+  logic [7:0]  entry_ray      [ENTRIES];
+  logic [30:0] entry_t        [ENTRIES];
+  logic [30:0] entry_u        [ENTRIES];
+  logic [30:0] entry_v        [ENTRIES];
+  logic [31:0] entry_prim     [ENTRIES];
+  logic [9:0]  entry_cookie   [ENTRIES];
+  logic [4:0]  entry_ticket   [ENTRIES];
+  logic [30:0] entry_closest  [ENTRIES];
+  logic [4:0]  entry_position [ENTRIES];
+
+  // state vectors
+  logic [ENTRIES-1:0] is_free;
+  logic [ENTRIES-1:0] is_reserved;
+  logic [ENTRIES-1:0] is_parked;
+  logic [ENTRIES-1:0] is_sent;
+  logic [ENTRIES-1:0] is_cancelled;
+  logic [ENTRIES-1:0] is_discarded;
+  logic [ENTRIES-1:0] is_answered;
+  logic [ENTRIES-1:0] is_ordered;
+  logic [ENTRIES-1:0] is_holder;
+  logic [ENTRIES-1:0] is_known;
+
+  // events
+  logic [ENTRIES-1:0] reserve_select;
+  logic [ENTRIES-1:0] fill_select;
+  logic [ENTRIES-1:0] free_select;
+  logic [ENTRIES-1:0] send_select;
+  logic [ENTRIES-1:0] answer_select;
+  logic [ENTRIES-1:0] discard_select;
+  logic [ENTRIES-1:0] cancel_select;
+  logic [ENTRIES-1:0] decrement_select;
+  logic [ENTRIES-1:0] forward_select;
+
+  // fill position
+  logic [ENTRIES-1:0] fill_match;
+  logic [5:0]         fill_count;
+  logic [4:0]         fill_position;
+
+  // reservations
+  logic [5:0]         reserved_count;
+  logic [5:0]         send_used;
+  logic [ENTRIES-1:0] free_without_current;
+  logic               budget_next;
+  logic               park_free_next;
+  logic [4:0]         park_free_index_next;
+
+  // send order
+  logic [5:0]         send_write;
+  logic [5:0]         send_read;
+  logic               send_pending;
+  logic               send_found;
+  logic               send_stale;
+  logic               send_go;
+  logic [ENTRIES-1:0] send_head;
+
+  // response boundary register
+  logic               response_valid;
+  logic [12:0]        response_data;
+  logic               response_valid_next;
+  logic               response_clock;
+  logic [7:0]         response_ray;
+  logic               response_accept;
+  logic               response_end;
+  logic [2:0]         response_epoch;
+
+  // response match
+  logic [ENTRIES-1:0] response_match;
+  logic [ENTRIES-1:0] answerable;
+  logic [ENTRIES-1:0] same_ray_ordered;
+  logic               match_go;
+  logic               match_found;
+  logic               match_cancelled;
+  logic               match_end;
+  logic               match_drop;
+
+  // response apply
+  logic               apply_valid;
+  logic [ENTRIES-1:0] apply_select;
+  logic [4:0]         apply_index;
+  logic               apply_accept;
+  logic               apply_end;
+  logic               apply_cancelled;
+  logic               apply_clock;
+  logic               apply_done;
+  logic               apply_to_commit;
+
+  // discarded entries
+  logic               discard_any;
+  logic [ENTRIES-1:0] drain_select;
+  logic               drain_go;
+
+  // read port
+  logic [ENTRIES-1:0] read_select;
+  logic [7:0]         read_ray;
+  logic [30:0]        read_t;
+  logic [30:0]        read_u;
+  logic [30:0]        read_v;
+  logic [31:0]        read_prim;
+  logic [30:0]        read_closest;
+  logic [9:0]         read_cookie;
+
+  // request register
+  logic               request_clock;
+
+  // decode state vectors
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      is_free[k] = entry_state[k] == FREE;
+      is_reserved[k] = entry_state[k] == RESERVED;
+      is_parked[k] = entry_state[k] == PARKED;
+      is_sent[k] = entry_state[k] == SENT;
+      is_cancelled[k] = entry_state[k] == CANCELLED;
+      is_discarded[k] = entry_state[k] == DISCARDED;
+      is_answered[k] = entry_state[k] == ANSWERED;
+    end
+  end
+
+  assign is_ordered = is_parked | is_sent | is_cancelled;
+  assign is_holder = is_parked | is_sent | is_answered;
+  assign is_known = ~is_free & ~is_reserved;
+
+  // offer the lowest free entry, a cycle ahead
+  assign reserved_count = count_ones(is_reserved);
+  assign send_used = send_write - send_read;
+  assign budget_next = 7'(send_used) + 7'(reserved_count) + 7'(park_reserve) < 7'(ENTRIES);
+
+  always_comb begin
+    free_without_current = is_free;
+    if (park_reserve) begin
+      free_without_current[park_free_index] = 1'b0;
+    end
+  end
+
+  assign park_free_next = budget_next && (free_without_current != '0);
+  assign park_free_index_next = lowest_index(free_without_current);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      park_free <= 1'b0;
+      park_free_index <= '0;
+    end else begin
+      park_free <= park_free_next;
+      park_free_index <= park_free_index_next;
+    end
+  end
+
+  // decode single-entry events
+  always_comb begin
+    reserve_select = '0;
+    fill_select = '0;
+    free_select = '0;
+    if (park_reserve) begin
+      reserve_select[park_free_index] = 1'b1;
+    end
+    if (fill_valid) begin
+      fill_select[fill_index] = 1'b1;
+    end
+    if (free_miss_valid) begin
+      free_select[free_miss_index] = 1'b1;
+    end
+    if (free_route_valid) begin
+      free_select[free_route_index] = 1'b1;
+    end
+    if (free_commit_valid) begin
+      free_select[free_commit_index] = 1'b1;
+    end
+    if (apply_done && !apply_to_commit) begin
+      free_select = free_select | apply_select;
+    end
+    if (drain_go) begin
+      free_select = free_select | drain_select;
+    end
+  end
+
+  // Each entry counts the older entries of its ray that still wait for a
+  // response, so the oldest has position 0 and responses need no age order.
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      fill_match[k] = is_ordered[k] && entry_ray[k] == fill_ray;
+    end
+  end
+
+  assign fill_count = count_ones(fill_match);
+  assign fill_position = fill_count[4:0];
+
+  // send in park order
+  // A discarded entry leaves its slot behind. Its ticket no longer matches once
+  // it is refilled, so the stale slot is skipped rather than sent twice.
+  assign send_pending = send_write != send_read;
+
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      send_head[k] = send_pending && is_parked[k] && entry_ticket[k] == send_read[4:0];
+    end
+  end
+
+  assign send_found = send_head != '0;
+  assign send_stale = send_pending && !send_found;
+  assign send_go = send_found && !apply_valid && !discard_any && !match_go && (!shd_ahit_valid || shd_ahit_ready);
+  assign send_select = send_go ? send_head : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_write <= '0;
+      send_read <= '0;
+    end else begin
+      if (fill_valid) begin
+        send_write <= send_write + 6'd1;
+      end
+      if (send_go || send_stale) begin
+        send_read <= send_read + 6'd1;
+      end
+    end
+  end
+
+  // register responses at the boundary
+  clock_gate u_response_gate (
+      .clk        (clk),
+      .enable     (shd_ahres_ready),
+      .test_enable(scan_en),
+      .gated_clk  (response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    response_data <= shd_ahres_data;
+  end
+
+  assign response_valid_next = (shd_ahres_valid && shd_ahres_ready) || (response_valid && !match_go);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      response_valid <= 1'b0;
+      shd_ahres_ready <= 1'b0;
+    end else begin
+      response_valid <= response_valid_next;
+      shd_ahres_ready <= !response_valid_next;
+    end
+  end
+
+  assign response_ray = response_data[7:0];
+  assign response_accept = response_data[8];
+  assign response_end = response_data[9];
+  assign response_epoch = response_data[12:10];
+
+  // match the oldest sent entry of the ray
+  // Entries hold no epoch of their own. Only rst steps the epoch and rst
+  // clears every entry, so a live entry always belongs to the current epoch.
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      response_match[k] = entry_ray[k] == response_ray;
+      answerable[k] = (is_sent[k] || is_cancelled[k]) && entry_position[k] == '0 && response_match[k] && response_epoch == epoch;
+    end
+  end
+
+  // Matching waits while the candidate queue can fill an entry, so that a
+  // fill never meets a change to the positions of the same ray.
+  assign match_go = response_valid && !apply_valid && !hold;
+  assign match_found = answerable != '0;
+  assign match_cancelled = (answerable & is_cancelled) != '0;
+  assign match_drop = match_go && !match_found;
+  assign match_end = match_go && match_found && response_end && !match_cancelled;
+  assign same_ray_ordered = is_ordered & response_match & ~answerable;
+  assign answer_select = match_go ? answerable : '0;
+  assign decrement_select = (match_go && match_found) ? same_ray_ordered : '0;
+  assign discard_select = match_end ? (same_ray_ordered & is_parked) : '0;
+  assign cancel_select = match_end ? (same_ray_ordered & is_sent) : '0;
+
+  // hold the matched entry for its apply step
+  clock_gate u_apply_gate (
+      .clk        (clk),
+      .enable     (match_go),
+      .test_enable(scan_en),
+      .gated_clk  (apply_clock)
+  );
+
+  always_ff @(posedge apply_clock) begin
+    apply_select <= answerable;
+    apply_index <= lowest_index(answerable);
+    apply_accept <= response_accept;
+    apply_end <= response_end;
+    apply_cancelled <= match_cancelled;
+  end
+
+  assign apply_to_commit = apply_accept && !apply_cancelled;
+  assign apply_done = apply_valid && (apply_to_commit ? accept_take : result_take);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      apply_valid <= 1'b0;
+    end else if (match_go) begin
+      apply_valid <= match_found;
+    end else if (apply_done) begin
+      apply_valid <= 1'b0;
+    end
+  end
+
+  // drain discarded entries one a cycle
+  assign discard_any = is_discarded != '0;
+  assign drain_select = is_discarded & (~is_discarded + 32'd1);
+  assign drain_go = !apply_valid && discard_any && result_take;
+
+  // read the apply, drain or send entry
+  always_comb begin
+    if (apply_valid) begin
+      read_select = apply_select;
+    end else if (discard_any) begin
+      read_select = drain_select;
+    end else begin
+      read_select = send_head;
+    end
+  end
+
+  always_comb begin
+    read_ray = '0;
+    read_t = '0;
+    read_u = '0;
+    read_v = '0;
+    read_prim = '0;
+    read_closest = '0;
+    read_cookie = '0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      read_ray = read_ray | ({8{read_select[k]}} & entry_ray[k]);
+      read_t = read_t | ({31{read_select[k]}} & entry_t[k]);
+      read_u = read_u | ({31{read_select[k]}} & entry_u[k]);
+      read_v = read_v | ({31{read_select[k]}} & entry_v[k]);
+      read_prim = read_prim | ({32{read_select[k]}} & entry_prim[k]);
+      read_closest = read_closest | ({31{read_select[k]}} & entry_closest[k]);
+      read_cookie = read_cookie | ({10{read_select[k]}} & entry_cookie[k]);
+    end
+  end
+
+  // accepted candidate to the commit stage
+  assign accept_valid = apply_valid && apply_to_commit;
+  assign accept_index = apply_index;
+  assign accept_ray = read_ray;
+  assign accept_t = read_t;
+  assign accept_u = read_u;
+  assign accept_v = read_v;
+  assign accept_prim = read_prim;
+  assign accept_closest = read_closest;
+  assign accept_cookie = read_cookie;
+  assign accept_end = apply_end;
+
+  // ignored, cancelled and discarded outcomes
+  assign result_valid = apply_valid ? !apply_to_commit : discard_any;
+  assign result_ray = read_ray;
+  assign result_cookie = read_cookie;
+  assign result_outcome = (apply_valid && !apply_cancelled) ? OUT_NOT_CLOSER : OUT_DISCARDED;
+  assign result_end = apply_valid && apply_end;
+
+  // request register
+  clock_gate u_request_gate (
+      .clk        (clk),
+      .enable     (send_go),
+      .test_enable(scan_en),
+      .gated_clk  (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    shd_ahit_data <= {read_prim, epoch[2], read_v, epoch[1], read_u, epoch[0], read_t, read_ray};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shd_ahit_valid <= 1'b0;
+    end else if (send_go) begin
+      shd_ahit_valid <= 1'b1;
+    end else if (shd_ahit_ready) begin
+      shd_ahit_valid <= 1'b0;
+    end
+  end
+
+  // count sent requests and dropped responses
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_request <= 1'b0;
+      count_drop <= 1'b0;
+    end else begin
+      count_request <= shd_ahit_valid && shd_ahit_ready;
+      count_drop <= match_drop;
+    end
+  end
+
+  // find the released ray in every entry that knows its ray
+  always_comb begin
+    release_busy = 1'b0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      release_busy = release_busy | (is_known[k] && entry_ray[k] == release_ray);
+    end
+  end
+
+  // lower the held closest t of the forwarded ray
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      forward_select[k] = fwd_valid && is_holder[k] && entry_ray[k] == fwd_ray;
+    end
+  end
+
+  // entries
+  for (genvar k = 0; k < ENTRIES; k++) begin : entry
+    logic [7:0]  ray;
+    logic [30:0] t;
+    logic [30:0] u;
+    logic [30:0] v;
+    logic [31:0] prim;
+    logic [9:0]  cookie;
+    logic [4:0]  ticket;
+    logic [30:0] closest;
+    logic [4:0]  position;
+    logic        fill_clock;
+    logic        closest_clock;
+    logic        position_clock;
+    logic [2:0]  state_next;
+
+    // step the entry state
+    always_comb begin
+      state_next = entry_state[k];
+      if (reserve_select[k]) begin
+        state_next = RESERVED;
+      end
+      if (fill_select[k]) begin
+        state_next = PARKED;
+      end
+      if (send_select[k]) begin
+        state_next = SENT;
+      end
+      if (answer_select[k]) begin
+        state_next = ANSWERED;
+      end
+      if (discard_select[k]) begin
+        state_next = DISCARDED;
+      end
+      if (cancel_select[k]) begin
+        state_next = CANCELLED;
+      end
+      if (free_select[k]) begin
+        state_next = FREE;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        entry_state[k] <= FREE;
+      end else begin
+        entry_state[k] <= state_next;
+      end
+    end
+
+    // write the candidate
+    clock_gate u_fill_gate (
+        .clk        (clk),
+        .enable     (fill_select[k]),
+        .test_enable(scan_en),
+        .gated_clk  (fill_clock)
+    );
+
+    always_ff @(posedge fill_clock) begin
+      ray <= fill_ray;
+      t <= fill_t;
+      u <= fill_u;
+      v <= fill_v;
+      prim <= fill_prim;
+      cookie <= fill_cookie;
+      ticket <= send_write[4:0];
+    end
+
+    assign entry_ray[k] = ray;
+    assign entry_t[k] = t;
+    assign entry_u[k] = u;
+    assign entry_v[k] = v;
+    assign entry_prim[k] = prim;
+    assign entry_cookie[k] = cookie;
+    assign entry_ticket[k] = ticket;
+
+    // track the ray's closest t
+    clock_gate u_closest_gate (
+        .clk        (clk),
+        .enable     (fill_select[k] || forward_select[k]),
+        .test_enable(scan_en),
+        .gated_clk  (closest_clock)
+    );
+
+    always_ff @(posedge closest_clock) begin
+      if (fill_select[k]) begin
+        closest <= fill_closest;
+      end else begin
+        closest <= fwd_t;
+      end
+    end
+
+    assign entry_closest[k] = closest;
+
+    // track the place among the ray's entries
+    clock_gate u_position_gate (
+        .clk        (clk),
+        .enable     (fill_select[k] || decrement_select[k]),
+        .test_enable(scan_en),
+        .gated_clk  (position_clock)
+    );
+
+    always_ff @(posedge position_clock) begin
+      if (fill_select[k]) begin
+        position <= fill_position;
+      end else begin
+        position <= position - 5'd1;
+      end
+    end
+
+    assign entry_position[k] = position;
+
+    // check the entry events
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        reserve_free_entry: assert (!reserve_select[k] || is_free[k]);
+        fill_reserved_entry: assert (!fill_select[k] || is_reserved[k]);
+        forward_only_lowers: assert (!forward_select[k] || fwd_t < closest);
+      end
+    end
+  end
+
+  // check the reservation and send budget
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      reserve_offered: assert (!park_reserve || park_free);
+      free_miss_reserved: assert (!free_miss_valid || entry_state[free_miss_index] == RESERVED);
+      free_route_reserved: assert (!free_route_valid || entry_state[free_route_index] == RESERVED);
+      free_commit_answered: assert (!free_commit_valid || entry_state[free_commit_index] == ANSWERED);
+      send_slots_bounded: assert (7'(send_used) + 7'(reserved_count) <= 7'(ENTRIES));
+    end
+  end
+
+endmodule
