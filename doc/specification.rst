@@ -17,7 +17,8 @@ Number rules
 ~~~~~~~~~~~~
 
 Every floating-point operand is binary32. Subnormal operands are read as zero
-of the same sign, and a result that would be subnormal after rounding is
+of the same sign. A result is rounded to 24 significant bits as if the exponent
+range had no lower end, and a rounded result below 2^-126 in magnitude is then
 replaced by zero of its sign. Overflow gives infinity. A NaN result is always
 0x7FC00000. Apart from these rules every operation is IEEE 754 with
 round-to-nearest-even (RNE) unless a directed rounding is named. In the text,
