@@ -7,8 +7,10 @@
     "rtl/box_align.sv",
     "rtl/box_delay.sv",
     "rtl/box_lane.sv",
+    "rtl/box_leading_zeros.sv",
     "rtl/box_node.sv",
     "rtl/box_setup.sv",
+    "rtl/box_shift.sv",
     "rtl/box_sum.sv",
     "rtl/clock_gate.sv",
     "rtl/cmd_if.sv",

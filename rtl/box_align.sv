@@ -1,4 +1,4 @@
-// Box operand alignment
+// Box operand order
 
 module box_align (
     input  logic               a_sign,
@@ -12,15 +12,12 @@ module box_align (
     output logic               sign,
     output logic signed [10:0] exponent,
     output logic [23:0]        larger,
-    output logic [26:0]        smaller
+    output logic [23:0]        smaller,
+    output logic [4:0]         shift
 );
 
   logic        a_larger;
-  logic [23:0] small_significand;
-  logic [11:0] shift;
-  logic [4:0]  shift_limited;
-  logic [53:0] shifted;
-  logic        sticky;
+  logic [11:0] difference;
 
   // Order by magnitude
   assign a_larger = (a_exponent > b_exponent) | ((a_exponent == b_exponent) & (a_significand >= b_significand));
@@ -28,13 +25,10 @@ module box_align (
   assign sign = a_larger ? a_sign : b_sign;
   assign exponent = a_larger ? a_exponent : b_exponent;
   assign larger = a_larger ? a_significand : b_significand;
-  assign small_significand = a_larger ? b_significand : a_significand;
+  assign smaller = a_larger ? b_significand : a_significand;
 
-  // Shift the smaller operand right, keeping guard, round and sticky
-  assign shift = a_larger ? 12'(a_exponent - b_exponent) : 12'(b_exponent - a_exponent);
-  assign shift_limited = (shift > 12'd27) ? 5'd27 : shift[4:0];
-  assign shifted = {small_significand, 30'd0} >> shift_limited;
-  assign sticky = |shifted[26:0];
-  assign smaller = {shifted[53:28], shifted[27] | sticky};
+  // Limit the shift; every bit beyond it only sets the sticky bit
+  assign difference = a_larger ? 12'(a_exponent - b_exponent) : 12'(b_exponent - a_exponent);
+  assign shift = (difference > 12'd27) ? 5'd27 : difference[4:0];
 
 endmodule

@@ -2,6 +2,7 @@
 
 module box_delay #(
     parameter int WIDTH = 8,
+    parameter int START = 0,
     parameter int DELAY = 8,
     parameter int INTERVAL = 4,
     parameter int PULSES = 16
@@ -13,16 +14,16 @@ module box_delay #(
     output logic [WIDTH-1:0]  data_out
 );
 
-  // The input holds for INTERVAL cycles after the job is taken, so every hop
-  // is loaded at most INTERVAL cycles after the one before it.
-  localparam int HOPS = (DELAY + INTERVAL - 1) / INTERVAL;
+  // The input holds for INTERVAL cycles after cycle START of the job, so every
+  // hop is loaded at most INTERVAL cycles after the one before it.
+  localparam int HOPS = (DELAY - START + INTERVAL - 1) / INTERVAL;
 
   logic [HOPS:0][WIDTH-1:0] hop;
 
   assign hop[0] = data_in;
 
   for (genvar index = 1; index <= HOPS; index++) begin : hops
-    localparam int OFFSET = (index == HOPS) ? DELAY : index * INTERVAL;
+    localparam int OFFSET = (index == HOPS) ? DELAY : START + index * INTERVAL;
 
     logic hop_clock;
 

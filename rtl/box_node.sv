@@ -22,15 +22,20 @@ module box_node
   // Node rate and schedule, in cycles after the job is taken
   localparam int INTERVAL = (4 + BOX_LANES - 1) / BOX_LANES;
   localparam int STEPS = INTERVAL;
-  localparam bit SERIAL = (INTERVAL >= 3);
-  localparam int AXIS_UNITS = SERIAL ? 1 : 3;
-  localparam int AXIS_STEPS = 3 / AXIS_UNITS;
-  localparam int SETUP_DONE = 6;
-  localparam int LANE_START = SERIAL ? SETUP_DONE + 2 : SETUP_DONE - 1;
-  localparam int TERM_LOAD = LANE_START + 1;
-  localparam int HIT_LOAD = LANE_START + 5;
-  localparam int INFO_LOAD = LANE_START + 6;
-  localparam int SORT = LANE_START + 6 + STEPS;
+  localparam int AXIS_UNITS = (3 + INTERVAL - 1) / INTERVAL;
+  localparam int AXIS_STEPS = (3 + AXIS_UNITS - 1) / AXIS_UNITS;
+  localparam int SETUP_STAGES = 7;
+  localparam int SETUP_DONE = 1 + SETUP_STAGES;
+  localparam int PRODUCT_LOAD = 4;
+  localparam int TERM_LOAD = SETUP_DONE + AXIS_STEPS;
+
+  // Lane stage 3 is the first to read the node terms, so the lanes start two cycles before they load.
+  localparam int LANE_START = TERM_LOAD - 2;
+  localparam int CONSTANT_LOAD = LANE_START + 1;
+  localparam int LANE_STAGES = 7;
+  localparam int HIT_LOAD = LANE_START + LANE_STAGES;
+  localparam int INFO_LOAD = LANE_START + LANE_STAGES + 1;
+  localparam int SORT = LANE_START + LANE_STAGES + 1 + STEPS;
   localparam int PULSES = SORT + 1;
 
   // Operand classes
@@ -40,6 +45,7 @@ module box_node
   localparam logic [1:0] NAN      = 2'd3;
 
   localparam logic [31:0] ZERO_DIRECTION_RCP = 32'h5F800000;
+  localparam logic signed [10:0] ZERO_EXPONENT = -11'sd512;
 
   // ---------------------------------------------------------------
   // Job intake
@@ -96,6 +102,50 @@ module box_node
   end
 
   // ---------------------------------------------------------------
+  // Reciprocals and step exponents, kept apart from the children
+
+  typedef struct packed {
+    logic [2:0][7:0]   step_exponent;
+    logic [2:0][31:0]  rcp;
+  } axis_fields_t;
+
+  axis_fields_t axis_fields_in;
+  axis_fields_t axis_fields_early;
+  axis_fields_t axis_fields;
+
+  assign axis_fields_in.step_exponent = job.line.exponent;
+  assign axis_fields_in.rcp = job.ray.rcp;
+
+  box_delay #(
+      .WIDTH($bits(axis_fields_t)),
+      .START(0),
+      .DELAY(PRODUCT_LOAD - 1),
+      .INTERVAL(INTERVAL),
+      .PULSES(PULSES)
+  ) axis_early_delay (
+      .clk(clk),
+      .scan_en(scan_en),
+      .pulse(pulse),
+      .data_in(axis_fields_in),
+      .data_out(axis_fields_early)
+  );
+
+  // Hold them until the slab constants are loaded
+  box_delay #(
+      .WIDTH($bits(axis_fields_t)),
+      .START(PRODUCT_LOAD - 1),
+      .DELAY(TERM_LOAD - INTERVAL),
+      .INTERVAL(INTERVAL),
+      .PULSES(PULSES)
+  ) axis_late_delay (
+      .clk(clk),
+      .scan_en(scan_en),
+      .pulse(pulse),
+      .data_in(axis_fields_early),
+      .data_out(axis_fields)
+  );
+
+  // ---------------------------------------------------------------
   // Node terms
 
   logic [2:0][31:0] axis_entry_term;
@@ -105,7 +155,7 @@ module box_node
     logic        start;
     logic [31:0] node_origin;
     logic [31:0] ray_origin;
-    logic [31:0] reciprocal;
+    logic [31:0] product_reciprocal;
     logic        done;
     logic [31:0] entry_term;
     logic [31:0] exit_term;
@@ -115,13 +165,21 @@ module box_node
       start = 1'b0;
       node_origin = job.line.origin[unit];
       ray_origin = job.ray.origin[unit];
-      reciprocal = job.ray.rcp[unit];
       for (int step = 0; step < AXIS_STEPS; step++) begin
-        if (pulse[1 + step]) begin
+        if (pulse[1 + step] & (unit + step * AXIS_UNITS < 3)) begin
           start = 1'b1;
           node_origin = job.line.origin[unit + step * AXIS_UNITS];
           ray_origin = job.ray.origin[unit + step * AXIS_UNITS];
-          reciprocal = job.ray.rcp[unit + step * AXIS_UNITS];
+        end
+      end
+    end
+
+    // Feed the reciprocal when the axis reaches setup stage 4
+    always_comb begin
+      product_reciprocal = axis_fields_early.rcp[unit];
+      for (int step = 0; step < AXIS_STEPS; step++) begin
+        if (pulse[PRODUCT_LOAD + step] & (unit + step * AXIS_UNITS < 3)) begin
+          product_reciprocal = axis_fields_early.rcp[unit + step * AXIS_UNITS];
         end
       end
     end
@@ -133,7 +191,7 @@ module box_node
         .start(start),
         .node_origin(node_origin),
         .ray_origin(ray_origin),
-        .reciprocal(reciprocal),
+        .stage4_reciprocal(product_reciprocal),
         .done(done),
         .entry_term(entry_term),
         .exit_term(exit_term)
@@ -172,46 +230,14 @@ module box_node
     end
   end
 
-  // With one setup unit the x and y terms are ready before z, so all three
-  // are copied once z is in and held for the lanes over the whole node.
-  logic [2:0][31:0] lane_entry_term;
-  logic [2:0][31:0] lane_exit_term;
-
-  if (SERIAL) begin : term_copy
-    logic copy_clock;
-
-    clock_gate copy_gate (
-        .clk(clk),
-        .enable(pulse[TERM_LOAD]),
-        .test_enable(scan_en),
-        .gated_clk(copy_clock)
-    );
-
-    always_ff @(posedge copy_clock) begin
-      lane_entry_term <= axis_entry_term;
-      lane_exit_term <= axis_exit_term;
-    end
-  end
-  else begin : term_direct
-    assign lane_entry_term = axis_entry_term;
-    assign lane_exit_term = axis_exit_term;
-  end
-
   // ---------------------------------------------------------------
-  // Child fields and reciprocals rounded to 12 bits
+  // Child fields
 
   typedef struct packed {
     logic [3:0]        child_valid;
     logic [3:0][47:0]  child;
-    logic [2:0][7:0]   step_exponent;
-    logic [2:0]        rcp_sign;
-    logic [2:0][1:0]   rcp_class;
-    logic [2:0][7:0]   rcp_exponent;
-    logic [2:0][10:0]  rcp_down;
-    logic [2:0][10:0]  rcp_up;
-    logic [2:0]        rcp_up_carry;
-    logic [2:0]        rcp_up_infinite;
     logic [2:0]        zero_direction;
+    logic [2:0]        rcp_sign;
   } lane_fields_t;
 
   lane_fields_t fields_in;
@@ -220,20 +246,9 @@ module box_node
   always_comb begin
     fields_in.child_valid = job.line.child_valid;
     fields_in.child = job.line.child;
-    fields_in.step_exponent = job.line.exponent;
     for (int axis = 0; axis < 3; axis++) begin
-      logic [31:0] r;
-      logic [11:0] up;
-      r = job.ray.rcp[axis];
-      up = {1'b0, r[22:12]} + {11'd0, |r[11:0]};
-      fields_in.rcp_sign[axis] = r[31];
-      fields_in.rcp_class[axis] = (r[30:23] == 8'd0) ? ZERO : (r[30:23] == 8'hFF) ? ((r[22:0] == '0) ? INFINITE : NAN) : FINITE;
-      fields_in.rcp_exponent[axis] = r[30:23];
-      fields_in.rcp_down[axis] = r[22:12];
-      fields_in.rcp_up[axis] = up[10:0];
-      fields_in.rcp_up_carry[axis] = up[11];
-      fields_in.rcp_up_infinite[axis] = up[11] & (r[30:23] == 8'hFE);
-      fields_in.zero_direction[axis] = (r[30:0] == ZERO_DIRECTION_RCP[30:0]);
+      fields_in.zero_direction[axis] = (job.ray.rcp[axis][30:0] == ZERO_DIRECTION_RCP[30:0]);
+      fields_in.rcp_sign[axis] = job.ray.rcp[axis][31];
     end
   end
 
@@ -249,6 +264,90 @@ module box_node
       .data_in(fields_in),
       .data_out(fields)
   );
+
+  // ---------------------------------------------------------------
+  // Slab constants, formed once per node for every lane
+
+  // The entry uses rd12(r) and the exit ru12(r); the plane with the larger magnitude of r goes with the high plane.
+  logic [5:0]       magnitude_up;
+  logic [5:0][10:0] rcp_rounded;
+  logic [5:0]       rcp_carry;
+  logic [5:0][1:0]  term_class;
+  logic [5:0][10:0] term_exponent;
+
+  always_comb begin
+    for (int slab = 0; slab < 6; slab++) begin
+      logic [31:0] r;
+      logic [11:0] up;
+      logic [1:0]  r_class;
+      r = axis_fields.rcp[slab / 2];
+      up = {1'b0, r[22:12]} + {11'd0, |r[11:0]};
+      r_class = (r[30:23] == 8'd0) ? ZERO : (r[30:23] == 8'hFF) ? ((r[22:0] == '0) ? INFINITE : NAN) : FINITE;
+      magnitude_up[slab] = (slab % 2 == 1) ? !r[31] : r[31];
+      rcp_rounded[slab] = magnitude_up[slab] ? up[10:0] : r[22:12];
+      rcp_carry[slab] = magnitude_up[slab] & up[11];
+      term_class[slab] = r_class;
+      if ((r_class == FINITE) & rcp_carry[slab] & (r[30:23] == 8'hFE)) begin
+        term_class[slab] = INFINITE;
+      end
+      term_exponent[slab] = 11'(signed'({{3{axis_fields.step_exponent[slab / 2][7]}}, axis_fields.step_exponent[slab / 2]})
+                               + signed'({3'd0, r[30:23]})
+                               - 11'sd120
+                               + signed'({10'd0, rcp_carry[slab]}));
+    end
+  end
+
+  // Load the rounded reciprocal for lane stage 2
+  logic             constant_clock;
+  logic [5:0][10:0] rcp_fraction;
+
+  clock_gate constant_gate (
+      .clk(clk),
+      .enable(pulse[CONSTANT_LOAD]),
+      .test_enable(scan_en),
+      .gated_clk(constant_clock)
+  );
+
+  always_ff @(posedge constant_clock) begin
+    rcp_fraction <= rcp_rounded;
+  end
+
+  // Unpack the node terms and load them with the child exponents for lane stage 3
+  logic             slab_clock;
+  logic [5:0]       child_sign;
+  logic [5:0][1:0]  child_class;
+  logic [5:0][10:0] child_exponent;
+  logic [5:0]       node_sign;
+  logic [5:0][1:0]  node_class;
+  logic [5:0][10:0] node_exponent;
+  logic [5:0][23:0] node_significand;
+  logic [5:0][10:0] exponent_gap;
+
+  clock_gate slab_gate (
+      .clk(clk),
+      .enable(pulse[TERM_LOAD]),
+      .test_enable(scan_en),
+      .gated_clk(slab_clock)
+  );
+
+  always_ff @(posedge slab_clock) begin
+    for (int slab = 0; slab < 6; slab++) begin
+      logic [31:0]        term;
+      logic [1:0]         unpacked_class;
+      logic signed [10:0] unpacked_exponent;
+      term = (slab % 2 == 1) ? axis_exit_term[slab / 2] : axis_entry_term[slab / 2];
+      unpacked_class = (term[30:23] == 8'd0) ? ZERO : (term[30:23] == 8'hFF) ? ((term[22:0] == '0) ? INFINITE : NAN) : FINITE;
+      unpacked_exponent = (unpacked_class == ZERO) ? ZERO_EXPONENT : 11'(signed'({3'd0, term[30:23]}) - 11'sd127);
+      child_sign[slab] <= axis_fields.rcp[slab / 2][31];
+      child_class[slab] <= term_class[slab];
+      child_exponent[slab] <= term_exponent[slab];
+      node_sign[slab] <= term[31];
+      node_class[slab] <= unpacked_class;
+      node_exponent[slab] <= unpacked_exponent;
+      node_significand[slab] <= (unpacked_class == ZERO) ? 24'd0 : {1'b1, term[22:0]};
+      exponent_gap[slab] <= 11'(unpacked_exponent - signed'(term_exponent[slab]));
+    end
+  end
 
   // ---------------------------------------------------------------
   // Ray interval as 12-bit order keys
@@ -348,17 +447,17 @@ module box_node
         .child_index(child_index),
         .child_enabled(fields.child_valid[child_index]),
         .child(fields.child[child_index]),
-        .rcp_sign(fields.rcp_sign),
-        .rcp_class(fields.rcp_class),
-        .rcp_exponent(fields.rcp_exponent),
-        .rcp_down(fields.rcp_down),
-        .rcp_up(fields.rcp_up),
-        .rcp_up_carry(fields.rcp_up_carry),
-        .rcp_up_infinite(fields.rcp_up_infinite),
         .zero_direction(fields.zero_direction),
-        .step_exponent(fields.step_exponent),
-        .entry_term(lane_entry_term),
-        .exit_term(lane_exit_term),
+        .rcp_sign(fields.rcp_sign),
+        .rcp_fraction(rcp_fraction),
+        .child_sign(child_sign),
+        .child_class(child_class),
+        .child_exponent(child_exponent),
+        .node_sign(node_sign),
+        .node_class(node_class),
+        .node_exponent(node_exponent),
+        .node_significand(node_significand),
+        .exponent_gap(exponent_gap),
         .tmin_key(interval.tmin_key),
         .closest_key(interval.closest_key),
         .no_hit(interval.no_hit),

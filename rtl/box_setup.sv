@@ -8,13 +8,14 @@ module box_setup (
     input  logic        start,
     input  logic [31:0] node_origin,
     input  logic [31:0] ray_origin,
-    input  logic [31:0] reciprocal,
+    input  logic [31:0] stage4_reciprocal,
 
     output logic        done,
     output logic [31:0] entry_term,
     output logic [31:0] exit_term
 );
 
+  localparam int STAGES = 7;
   localparam logic signed [10:0] ZERO_EXPONENT = -11'sd512;
 
   // Operand classes
@@ -23,23 +24,23 @@ module box_setup (
   localparam logic [1:0] INFINITE = 2'd2;
   localparam logic [1:0] NAN      = 2'd3;
 
-  logic [4:0] valid;
+  logic [STAGES-1:0] valid;
 
-  // Track the five register stages
+  // Track the register stages
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
     end
     else begin
-      valid <= {valid[3:0], start};
+      valid <= {valid[STAGES-2:0], start};
     end
   end
 
-  assign done = valid[4];
+  assign done = valid[STAGES-1];
 
-  logic [4:0] stage_clock;
+  logic [STAGES-1:0] stage_clock;
 
-  for (genvar stage = 0; stage < 5; stage++) begin : gates
+  for (genvar stage = 0; stage < STAGES; stage++) begin : gates
     clock_gate stage_gate (
         .clk(clk),
         .enable(stage == 0 ? start : valid[stage - 1]),
@@ -49,7 +50,7 @@ module box_setup (
   end
 
   // ---------------------------------------------------------------
-  // Stage 1: classify, align node origin and minus ray origin
+  // Stage 1: classify, order node origin and minus ray origin
 
   logic [1:0]         p_class;
   logic [1:0]         o_class;
@@ -77,7 +78,8 @@ module box_setup (
   logic               align_sign;
   logic signed [10:0] align_exponent;
   logic [23:0]        align_large;
-  logic [26:0]        align_small;
+  logic [23:0]        align_small;
+  logic [4:0]         align_shift;
 
   box_align difference_align (
       .a_sign(node_origin[31]),
@@ -90,17 +92,18 @@ module box_setup (
       .sign(align_sign),
       .exponent(align_exponent),
       .larger(align_large),
-      .smaller(align_small)
+      .smaller(align_small),
+      .shift(align_shift)
   );
 
   logic               s1_subtract;
   logic               s1_sign;
   logic signed [10:0] s1_exponent;
   logic [23:0]        s1_large;
-  logic [26:0]        s1_small;
+  logic [23:0]        s1_small;
+  logic [4:0]         s1_shift;
   logic               s1_nan;
   logic               s1_infinite;
-  logic [31:0]        s1_reciprocal;
 
   always_ff @(posedge stage_clock[0]) begin
     s1_subtract <= align_subtract;
@@ -108,61 +111,82 @@ module box_setup (
     s1_exponent <= align_exponent;
     s1_large <= align_large;
     s1_small <= align_small;
+    s1_shift <= align_shift;
     s1_nan <= difference_nan;
     s1_infinite <= difference_infinite;
-    s1_reciprocal <= reciprocal;
   end
 
   // ---------------------------------------------------------------
-  // Stage 2: difference and its leading zeros
+  // Stage 2: align and subtract
 
+  logic [26:0] shifted;
   logic [27:0] sum;
-  logic [4:0]  leading_zeros;
+
+  box_shift difference_shift (
+      .significand(s1_small),
+      .shift(s1_shift),
+      .shifted(shifted)
+  );
 
   box_sum difference_sum (
       .subtract(s1_subtract),
       .larger(s1_large),
-      .smaller(s1_small),
-      .sum(sum),
-      .leading_zeros(leading_zeros)
+      .smaller(shifted),
+      .sum(sum)
   );
 
   logic [27:0]        s2_sum;
-  logic [4:0]         s2_leading_zeros;
   logic               s2_sign;
   logic signed [10:0] s2_exponent;
   logic               s2_nan;
   logic               s2_infinite;
-  logic [31:0]        s2_reciprocal;
 
   always_ff @(posedge stage_clock[1]) begin
     s2_sum <= sum;
-    s2_leading_zeros <= leading_zeros;
     s2_sign <= s1_sign;
     s2_exponent <= s1_exponent;
     s2_nan <= s1_nan;
     s2_infinite <= s1_infinite;
-    s2_reciprocal <= s1_reciprocal;
   end
 
   // ---------------------------------------------------------------
-  // Stage 3: truncate the difference and bracket its magnitude
+  // Stage 3: normalize the difference
 
-  logic [27:0]        normalized;
-  logic signed [10:0] difference_exponent;
-  logic               difference_zero;
-  logic               difference_inexact;
-  logic               difference_tiny;
-  logic               difference_huge;
-  logic               difference_top;
+  logic [4:0] leading_zeros;
 
-  assign normalized = s2_sum << s2_leading_zeros;
-  assign difference_exponent = 11'(s2_exponent + 11'sd1 - signed'({6'd0, s2_leading_zeros}));
-  assign difference_zero = (s2_leading_zeros == 5'd28);
-  assign difference_inexact = |normalized[3:0];
-  assign difference_tiny = !difference_zero & (difference_exponent < -11'sd126);
-  assign difference_huge = !difference_zero & (difference_exponent > 11'sd127);
-  assign difference_top = !difference_zero & (difference_exponent == 11'sd127) & (normalized[27:4] == 24'hFFFFFF) & difference_inexact;
+  box_leading_zeros difference_zeros (
+      .sum(s2_sum),
+      .count(leading_zeros)
+  );
+
+  logic [27:0]        s3_normalized;
+  logic signed [10:0] s3_exponent;
+  logic               s3_zero;
+  logic               s3_sign;
+  logic               s3_nan;
+  logic               s3_infinite;
+
+  always_ff @(posedge stage_clock[2]) begin
+    s3_normalized <= s2_sum << leading_zeros;
+    s3_exponent <= 11'(s2_exponent + 11'sd1 - signed'({6'd0, leading_zeros}));
+    s3_zero <= (leading_zeros == 5'd28);
+    s3_sign <= s2_sign;
+    s3_nan <= s2_nan;
+    s3_infinite <= s2_infinite;
+  end
+
+  // ---------------------------------------------------------------
+  // Stage 4: truncate the difference and bracket its magnitude
+
+  logic difference_inexact;
+  logic difference_tiny;
+  logic difference_huge;
+  logic difference_top;
+
+  assign difference_inexact = |s3_normalized[3:0];
+  assign difference_tiny = !s3_zero & (s3_exponent < -11'sd126);
+  assign difference_huge = !s3_zero & (s3_exponent > 11'sd127);
+  assign difference_top = !s3_zero & (s3_exponent == 11'sd127) & (s3_normalized[27:4] == 24'hFFFFFF) & difference_inexact;
 
   // The low bound is the truncated magnitude, the high bound one unit more when inexact.
   // Below the normal range the bounds are zero and the smallest normal,
@@ -174,8 +198,8 @@ module box_setup (
   logic [1:0]         high_class;
 
   always_comb begin
-    bound_significand = normalized[27:4];
-    bound_exponent = difference_exponent;
+    bound_significand = s3_normalized[27:4];
+    bound_exponent = s3_exponent;
     bound_increment = difference_inexact;
     low_class = FINITE;
     high_class = FINITE;
@@ -194,48 +218,48 @@ module box_setup (
       bound_increment = 1'b0;
       high_class = INFINITE;
     end
-    if (difference_zero) begin
+    if (s3_zero) begin
       low_class = ZERO;
       high_class = ZERO;
     end
-    if (s2_infinite) begin
+    if (s3_infinite) begin
       low_class = INFINITE;
       high_class = INFINITE;
     end
-    if (s2_nan) begin
+    if (s3_nan) begin
       low_class = NAN;
       high_class = NAN;
     end
   end
 
-  logic [23:0]        s3_significand;
-  logic signed [10:0] s3_exponent;
-  logic               s3_increment;
-  logic [1:0]         s3_low_class;
-  logic [1:0]         s3_high_class;
-  logic               s3_sign;
-  logic [31:0]        s3_reciprocal;
+  logic [23:0]        s4_significand;
+  logic signed [10:0] s4_exponent;
+  logic               s4_increment;
+  logic [1:0]         s4_low_class;
+  logic [1:0]         s4_high_class;
+  logic               s4_sign;
+  logic [31:0]        s4_reciprocal;
 
-  always_ff @(posedge stage_clock[2]) begin
-    s3_significand <= bound_significand;
-    s3_exponent <= bound_exponent;
-    s3_increment <= bound_increment;
-    s3_low_class <= low_class;
-    s3_high_class <= high_class;
-    s3_sign <= s2_sign;
-    s3_reciprocal <= s2_reciprocal;
+  always_ff @(posedge stage_clock[3]) begin
+    s4_significand <= bound_significand;
+    s4_exponent <= bound_exponent;
+    s4_increment <= bound_increment;
+    s4_low_class <= low_class;
+    s4_high_class <= high_class;
+    s4_sign <= s3_sign;
+    s4_reciprocal <= stage4_reciprocal;
   end
 
   // ---------------------------------------------------------------
-  // Stage 4: partial products of the bound and the reciprocal
+  // Stage 5: partial products of the bound and the reciprocal
 
   logic [1:0]         r_class;
   logic [23:0]        r_significand;
   logic signed [10:0] r_exponent;
 
-  assign r_class = (s3_reciprocal[30:23] == 8'd0) ? ZERO : (s3_reciprocal[30:23] == 8'hFF) ? ((s3_reciprocal[22:0] == '0) ? INFINITE : NAN) : FINITE;
-  assign r_significand = {1'b1, s3_reciprocal[22:0]};
-  assign r_exponent = 11'(signed'({3'd0, s3_reciprocal[30:23]}) - 11'sd127);
+  assign r_class = (s4_reciprocal[30:23] == 8'd0) ? ZERO : (s4_reciprocal[30:23] == 8'hFF) ? ((s4_reciprocal[22:0] == '0) ? INFINITE : NAN) : FINITE;
+  assign r_significand = {1'b1, s4_reciprocal[22:0]};
+  assign r_exponent = 11'(signed'({3'd0, s4_reciprocal[30:23]}) - 11'sd127);
 
   // Combine classes; zero times infinity is NaN
   function automatic logic [1:0] product_class(input logic [1:0] a, input logic [1:0] b);
@@ -254,90 +278,154 @@ module box_setup (
     return FINITE;
   endfunction
 
-  logic [35:0]        s4_product_low;
-  logic [35:0]        s4_product_high;
-  logic [23:0]        s4_addend;
-  logic signed [10:0] s4_exponent;
-  logic [1:0]         s4_low_class;
-  logic [1:0]         s4_high_class;
-  logic               s4_sign;
+  // Reduce three rows to two without carry propagation
+  function automatic logic [95:0] carry_save(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
+    logic [47:0] sum_bits;
+    logic [47:0] carry_bits;
+    sum_bits = a ^ b ^ c;
+    carry_bits = (a & b) | (a & c) | (b & c);
+    return {sum_bits, carry_bits[46:0], 1'b0};
+  endfunction
 
-  always_ff @(posedge stage_clock[3]) begin
-    s4_product_low <= s3_significand[11:0] * r_significand;
-    s4_product_high <= s3_significand[23:12] * r_significand;
-    s4_addend <= s3_increment ? r_significand : 24'd0;
-    s4_exponent <= 11'(s3_exponent + r_exponent);
-    s4_low_class <= product_class(s3_low_class, r_class);
-    s4_high_class <= product_class(s3_high_class, r_class);
-    s4_sign <= s3_sign ^ s3_reciprocal[31];
+  // Form the 24 partial products and compress them to two rows: 24, 16, 11, 8, 6, 4, 3, 2
+  logic [47:0] rows_24 [24];
+  logic [47:0] rows_16 [16];
+  logic [47:0] rows_11 [11];
+  logic [47:0] rows_8 [8];
+  logic [47:0] rows_6 [6];
+  logic [47:0] rows_4 [4];
+  logic [47:0] rows_3 [3];
+  logic [47:0] rows_2 [2];
+
+  always_comb begin
+    for (int row = 0; row < 24; row++) begin
+      rows_24[row] = s4_significand[row] ? (48'(r_significand) << row) : 48'd0;
+    end
+    for (int group = 0; group < 8; group++) begin
+      {rows_16[2 * group], rows_16[2 * group + 1]} = carry_save(rows_24[3 * group], rows_24[3 * group + 1], rows_24[3 * group + 2]);
+    end
+    for (int group = 0; group < 5; group++) begin
+      {rows_11[2 * group], rows_11[2 * group + 1]} = carry_save(rows_16[3 * group], rows_16[3 * group + 1], rows_16[3 * group + 2]);
+    end
+    rows_11[10] = rows_16[15];
+    for (int group = 0; group < 3; group++) begin
+      {rows_8[2 * group], rows_8[2 * group + 1]} = carry_save(rows_11[3 * group], rows_11[3 * group + 1], rows_11[3 * group + 2]);
+    end
+    rows_8[6] = rows_11[9];
+    rows_8[7] = rows_11[10];
+    for (int group = 0; group < 2; group++) begin
+      {rows_6[2 * group], rows_6[2 * group + 1]} = carry_save(rows_8[3 * group], rows_8[3 * group + 1], rows_8[3 * group + 2]);
+    end
+    rows_6[4] = rows_8[6];
+    rows_6[5] = rows_8[7];
+    for (int group = 0; group < 2; group++) begin
+      {rows_4[2 * group], rows_4[2 * group + 1]} = carry_save(rows_6[3 * group], rows_6[3 * group + 1], rows_6[3 * group + 2]);
+    end
+    {rows_3[0], rows_3[1]} = carry_save(rows_4[0], rows_4[1], rows_4[2]);
+    rows_3[2] = rows_4[3];
+    {rows_2[0], rows_2[1]} = carry_save(rows_3[0], rows_3[1], rows_3[2]);
   end
 
-  // ---------------------------------------------------------------
-  // Stage 5: products of the low and the high bound
-
-  logic [47:0] product_base;
-
-  assign product_base = {s4_product_high, 12'd0} + {12'd0, s4_product_low};
-
-  logic [47:0]        s5_low;
-  logic [47:0]        s5_high;
+  logic [47:0]        s5_sum;
+  logic [47:0]        s5_carry;
+  logic [23:0]        s5_addend;
   logic signed [10:0] s5_exponent;
   logic [1:0]         s5_low_class;
   logic [1:0]         s5_high_class;
   logic               s5_sign;
 
-  // The high bound is one unit of the difference above the low bound, so its product adds the reciprocal once.
   always_ff @(posedge stage_clock[4]) begin
-    s5_low <= product_base;
-    s5_high <= {s4_product_high, 12'd0} + {12'd0, s4_product_low} + {24'd0, s4_addend};
-    s5_exponent <= s4_exponent;
-    s5_low_class <= s4_low_class;
-    s5_high_class <= s4_high_class;
-    s5_sign <= s4_sign;
+    s5_sum <= rows_2[0];
+    s5_carry <= rows_2[1];
+    s5_addend <= s4_increment ? r_significand : 24'd0;
+    s5_exponent <= 11'(s4_exponent + r_exponent);
+    s5_low_class <= product_class(s4_low_class, r_class);
+    s5_high_class <= product_class(s4_high_class, r_class);
+    s5_sign <= s4_sign ^ s4_reciprocal[31];
+  end
+
+  // ---------------------------------------------------------------
+  // Stage 6: products of the low and the high bound
+
+  logic [95:0] high_rows;
+
+  // The high bound is one unit of the difference above the low bound, so its product adds the reciprocal once.
+  assign high_rows = carry_save(s5_sum, s5_carry, {24'd0, s5_addend});
+
+  logic [47:0]        s6_low;
+  logic [47:0]        s6_high;
+  logic signed [10:0] s6_exponent;
+  logic [1:0]         s6_low_class;
+  logic [1:0]         s6_high_class;
+  logic               s6_sign;
+
+  always_ff @(posedge stage_clock[5]) begin
+    s6_low <= s5_sum + s5_carry;
+    s6_high <= high_rows[95:48] + high_rows[47:0];
+    s6_exponent <= s5_exponent;
+    s6_low_class <= s5_low_class;
+    s6_high_class <= s5_high_class;
+    s6_sign <= s5_sign;
+  end
+
+  // ---------------------------------------------------------------
+  // Stage 7: normalize both products, truncate and find the high sticky bit
+
+  logic [23:0]        s7_low_significand;
+  logic signed [10:0] s7_low_exponent;
+  logic [23:0]        s7_high_truncated;
+  logic               s7_high_inexact;
+  logic               s7_high_carry;
+  logic signed [10:0] s7_high_exponent;
+  logic [1:0]         s7_low_class;
+  logic [1:0]         s7_high_class;
+  logic               s7_sign;
+
+  // Find the carry of the upward rounding here, to shorten the final step
+  always_ff @(posedge stage_clock[6]) begin
+    s7_low_significand <= s6_low[47] ? s6_low[47:24] : s6_low[46:23];
+    s7_low_exponent <= 11'(s6_exponent + signed'({10'd0, s6_low[47]}));
+    s7_high_truncated <= s6_high[47] ? s6_high[47:24] : s6_high[46:23];
+    s7_high_inexact <= s6_high[47] ? (|s6_high[23:0]) : (|s6_high[22:0]);
+    s7_high_carry <= s6_high[47] ? ((&s6_high[47:24]) & (|s6_high[23:0])) : ((&s6_high[46:23]) & (|s6_high[22:0]));
+    s7_high_exponent <= 11'(s6_exponent + signed'({10'd0, s6_high[47]}));
+    s7_low_class <= s6_low_class;
+    s7_high_class <= s6_high_class;
+    s7_sign <= s6_sign;
   end
 
   // ---------------------------------------------------------------
   // Final step: round the low bound down and the high bound up
 
-  logic [23:0]        low_significand;
-  logic               low_top;
   logic signed [10:0] low_exponent;
   logic [31:0]        low_magnitude;
 
-  assign low_top = s5_low[47];
-  assign low_significand = low_top ? s5_low[47:24] : s5_low[46:23];
-  assign low_exponent = 11'(s5_exponent + signed'({10'd0, low_top}));
+  assign low_exponent = s7_low_exponent;
 
   always_comb begin
-    low_magnitude = {1'b0, 8'(low_exponent + 11'sd127), low_significand[22:0]};
+    low_magnitude = {1'b0, 8'(low_exponent + 11'sd127), s7_low_significand[22:0]};
     if (low_exponent > 11'sd127) begin
       low_magnitude = 32'h7F7FFFFF;
     end
     if (low_exponent < -11'sd126) begin
       low_magnitude = 32'h00000000;
     end
-    if (s5_low_class == ZERO) begin
+    if (s7_low_class == ZERO) begin
       low_magnitude = 32'h00000000;
     end
-    if (s5_low_class == INFINITE) begin
+    if (s7_low_class == INFINITE) begin
       low_magnitude = 32'h7F800000;
     end
   end
 
-  logic               high_top;
-  logic [23:0]        high_truncated;
-  logic               high_inexact;
   logic [24:0]        high_rounded;
   logic [23:0]        high_significand;
   logic signed [10:0] high_exponent;
   logic [31:0]        high_magnitude;
 
-  assign high_top = s5_high[47];
-  assign high_truncated = high_top ? s5_high[47:24] : s5_high[46:23];
-  assign high_inexact = high_top ? (|s5_high[23:0]) : (|s5_high[22:0]);
-  assign high_rounded = {1'b0, high_truncated} + {24'd0, high_inexact};
-  assign high_significand = high_rounded[24] ? 24'h800000 : high_rounded[23:0];
-  assign high_exponent = 11'(s5_exponent + signed'({10'd0, high_top}) + signed'({10'd0, high_rounded[24]}));
+  assign high_rounded = {1'b0, s7_high_truncated} + {24'd0, s7_high_inexact};
+  assign high_significand = s7_high_carry ? 24'h800000 : high_rounded[23:0];
+  assign high_exponent = 11'(s7_high_exponent + signed'({10'd0, s7_high_carry}));
 
   always_comb begin
     high_magnitude = {1'b0, 8'(high_exponent + 11'sd127), high_significand[22:0]};
@@ -347,22 +435,22 @@ module box_setup (
     if (high_exponent < -11'sd126) begin
       high_magnitude = 32'h00800000;
     end
-    if (s5_high_class == ZERO) begin
+    if (s7_high_class == ZERO) begin
       high_magnitude = 32'h00000000;
     end
-    if (s5_high_class == INFINITE) begin
+    if (s7_high_class == INFINITE) begin
       high_magnitude = 32'h7F800000;
     end
   end
 
   // Entry is the lower and exit the upper bound of the signed product
   always_comb begin
-    entry_term = s5_sign ? {1'b1, high_magnitude[30:0]} : low_magnitude;
-    exit_term = s5_sign ? {1'b1, low_magnitude[30:0]} : high_magnitude;
-    if (s5_sign ? (s5_high_class == NAN) : (s5_low_class == NAN)) begin
+    entry_term = s7_sign ? {1'b1, high_magnitude[30:0]} : low_magnitude;
+    exit_term = s7_sign ? {1'b1, low_magnitude[30:0]} : high_magnitude;
+    if (s7_sign ? (s7_high_class == NAN) : (s7_low_class == NAN)) begin
       entry_term = 32'h7FC00000;
     end
-    if (s5_sign ? (s5_low_class == NAN) : (s5_high_class == NAN)) begin
+    if (s7_sign ? (s7_low_class == NAN) : (s7_high_class == NAN)) begin
       exit_term = 32'h7FC00000;
     end
   end

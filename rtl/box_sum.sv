@@ -4,9 +4,7 @@ module box_sum (
     input  logic        subtract,
     input  logic [23:0] larger,
     input  logic [26:0] smaller,
-
-    output logic [27:0] sum,
-    output logic [4:0]  leading_zeros
+    output logic [27:0] sum
 );
 
   logic [27:0] large_extended;
@@ -14,15 +12,5 @@ module box_sum (
   // Add or subtract; the larger magnitude comes first, so the sum is never negative
   assign large_extended = {1'b0, larger, 3'd0};
   assign sum = subtract ? (large_extended - {1'b0, smaller}) : (large_extended + {1'b0, smaller});
-
-  // Count leading zeros, 28 for a zero sum
-  always_comb begin
-    leading_zeros = 5'd28;
-    for (int i = 0; i < 28; i++) begin
-      if (sum[i]) begin
-        leading_zeros = 5'(27 - i);
-      end
-    end
-  end
 
 endmodule
