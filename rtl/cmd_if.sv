@@ -2,7 +2,9 @@
 
 module cmd_if
   import salon_pkg::*;
-(
+#(
+    parameter int FREE_WIDTH = 6
+) (
     input  logic         clk,
     input  logic         rst,
     input  logic         scan_en,
@@ -21,11 +23,14 @@ module cmd_if
     input  logic [7:0]   l1_rsp_tag,
     input  logic [511:0] l1_rsp_data,
 
-    input  logic [5:0]   result_free,
-    output logic [2:0]   result_reserve,
-    input  logic         loader_pending,
+    input  logic [FREE_WIDTH-1:0] result_free,
+    output logic         result_reserve,
+    input  logic         loader_waiting,
     output logic         local_valid,
     output result_t      local_result,
+    output logic         readout_valid,
+    input  logic         readout_ready,
+    output result_t      readout_result,
 
     input  logic         park_free,
     input  logic [4:0]   park_free_index,
@@ -64,9 +69,14 @@ module cmd_if
   localparam logic [1:0] LINE_FILL     = 2'd2;
   localparam logic [1:0] LINE_DROP     = 2'd3;
 
+  localparam int LOW_BITS = $bits(tri_line_t);
+
   typedef struct packed {
     logic [1:0] kind;
-    test_info_t info;
+    logic [7:0] ray;
+    ray_flags_t flags;
+    logic [9:0] cookie;
+    logic [4:0] park_index;
   } tag_entry_t;
 
   typedef enum logic [2:0] {
@@ -99,12 +109,15 @@ module cmd_if
   logic [47:0]  request_data;
   logic [39:0]  request_address;
   logic         needs_park;
+  logic         result_room;
 
   // local results
   local_state_t local_state;
   logic [1:0]   readout_word;
   logic [7:0]   local_ray;
   logic [9:0]   local_cookie;
+  logic [7:0]   release_result_ray;
+  logic [9:0]   release_result_cookie;
   logic [127:0] readout_record;
   logic         readout_start;
   logic         release_settled;
@@ -118,9 +131,11 @@ module cmd_if
   logic         response_write;
   logic         response_read;
   logic [7:0]   response_tag [2];
-  logic [511:0] response_data [2];
+  logic [LOW_BITS-1:0] response_data [2];
+  logic [511-LOW_BITS:0] response_high;
   logic [7:0]   head_tag;
-  logic [511:0] head_data;
+  logic [LOW_BITS-1:0] head_data;
+  test_info_t   head_info;
   logic [1:0]   head_class;
   logic [1:0]   second_class;
   logic         head_leave;
@@ -174,18 +189,18 @@ module cmd_if
   assign needs_park     = (command_kind == CMD_TRIANGLE) & ~command_flags.force_opaque;
   assign fill_req_ready = tag_available & request_ready & ~rst;
   assign issue_fill     = fill_req_valid & fill_req_ready;
+  assign result_room    = loader_waiting ? (result_free > FREE_WIDTH'(1)) : (result_free != '0);
   assign issue_test     = command_valid & ~command_kind[1] & ~fill_req_valid & tag_available & request_ready
-                        & (result_free != 6'd0) & (~needs_park | park_free);
+                        & result_room & (~needs_park | park_free);
   assign allocate       = issue_fill | issue_test;
   assign park_reserve   = issue_test & needs_park;
 
   always_comb begin
-    tag_write_entry.kind               = issue_fill ? LINE_FILL : {1'b0, command_kind[0]};
-    tag_write_entry.info.ray           = command_ray;
-    tag_write_entry.info.flags         = command_flags;
-    tag_write_entry.info.cookie        = command_cookie;
-    tag_write_entry.info.park_reserved = needs_park;
-    tag_write_entry.info.park_index    = needs_park ? park_free_index : 5'd0;
+    tag_write_entry.kind       = issue_fill ? LINE_FILL : {1'b0, command_kind[0]};
+    tag_write_entry.ray        = command_ray;
+    tag_write_entry.flags      = command_flags;
+    tag_write_entry.cookie     = command_cookie;
+    tag_write_entry.park_index = needs_park ? park_free_index : 5'd0;
   end
 
   // Send the line request with the epoch in the tag
@@ -230,9 +245,8 @@ module cmd_if
     );
   end
 
-  // Start a readout when four result slots are free
-  assign readout_start = command_valid & (command_kind == CMD_READOUT) & (local_state == LOCAL_IDLE)
-                       & ~loader_pending & (result_free >= 6'd4);
+  // Start a readout once the previous one has left. Its words wait in the record register.
+  assign readout_start = command_valid & (command_kind == CMD_READOUT) & (local_state == LOCAL_IDLE);
 
   // Release once the ray's any-hit entries are gone. The busy flag is read one cycle
   // after the ray is presented, so a registered flag still answers for this ray.
@@ -247,11 +261,10 @@ module cmd_if
   end
 
   assign release_emit = release_settled & command_valid & (command_kind == CMD_RELEASE)
-                      & ~release_busy & (local_state == LOCAL_IDLE) & ~loader_pending
-                      & (result_free != 6'd0);
+                      & ~release_busy & result_room;
 
   assign command_pop    = issue_test | readout_start | release_emit;
-  assign result_reserve = readout_start ? 3'd4 : {2'b00, issue_test | release_emit};
+  assign result_reserve = issue_test | release_emit;
 
   // Sequence readouts
   always_ff @(posedge clk) begin
@@ -275,9 +288,11 @@ module cmd_if
           readout_word <= 2'd0;
         end
         LOCAL_SEND: begin
-          readout_word <= readout_word + 2'd1;
-          if (readout_word == 2'd3) begin
-            local_state <= LOCAL_IDLE;
+          if (readout_ready) begin
+            readout_word <= readout_word + 2'd1;
+            if (readout_word == 2'd3) begin
+              local_state <= LOCAL_IDLE;
+            end
           end
         end
         default: begin
@@ -306,21 +321,34 @@ module cmd_if
       .q       (readout_record)
   );
 
-  // Register readout words and release results
+  // Offer the readout words in order from the held record
+  assign readout_valid          = local_state == LOCAL_SEND;
+  assign readout_result.kind    = RES_READOUT;
+  assign readout_result.ray     = local_ray;
+  assign readout_result.cookie  = local_cookie;
+  assign readout_result.payload = {9'd0, readout_word, readout_record[32 * readout_word +: 32]};
+
+  // Register release results
   always_ff @(posedge clk) begin
     if (rst) begin
       local_valid <= 1'b0;
     end else begin
-      local_valid <= (local_state == LOCAL_SEND) | release_emit;
+      local_valid <= release_emit;
     end
   end
 
-  always_ff @(posedge clk) begin
-    local_result.kind    <= release_emit ? RES_RELEASED : RES_READOUT;
-    local_result.ray     <= release_emit ? command_ray : local_ray;
-    local_result.cookie  <= release_emit ? command_cookie : local_cookie;
-    local_result.payload <= release_emit ? 43'd0 : {9'd0, readout_word, readout_record[32 * readout_word +: 32]};
-  end
+  gated_register #(.WIDTH(18)) u_release_command (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (release_emit),
+      .d       ({command_ray, command_cookie}),
+      .q       ({release_result_ray, release_result_cookie})
+  );
+
+  assign local_result.kind    = RES_RELEASED;
+  assign local_result.ray     = release_result_ray;
+  assign local_result.cookie  = release_result_cookie;
+  assign local_result.payload = 43'd0;
 
   // Classify a returning tag
   function automatic logic [1:0] line_class(input logic [7:0] tag);
@@ -353,20 +381,40 @@ module cmd_if
   assign response_count_next = response_count + 2'(transfer) - 2'(head_leave);
 
   for (genvar i = 0; i < 2; i++) begin : g_response
-    gated_register #(.WIDTH(520)) u_entry (
+    gated_register #(.WIDTH(8 + LOW_BITS)) u_entry (
         .clk     (clk),
         .scan_en (scan_en),
         .enable  (transfer && response_write == 1'(i)),
-        .d       ({l1_rsp_tag, l1_rsp_data}),
+        .d       ({l1_rsp_tag, l1_rsp_data[LOW_BITS-1:0]}),
         .q       ({response_tag[i], response_data[i]})
     );
   end
+
+  // Keep the bits above the triangle fields once, for the last line taken. Only a
+  // micromap fill reads them, and a fill leaves as soon as it reaches the head. While
+  // it waits behind another line both entries are full, so no line lands over them.
+  gated_register #(.WIDTH(512 - LOW_BITS)) u_response_high (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (transfer),
+      .d       (l1_rsp_data[511:LOW_BITS]),
+      .q       (response_high)
+  );
 
   // Steer the oldest line to its unit
   assign head_tag     = response_tag[response_read];
   assign head_data    = response_data[response_read];
   assign head_class   = line_class(head_tag);
   assign head_entry   = tag_entry[head_tag[4:0]];
+
+  // Rebuild the test fields. Only a triangle of a ray not forced opaque holds a park entry.
+  always_comb begin
+    head_info.ray           = head_entry.ray;
+    head_info.flags         = head_entry.flags;
+    head_info.cookie        = head_entry.cookie;
+    head_info.park_reserved = (head_entry.kind == LINE_TRIANGLE) & ~head_entry.flags.force_opaque;
+    head_info.park_index    = head_entry.park_index;
+  end
   assign second_class = line_class(response_tag[~response_read]);
 
   always_comb begin
@@ -382,12 +430,12 @@ module cmd_if
 
   assign node_push          = head_leave & (head_class == LINE_NODE);
   assign node_push_line     = head_data[$bits(node_line_t)-1:0];
-  assign node_push_info     = head_entry.info;
+  assign node_push_info     = head_info;
   assign triangle_push      = head_leave & (head_class == LINE_TRIANGLE);
   assign triangle_push_line = head_data[$bits(tri_line_t)-1:0];
-  assign triangle_push_info = head_entry.info;
+  assign triangle_push_info = head_info;
   assign fill_valid         = head_leave & (head_class == LINE_FILL);
-  assign fill_data          = head_data;
+  assign fill_data          = {response_high, head_data};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -458,6 +506,7 @@ module cmd_if
 
   // Check that results and tags are reserved before use
   assert property (@(posedge clk) disable iff (rst) !(transfer && response_count == 2'd2));
-  assert property (@(posedge clk) disable iff (rst) !(result_free < 6'(result_reserve)));
+  assert property (@(posedge clk) disable iff (rst) !(fill_valid && response_count == 2'd2));
+  assert property (@(posedge clk) disable iff (rst) !(result_reserve && result_free == '0));
 
 endmodule

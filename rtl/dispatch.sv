@@ -66,10 +66,10 @@ module dispatch
   logic [1:0]      node_count_next;
   logic            node_pop;
 
-  // node job
+  // node job, held at the head of the queue
+  logic            node_head_busy;
   logic            node_job_valid;
   logic            node_job_capture;
-  node_entry_t     node_job_entry;
   node_ray_t       node_job_ray;
   node_ray_t       node_capture_ray;
 
@@ -91,7 +91,7 @@ module dispatch
 
   // Queue node lines in arrival order
   assign node_free = 2'(NODE_DEPTH) - node_count;
-  assign node_pop  = node_read;
+  assign node_pop  = node_job_valid & node_ready;
 
   always_comb begin
     node_count_next = node_count + 2'(node_push) - 2'(node_pop);
@@ -129,17 +129,25 @@ module dispatch
     );
   end
 
-  // Read a node's ray state on an even slot when the job register frees in time
-  assign node_read     = ~odd_cycle & (node_count != 2'd0) & (~node_job_valid | node_ready);
-  assign node_read_ray = node_entry[0].info.ray;
+  // Read the next node's ray state on an even slot. The head entry stays in the queue
+  // as the job's line until the box unit takes it, so the next read is of the second
+  // entry when the job leaves in the same cycle.
+  assign node_read     = ~odd_cycle & (node_head_busy ? node_pop & (node_count >= 2'd2) : (node_count != 2'd0));
+  assign node_read_ray = node_head_busy ? node_entry[1].info.ray : node_entry[0].info.ray;
 
-  // Hold the job's line from the read, and its ray state from the next cycle
+  // Take the job's ray state in the cycle after the read
   always_ff @(posedge clk) begin
     if (rst) begin
+      node_head_busy   <= 1'b0;
       node_job_valid   <= 1'b0;
       node_job_capture <= 1'b0;
     end else begin
       node_job_capture <= node_read;
+      if (node_read) begin
+        node_head_busy <= 1'b1;
+      end else if (node_pop) begin
+        node_head_busy <= 1'b0;
+      end
       if (node_job_capture) begin
         node_job_valid <= 1'b1;
       end else if (node_ready) begin
@@ -147,14 +155,6 @@ module dispatch
       end
     end
   end
-
-  gated_register #(.WIDTH($bits(node_entry_t))) u_node_job_entry (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .enable  (node_read),
-      .d       (node_entry[0]),
-      .q       (node_job_entry)
-  );
 
   // Clear the winding-swap bit from tmin
   always_comb begin
@@ -173,7 +173,7 @@ module dispatch
   );
 
   assign node_valid = node_job_valid;
-  assign node_job   = '{info: node_job_entry.info, ray: node_job_ray, line: node_job_entry.line};
+  assign node_job   = '{info: node_entry[0].info, ray: node_job_ray, line: node_entry[0].line};
 
   // Hand the buffered triangle over and refill the buffer in the same edge
   assign triangle_take        = triangle_ray_valid & tri_ready;
@@ -193,8 +193,11 @@ module dispatch
   end
 
   // Accept a triangle line at the port only when it can enter the buffer within two cycles.
-  // The intersector takes one job every 6 cycles, so a ready job is taken by then.
-  assign triangle_accept = ~load_starved & (~triangle_valid | (triangle_ray_valid & (since_take >= 3'd3)));
+  // The intersector takes one job every 6 cycles, and a buffered job whose ray-state read
+  // is granted is ready two cycles later, so it is taken by then. Waiting for the ray
+  // state itself would let every following line arrive late and cost a slot in ten.
+  assign triangle_accept = ~load_starved
+                         & (~triangle_valid | ((triangle_ray_valid | triangle_read_done) & (since_take >= 3'd3)));
 
   // Read the ray state on the next free odd slot
   assign triangle_read     = triangle_valid & ~triangle_read_done & ~triangle_ray_valid;
@@ -277,7 +280,8 @@ module dispatch
     end
   end
 
-  // Tell the micromap decoder of every buffered line with a micromap
+  // Tell the micromap decoder of every buffered line with a micromap. The buffer
+  // cannot load again in the next cycle, because its job has not been read yet.
   always_ff @(posedge clk) begin
     if (rst) begin
       prefetch_valid <= 1'b0;
@@ -286,16 +290,11 @@ module dispatch
     end
   end
 
-  gated_register #(.WIDTH($bits(omm_desc_t))) u_prefetch_desc (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .enable  (triangle_load),
-      .d       (triangle_push_line.omm),
-      .q       (prefetch_desc)
-  );
+  assign prefetch_desc = triangle_entry.line.omm;
 
   // Check that every node line finds space
   assert property (@(posedge clk) disable iff (rst) !(node_push && node_count == 2'(NODE_DEPTH) && !node_pop));
   assert property (@(posedge clk) disable iff (rst) !(triangle_push && !triangle_buffer_free));
+  assert property (@(posedge clk) disable iff (rst) !(prefetch_valid && triangle_load));
 
 endmodule

@@ -2,7 +2,9 @@
 
 module ray_loader
   import salon_pkg::*;
-(
+#(
+    parameter int FREE_WIDTH = 6
+) (
     input  logic         clk,
     input  logic         rst,
     input  logic         scan_en,
@@ -11,20 +13,21 @@ module ray_loader
     output logic         shd_ray_ready,
     input  logic [287:0] shd_ray_data,
 
-    input  logic [5:0]   result_free,
+    input  logic [FREE_WIDTH-1:0] result_free,
     output logic         result_reserve,
+    output logic         result_waiting,
 
     output logic         load_valid,
     input  logic         load_ready,
     output logic [31:0]  load_divisor,
     output logic [31:0]  load_mult_x,
     output logic [31:0]  load_mult_y,
-    output logic [1:0]   load_tag,
+    output logic [2:0]   load_tag,
     input  logic         load_done,
     input  logic [31:0]  load_quotient,
     input  logic [31:0]  load_product_x,
     input  logic [31:0]  load_product_y,
-    input  logic [1:0]   load_done_tag,
+    input  logic [2:0]   load_done_tag,
 
     output logic         load_write,
     output logic [7:0]   load_write_ray,
@@ -43,67 +46,70 @@ module ray_loader
 );
 
   localparam int RAY_INTERVAL = 15;
+  localparam int ENTRIES = 2;
 
   typedef enum logic [2:0] {
-    LOAD_IDLE,
-    LOAD_CLASSIFY,
-    LOAD_CHECK,
-    LOAD_DIVIDE,
-    LOAD_WRITE,
-    LOAD_RESULT
-  } load_state_t;
+    ENTRY_EMPTY,
+    ENTRY_FILLED,
+    ENTRY_ISSUE,
+    ENTRY_COLLECT,
+    ENTRY_WRITE,
+    ENTRY_REPORT
+  } entry_state_t;
 
-  load_state_t  state;
-  logic         take_clk;
-  logic         classify_clk;
-  logic         check_clk;
-  logic         done_clk;
+  typedef struct packed {
+    logic [7:0]       slot;
+    logic [2:0][31:0] origin;
+    logic [2:0][31:0] direction;
+    logic [31:0]      tmin;
+    logic [31:0]      tmax;
+    logic [9:0]       cookie;
+    logic             reserved_set;
+  } ray_t;
 
   // port
-  logic         port_hold;
-  logic [3:0]   interval;
-  logic         ray_valid;
-  logic         ray_take;
-  logic [287:0] ray_data;
+  logic         ready_reg;
+  logic         transfer;
+  logic [3:0]   spacing;
+  logic         fill_entry;
+  logic         fill_free_next;
+  ray_t         port_ray;
 
-  // ray fields
-  logic [7:0]   slot;
-  logic [2:0][31:0] origin_in;
-  logic [2:0][31:0] direction_in;
-  logic [31:0]  tmin_in;
-  logic [31:0]  tmax_in;
-  logic [9:0]   cookie;
-  logic [13:0]  reserved_in;
-  logic [9:0]   ray_cookie;
+  // entries
+  entry_state_t state [ENTRIES];
+  ray_t         ray [ENTRIES];
+  logic [2:0]   reason [ENTRIES];
+  logic [1:0]   kz [ENTRIES];
+  logic         swap [ENTRIES];
+  logic [1:0]   done_count [ENTRIES];
+  logic [2:0][31:0] reciprocal [ENTRIES];
+  logic [31:0]  shear_x [ENTRIES];
+  logic [31:0]  shear_y [ENTRIES];
 
-  // classified ray
-  logic [2:0][31:0] origin;
-  logic [2:0][31:0] direction;
-  logic [31:0]  tmin;
-  logic [31:0]  tmax;
+  // check and issue
+  logic         issue_entry;
+  logic [1:0]   issue_axis;
+  ray_t         head;
+  logic         check;
+  logic [2:0]   check_reason;
+  logic [1:0]   check_kz;
+  logic         check_swap;
   logic [5:0]   component_bad;
   logic [2:0]   direction_zero;
   logic         tmin_nan;
   logic         tmin_negative;
   logic         tmax_nan;
   logic         tmin_above_tmax;
-  logic         reserved_set;
+  logic         issue;
+  logic         issue_last;
+  logic [1:0]   head_kx;
+  logic [1:0]   head_ky;
 
-  // checked ray
-  logic [2:0]   reason;
-  logic [1:0]   kz;
-  logic [1:0]   kx;
-  logic [1:0]   ky;
-  logic         swap;
-  logic [1:0]   kz_next;
-  logic [2:0][31:0] divisor;
-
-  // divider
-  logic [1:0]   issue_axis;
-  logic [1:0]   done_count;
-  logic [2:0][31:0] reciprocal;
-  logic [31:0]  shear_x;
-  logic [31:0]  shear_y;
+  // write and report
+  logic         retire_entry;
+  logic         retire;
+  logic         done_entry;
+  logic [1:0]   done_axis;
 
   // Read a subnormal as zero of the same sign
   function automatic logic [31:0] flush(input logic [31:0] value);
@@ -113,224 +119,255 @@ module ray_loader
     end
   endfunction
 
-  // Take rays through a skid buffer, at most one every 15 cycles
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      interval <= 4'd0;
-    end else if (shd_ray_valid && shd_ray_ready) begin
-      interval <= 4'(RAY_INTERVAL - 1);
-    end else if (interval != 4'd0) begin
-      interval <= interval - 4'd1;
-    end
-  end
+  function automatic logic [1:0] axis_after(input logic [1:0] axis);
+    axis_after = (axis == 2'd2) ? 2'd0 : axis + 2'd1;
+  endfunction
 
-  assign port_hold = (shd_ray_valid & shd_ray_ready) | (interval > 4'd1);
+  function automatic logic [1:0] axis_before(input logic [1:0] axis);
+    axis_before = (axis == 2'd0) ? 2'd2 : axis - 2'd1;
+  endfunction
 
-  skid_buffer #(.WIDTH(288)) u_ray (
-      .clk       (clk),
-      .rst       (rst),
-      .scan_en   (scan_en),
-      .in_valid  (shd_ray_valid),
-      .in_ready  (shd_ray_ready),
-      .in_data   (shd_ray_data),
-      .hold      (port_hold),
-      .out_valid (ray_valid),
-      .out_ready (ray_take),
-      .out_data  (ray_data)
-  );
+  // Take a ray at most once every 15 cycles, into the next entry once it is free
+  assign shd_ray_ready = ready_reg & ~rst;
+  assign transfer      = shd_ray_valid & shd_ray_ready;
 
-  // Reserve the result slot as the ray is taken
-  assign ray_take       = ray_valid & (state == LOAD_IDLE) & (result_free >= 6'd5);
-  assign result_reserve = ray_take;
-
-  assign slot         = ray_data[7:0];
-  assign origin_in    = ray_data[103:8];
-  assign direction_in = ray_data[199:104];
-  assign tmin_in      = ray_data[231:200];
-  assign tmax_in      = ray_data[263:232];
-  assign cookie       = ray_data[273:264];
-  assign reserved_in  = ray_data[287:274];
+  assign fill_free_next = (state[fill_entry] == ENTRY_EMPTY) | (retire & (retire_entry == fill_entry));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= LOAD_IDLE;
+      spacing    <= 4'd0;
+      ready_reg  <= 1'b0;
+      fill_entry <= 1'b0;
     end else begin
-      case (state)
-        LOAD_IDLE: begin
-          if (ray_take) begin
-            state <= LOAD_CLASSIFY;
-          end
-        end
-        LOAD_CLASSIFY: begin
-          state <= LOAD_CHECK;
-        end
-        LOAD_CHECK: begin
-          state <= (reason != 3'd0) ? LOAD_RESULT : LOAD_DIVIDE;
-        end
-        LOAD_DIVIDE: begin
-          if (load_done && done_count == 2'd2) begin
-            state <= LOAD_WRITE;
-          end
-        end
-        LOAD_WRITE: begin
-          if (load_write_grant) begin
-            state <= LOAD_RESULT;
-          end
-        end
-        LOAD_RESULT: begin
-          if (result_ready) begin
-            state <= LOAD_IDLE;
-          end
-        end
-        default: begin
-          state <= LOAD_IDLE;
-        end
-      endcase
+      if (transfer) begin
+        spacing <= 4'(RAY_INTERVAL - 1);
+      end else if (spacing != 4'd0) begin
+        spacing <= spacing - 4'd1;
+      end
+      ready_reg <= ~transfer & (spacing <= 4'd1) & fill_free_next;
+      if (transfer) begin
+        fill_entry <= ~fill_entry;
+      end
     end
   end
 
-  // Gate the clocks of the staged registers
-  clock_gate u_take_gate (
-      .clk         (clk),
-      .enable      (ray_take),
-      .test_enable (scan_en),
-      .gated_clk   (take_clk)
-  );
-
-  clock_gate u_classify_gate (
-      .clk         (clk),
-      .enable      (state == LOAD_CLASSIFY),
-      .test_enable (scan_en),
-      .gated_clk   (classify_clk)
-  );
-
-  clock_gate u_check_gate (
-      .clk         (clk),
-      .enable      (state == LOAD_CHECK),
-      .test_enable (scan_en),
-      .gated_clk   (check_clk)
-  );
-
-  clock_gate u_done_gate (
-      .clk         (clk),
-      .enable      (load_done),
-      .test_enable (scan_en),
-      .gated_clk   (done_clk)
-  );
-
-  // Hold the ray's own fields, with subnormals flushed
-  always_ff @(posedge take_clk) begin
-    load_write_ray <= slot;
+  // Land the ray with subnormals flushed
+  always_comb begin
+    port_ray.slot = shd_ray_data[7:0];
     for (int a = 0; a < 3; a++) begin
-      origin[a]    <= flush(origin_in[a]);
-      direction[a] <= flush(direction_in[a]);
+      port_ray.origin[a]    = flush(shd_ray_data[8 + 32 * a +: 32]);
+      port_ray.direction[a] = flush(shd_ray_data[104 + 32 * a +: 32]);
     end
-    tmin         <= flush(tmin_in);
-    tmax         <= flush(tmax_in);
-    reserved_set <= (reserved_in != 14'd0);
-    ray_cookie   <= cookie;
+    port_ray.tmin         = flush(shd_ray_data[231:200]);
+    port_ray.tmax         = flush(shd_ray_data[263:232]);
+    port_ray.cookie       = shd_ray_data[273:264];
+    port_ray.reserved_set = shd_ray_data[287:274] != 14'd0;
   end
 
-  // Classify each component
-  always_ff @(posedge classify_clk) begin
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_ray
+    gated_register #(.WIDTH($bits(ray_t))) u_ray (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (transfer && fill_entry == 1'(e)),
+        .d       (port_ray),
+        .q       (ray[e])
+    );
+  end
+
+  // Check the oldest unchecked ray once its result slot is reserved. Commands leave
+  // the last free slot to a waiting ray, so the command stream cannot starve loads.
+  assign head           = ray[issue_entry];
+  assign result_waiting = state[issue_entry] == ENTRY_FILLED;
+  assign check          = result_waiting & (result_free != '0);
+  assign result_reserve = check;
+
+  always_comb begin
     for (int a = 0; a < 3; a++) begin
-      component_bad[a]     <= (origin[a][30:23] >= 8'd191);
-      component_bad[a + 3] <= (direction[a][30:23] >= 8'd191);
-      direction_zero[a]    <= (direction[a][30:0] == 31'd0);
+      component_bad[a]     = head.origin[a][30:23] >= 8'd191;
+      component_bad[a + 3] = head.direction[a][30:23] >= 8'd191;
+      direction_zero[a]    = head.direction[a][30:0] == 31'd0;
     end
-    tmin_nan        <= (tmin[30:23] == 8'hFF) & (tmin[22:0] != 23'd0);
-    tmax_nan        <= (tmax[30:23] == 8'hFF) & (tmax[22:0] != 23'd0);
-    tmin_negative   <= tmin[31] & (tmin[30:0] != 31'd0);
-    tmin_above_tmax <= tmax[31] ? (tmax[30:0] != 31'd0) | (tmin[30:0] != 31'd0) : (tmin[30:0] > tmax[30:0]);
-    if (direction[1][30:0] > direction[0][30:0]) begin
-      kz_next <= (direction[2][30:0] > direction[1][30:0]) ? 2'd2 : 2'd1;
-    end else begin
-      kz_next <= (direction[2][30:0] > direction[0][30:0]) ? 2'd2 : 2'd0;
-    end
+    tmin_nan        = (head.tmin[30:23] == 8'hFF) & (head.tmin[22:0] != 23'd0);
+    tmax_nan        = (head.tmax[30:23] == 8'hFF) & (head.tmax[22:0] != 23'd0);
+    tmin_negative   = head.tmin[31] & (head.tmin[30:0] != 31'd0);
+    tmin_above_tmax = head.tmax[31] ? (head.tmax[30:0] != 31'd0) | (head.tmin[30:0] != 31'd0)
+                                    : (head.tmin[30:0] > head.tmax[30:0]);
   end
 
-  // Choose the axis order and the lowest failing reason
-  always_ff @(posedge check_clk) begin
+  // Pick the lowest failing reason
+  always_comb begin
     if (component_bad != 6'd0) begin
-      reason <= 3'd1;
+      check_reason = 3'd1;
     end else if (direction_zero == 3'b111) begin
-      reason <= 3'd2;
+      check_reason = 3'd2;
     end else if (tmin_nan || tmin_negative || tmax_nan || tmin_above_tmax) begin
-      reason <= 3'd3;
-    end else if (reserved_set) begin
-      reason <= 3'd4;
+      check_reason = 3'd3;
+    end else if (head.reserved_set) begin
+      check_reason = 3'd4;
     end else begin
-      reason <= 3'd0;
-    end
-    kz   <= kz_next;
-    swap <= direction[kz_next][31];
-    if (direction[kz_next][31]) begin
-      kx <= (kz_next == 2'd0) ? 2'd2 : kz_next - 2'd1;
-      ky <= (kz_next == 2'd2) ? 2'd0 : kz_next + 2'd1;
-    end else begin
-      kx <= (kz_next == 2'd2) ? 2'd0 : kz_next + 2'd1;
-      ky <= (kz_next == 2'd0) ? 2'd2 : kz_next - 2'd1;
-    end
-    for (int a = 0; a < 3; a++) begin
-      divisor[a] <= direction_zero[a] ? {direction[a][31], 31'h1F800000} : direction[a];
+      check_reason = 3'd0;
     end
   end
 
-  // Issue the three divider operations, axis by axis
+  // Choose the major axis, the lowest one on a tie
+  always_comb begin
+    if (head.direction[1][30:0] > head.direction[0][30:0]) begin
+      check_kz = (head.direction[2][30:0] > head.direction[1][30:0]) ? 2'd2 : 2'd1;
+    end else begin
+      check_kz = (head.direction[2][30:0] > head.direction[0][30:0]) ? 2'd2 : 2'd0;
+    end
+    check_swap = head.direction[check_kz][31];
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_check
+    gated_register #(.WIDTH(6)) u_check (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (check && issue_entry == 1'(e)),
+        .d       ({check_reason, check_kz, check_swap}),
+        .q       ({reason[e], kz[e], swap[e]})
+    );
+  end
+
+  // Issue the three divider operations of the checked ray, axis by axis
+  assign load_valid = state[issue_entry] == ENTRY_ISSUE;
+  assign issue      = load_valid & load_ready;
+  assign issue_last = issue & (issue_axis == 2'd2);
+
   always_ff @(posedge clk) begin
-    if (state != LOAD_DIVIDE) begin
-      issue_axis <= 2'd0;
-      done_count <= 2'd0;
+    if (rst) begin
+      issue_entry <= 1'b0;
+      issue_axis  <= 2'd0;
     end else begin
-      if (load_valid && load_ready) begin
-        issue_axis <= issue_axis + 2'd1;
+      if (issue) begin
+        issue_axis <= issue_last ? 2'd0 : issue_axis + 2'd1;
       end
-      if (load_done) begin
-        done_count <= done_count + 2'd1;
+      if (issue_last || (check && check_reason != 3'd0)) begin
+        issue_entry <= ~issue_entry;
       end
     end
   end
 
-  assign load_valid   = (state == LOAD_DIVIDE) & (issue_axis != 2'd3);
-  assign load_divisor = divisor[issue_axis];
-  assign load_tag     = issue_axis;
-  assign load_mult_x  = (issue_axis == kz) ? direction[kx] : 32'd0;
-  assign load_mult_y  = (issue_axis == kz) ? direction[ky] : 32'd0;
+  // Replace a zero component by 2^-64 of its sign
+  assign head_kx      = swap[issue_entry] ? axis_before(kz[issue_entry]) : axis_after(kz[issue_entry]);
+  assign head_ky      = swap[issue_entry] ? axis_after(kz[issue_entry]) : axis_before(kz[issue_entry]);
+  assign load_divisor = (head.direction[issue_axis][30:0] == 31'd0) ? {head.direction[issue_axis][31], 31'h1F800000}
+                                                                    : head.direction[issue_axis];
+  assign load_tag     = {issue_entry, issue_axis};
+  assign load_mult_x  = (issue_axis == kz[issue_entry]) ? head.direction[head_kx] : 32'd0;
+  assign load_mult_y  = (issue_axis == kz[issue_entry]) ? head.direction[head_ky] : 32'd0;
 
   // Collect reciprocals and the shear constants of the kz axis
-  always_ff @(posedge done_clk) begin
-    reciprocal[load_done_tag] <= load_quotient;
-    if (load_done_tag == kz) begin
-      shear_x <= load_product_x;
-      shear_y <= load_product_y;
+  assign done_entry = load_done_tag[2];
+  assign done_axis  = load_done_tag[1:0];
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_collect
+    for (genvar a = 0; a < 3; a++) begin : g_axis
+      gated_register #(.WIDTH(32)) u_reciprocal (
+          .clk     (clk),
+          .scan_en (scan_en),
+          .enable  (load_done && done_entry == 1'(e) && done_axis == 2'(a)),
+          .d       (load_quotient),
+          .q       (reciprocal[e][a])
+      );
+    end
+
+    gated_register #(.WIDTH(64)) u_shear (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (load_done && done_entry == 1'(e) && done_axis == kz[e]),
+        .d       ({load_product_y, load_product_x}),
+        .q       ({shear_y[e], shear_x[e]})
+    );
+  end
+
+  // Step each entry through check, issue, collection, write and report
+  assign retire = (state[retire_entry] == ENTRY_REPORT) & result_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        state[e]      <= ENTRY_EMPTY;
+        done_count[e] <= 2'd0;
+      end
+      retire_entry <= 1'b0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        case (state[e])
+          ENTRY_EMPTY: begin
+            if (transfer && fill_entry == 1'(e)) begin
+              state[e] <= ENTRY_FILLED;
+            end
+          end
+          ENTRY_FILLED: begin
+            done_count[e] <= 2'd0;
+            if (check && issue_entry == 1'(e)) begin
+              state[e] <= (check_reason != 3'd0) ? ENTRY_REPORT : ENTRY_ISSUE;
+            end
+          end
+          ENTRY_ISSUE: begin
+            if (issue_last && issue_entry == 1'(e)) begin
+              state[e] <= ENTRY_COLLECT;
+            end
+          end
+          ENTRY_COLLECT: begin
+            if (load_done && done_entry == 1'(e) && done_count[e] == 2'd2) begin
+              state[e] <= ENTRY_WRITE;
+            end
+          end
+          ENTRY_WRITE: begin
+            if (load_write_grant && retire_entry == 1'(e)) begin
+              state[e] <= ENTRY_REPORT;
+            end
+          end
+          ENTRY_REPORT: begin
+            if (retire && retire_entry == 1'(e)) begin
+              state[e] <= ENTRY_EMPTY;
+            end
+          end
+          default: begin
+            state[e] <= ENTRY_EMPTY;
+          end
+        endcase
+        if (load_done && done_entry == 1'(e)) begin
+          done_count[e] <= done_count[e] + 2'd1;
+        end
+      end
+      if (retire) begin
+        retire_entry <= ~retire_entry;
+      end
     end
   end
 
-  // Pack kz and the winding swap into bits that are constant by range
-  assign load_write    = (state == LOAD_WRITE);
-  assign load_org_word = {swap, tmin[30:0], origin};
-  assign load_dir_word = {shear_x[31], kz[0], shear_x[29:0], direction};
-  assign load_rcp_word = {shear_y[31], kz[1], shear_y[29:0], reciprocal};
-  assign load_rec_word = {32'd0, 32'd0, 32'hFFFFFFFF, tmax};
+  // Write the oldest ray's state. Pack kz and the winding swap into bits that are constant by range.
+  assign load_write     = state[retire_entry] == ENTRY_WRITE;
+  assign load_write_ray = ray[retire_entry].slot;
+  assign load_org_word  = {swap[retire_entry], ray[retire_entry].tmin[30:0], ray[retire_entry].origin};
+  assign load_dir_word  = {shear_x[retire_entry][31], kz[retire_entry][0], shear_x[retire_entry][29:0],
+                           ray[retire_entry].direction};
+  assign load_rcp_word  = {shear_y[retire_entry][31], kz[retire_entry][1], shear_y[retire_entry][29:0],
+                           reciprocal[retire_entry]};
+  assign load_rec_word  = {32'd0, 32'd0, 32'hFFFFFFFF, ray[retire_entry].tmax};
 
   // Report the load after the write, or the rejection without one
-  assign result_valid   = (state == LOAD_RESULT);
-  assign result.kind    = (reason == 3'd0) ? RES_LOADED : RES_REJECTED;
-  assign result.ray     = load_write_ray;
-  assign result.cookie  = ray_cookie;
-  assign result.payload = {40'd0, reason};
+  assign result_valid   = state[retire_entry] == ENTRY_REPORT;
+  assign result.kind    = (reason[retire_entry] == 3'd0) ? RES_LOADED : RES_REJECTED;
+  assign result.ray     = ray[retire_entry].slot;
+  assign result.cookie  = ray[retire_entry].cookie;
+  assign result.payload = {40'd0, reason[retire_entry]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count_loaded   <= 1'b0;
       count_rejected <= 1'b0;
     end else begin
-      count_loaded   <= result_valid & result_ready & (reason == 3'd0);
-      count_rejected <= result_valid & result_ready & (reason != 3'd0);
+      count_loaded   <= retire & (reason[retire_entry] == 3'd0);
+      count_rejected <= retire & (reason[retire_entry] != 3'd0);
     end
   end
 
-  // Check the divider returns no more than three results a ray
-  assert property (@(posedge clk) disable iff (rst) !(load_done && state != LOAD_DIVIDE));
+  // Check that divider results only arrive for rays that wait for them
+  assert property (@(posedge clk) disable iff (rst)
+      !(load_done && state[done_entry] != ENTRY_ISSUE && state[done_entry] != ENTRY_COLLECT));
 
 endmodule

@@ -6,6 +6,7 @@ module ray_state (
     input  logic         scan_en,
 
     output logic         odd_cycle,
+    output logic         commit_slot,
 
     input  logic         node_read,
     input  logic [7:0]   node_read_ray,
@@ -39,6 +40,7 @@ module ray_state (
   logic         commit_write;
   logic         load_grant;
   logic         node_grant;
+  logic         triangle_turn;
 
   logic         org_ce;
   logic         dir_ce;
@@ -58,6 +60,18 @@ module ray_state (
       odd_cycle <= ~odd_cycle;
     end
   end
+
+  // Hand the next odd slot to a triangle read that has lost one to a commit, so a
+  // run of any-hit accepts cannot hold triangle reads back.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      triangle_turn <= 1'b0;
+    end else if (odd_cycle) begin
+      triangle_turn <= triangle_read & rec_write;
+    end
+  end
+
+  assign commit_slot = odd_cycle & ~(triangle_turn & triangle_read);
 
   // Grant odd slots by priority: commit, triangle, readout, load
   assign node_grant          = ~odd_cycle & node_read;
@@ -135,7 +149,7 @@ module ray_state (
   );
 
   // Check the slot rules
-  assert property (@(posedge clk) disable iff (rst) !(rec_write && !odd_cycle));
+  assert property (@(posedge clk) disable iff (rst) !(rec_write && !commit_slot));
   assert property (@(posedge clk) disable iff (rst) !(node_read && odd_cycle));
 
 endmodule

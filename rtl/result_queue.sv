@@ -2,14 +2,17 @@
 
 module result_queue
   import salon_pkg::*;
-(
+#(
+    parameter int DEPTH = 32,
+    parameter int FREE_WIDTH = $clog2(DEPTH + 1)
+) (
     input  logic         clk,
     input  logic         rst,
     input  logic         scan_en,
 
-    input  logic [2:0]   reserve_command,
+    input  logic         reserve_command,
     input  logic         reserve_loader,
-    output logic [5:0]   free,
+    output logic [FREE_WIDTH-1:0] free,
 
     input  logic         node_valid,
     input  result_t      node_result,
@@ -20,27 +23,35 @@ module result_queue
     input  logic         loader_valid,
     output logic         loader_ready,
     input  result_t      loader_result,
-    output logic         loader_pending,
+
+    input  logic         readout_valid,
+    output logic         readout_ready,
+    input  result_t      readout_result,
 
     output logic         trv_res_valid,
     input  logic         trv_res_ready,
     output logic [63:0]  trv_res_data
 );
 
-  localparam int DEPTH = 32;
-  localparam int STORED_PAYLOAD = 34;
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+
+  // Node results carry the widest queued payload. Readout words bypass the queue.
+  localparam int STORED_PAYLOAD = 12;
   localparam int STORED_WIDTH = 3 + 8 + 10 + STORED_PAYLOAD;
 
   typedef logic [STORED_WIDTH-1:0] stored_t;
+  typedef logic [POINTER_WIDTH-1:0] pointer_t;
 
   stored_t      entry [DEPTH];
   stored_t      entry_next [DEPTH];
   logic [DEPTH-1:0] entry_load;
-  logic [4:0]   write_pointer;
-  logic [4:0]   read_pointer;
-  logic [5:0]   count;
-  logic [5:0]   count_next;
+  pointer_t     write_pointer;
+  pointer_t     read_pointer;
+  logic [FREE_WIDTH-1:0] count;
+  logic [FREE_WIDTH-1:0] count_next;
   logic [1:0]   write_count;
+  logic         queue_valid;
+  logic         readout_send;
   logic         pop;
   logic         output_ready;
   logic         hold_valid;
@@ -50,18 +61,28 @@ module result_queue
   result_t      shared_result;
   logic [2:0]   lane_valid;
   stored_t      lane_data [3];
-  logic [4:0]   lane_pointer [3];
+  pointer_t     lane_pointer [3];
   result_t      head;
+  result_t      port_result;
 
-  // Drop the payload bits that no result uses
+  // Drop the payload bits that no queued result uses
   function automatic stored_t pack(input result_t value);
     pack = {value.kind, value.ray, value.cookie, value.payload[STORED_PAYLOAD-1:0]};
   endfunction
 
+  // Advance a pointer around a queue of any depth
+  function automatic pointer_t step(input pointer_t pointer, input logic [1:0] amount);
+    logic [POINTER_WIDTH:0] sum;
+    sum = {1'b0, pointer} + (POINTER_WIDTH + 1)'(amount);
+    if (sum >= (POINTER_WIDTH + 1)'(DEPTH)) begin
+      sum = sum - (POINTER_WIDTH + 1)'(DEPTH);
+    end
+    step = sum[POINTER_WIDTH-1:0];
+  endfunction
+
   // Hold a loader result until the shared lane is idle
-  assign loader_ready   = ~hold_valid & ~rst;
-  assign loader_pending = hold_valid;
-  assign hold_write     = hold_valid & ~local_valid;
+  assign loader_ready = ~hold_valid & ~rst;
+  assign hold_write   = hold_valid & ~local_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -84,16 +105,16 @@ module result_queue
   assign shared_valid  = local_valid | hold_valid;
   assign shared_result = local_valid ? local_result : hold_result;
 
-  // Write up to three results a cycle in lane order
-  assign lane_valid   = {shared_valid, triangle_valid, node_valid};
-  assign lane_data[0] = pack(node_result);
-  assign lane_data[1] = pack(triangle_result);
+  // Write up to three results a cycle in lane order, triangles first for their latency bound
+  assign lane_valid   = {shared_valid, node_valid, triangle_valid};
+  assign lane_data[0] = pack(triangle_result);
+  assign lane_data[1] = pack(node_result);
   assign lane_data[2] = pack(shared_result);
 
   always_comb begin
     lane_pointer[0] = write_pointer;
-    lane_pointer[1] = write_pointer + 5'(lane_valid[0]);
-    lane_pointer[2] = write_pointer + 5'(lane_valid[0]) + 5'(lane_valid[1]);
+    lane_pointer[1] = step(write_pointer, {1'b0, lane_valid[0]});
+    lane_pointer[2] = step(write_pointer, 2'(lane_valid[0]) + 2'(lane_valid[1]));
     write_count     = 2'(lane_valid[0]) + 2'(lane_valid[1]) + 2'(lane_valid[2]);
   end
 
@@ -102,7 +123,7 @@ module result_queue
       entry_next[e] = '0;
       entry_load[e] = 1'b0;
       for (int lane = 0; lane < 3; lane++) begin
-        if (lane_valid[lane] && lane_pointer[lane] == 5'(e)) begin
+        if (lane_valid[lane] && lane_pointer[lane] == pointer_t'(e)) begin
           entry_next[e] = entry_next[e] | lane_data[lane];
           entry_load[e] = 1'b1;
         end
@@ -120,18 +141,21 @@ module result_queue
     );
   end
 
-  // Move the oldest result to the port
-  assign pop        = (count != 6'd0) & output_ready;
-  assign count_next = count + 6'(write_count) - 6'(pop);
+  // Start a readout when the queue is empty, then send its four words back to back
+  assign queue_valid   = count != '0;
+  assign readout_send  = readout_valid & (~queue_valid | (readout_result.payload[33:32] != 2'd0));
+  assign readout_ready = output_ready & readout_send & ~rst;
+  assign pop           = queue_valid & output_ready & ~readout_send;
+  assign count_next    = count + FREE_WIDTH'(write_count) - FREE_WIDTH'(pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= 5'd0;
-      read_pointer  <= 5'd0;
-      count         <= 6'd0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
     end else begin
-      write_pointer <= write_pointer + 5'(write_count);
-      read_pointer  <= read_pointer + 5'(pop);
+      write_pointer <= step(write_pointer, write_count);
+      read_pointer  <= step(read_pointer, {1'b0, pop});
       count         <= count_next;
     end
   end
@@ -139,15 +163,16 @@ module result_queue
   assign head.kind    = entry[read_pointer][STORED_WIDTH-1 -: 3];
   assign head.ray     = entry[read_pointer][STORED_WIDTH-4 -: 8];
   assign head.cookie  = entry[read_pointer][STORED_WIDTH-12 -: 10];
-  assign head.payload = {9'd0, entry[read_pointer][STORED_PAYLOAD-1:0]};
+  assign head.payload = {(43 - STORED_PAYLOAD)'(0), entry[read_pointer][STORED_PAYLOAD-1:0]};
+  assign port_result  = readout_send ? readout_result : head;
 
   skid_buffer #(.WIDTH(64)) u_port (
       .clk       (clk),
       .rst       (rst),
       .scan_en   (scan_en),
-      .in_valid  (count != 6'd0),
+      .in_valid  (queue_valid | readout_send),
       .in_ready  (output_ready),
-      .in_data   (head),
+      .in_data   (port_result),
       .hold      (1'b0),
       .out_valid (trv_res_valid),
       .out_ready (trv_res_ready),
@@ -157,14 +182,14 @@ module result_queue
   // Free a reserved slot as its result leaves the queue
   always_ff @(posedge clk) begin
     if (rst) begin
-      free <= 6'(DEPTH);
+      free <= FREE_WIDTH'(DEPTH);
     end else begin
-      free <= free - 6'(reserve_command) - 6'(reserve_loader) + 6'(pop);
+      free <= free - FREE_WIDTH'(reserve_command) - FREE_WIDTH'(reserve_loader) + FREE_WIDTH'(pop);
     end
   end
 
   // Check that reservations keep the queue from overflowing
-  assert property (@(posedge clk) disable iff (rst) count_next <= 6'(DEPTH));
-  assert property (@(posedge clk) disable iff (rst) count + 6'(free) <= 6'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst) count_next <= FREE_WIDTH'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst) count + free <= FREE_WIDTH'(DEPTH));
 
 endmodule

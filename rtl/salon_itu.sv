@@ -53,6 +53,9 @@ module salon_itu
     output logic [16:0]  scan_out
 );
 
+  localparam int RESULT_DEPTH = 32;
+  localparam int RESULT_FREE_WIDTH = $clog2(RESULT_DEPTH + 1);
+
   // resets and epoch
   logic         rst_n_sync;
   logic         presetn_sync;
@@ -67,12 +70,15 @@ module salon_itu
   logic         invalidate_busy;
 
   // commands and lines
-  logic [5:0]   result_free;
-  logic [2:0]   reserve_command;
+  logic [RESULT_FREE_WIDTH-1:0] result_free;
+  logic         reserve_command;
   logic         reserve_loader;
-  logic         loader_pending;
+  logic         loader_waiting;
   logic         local_valid;
   result_t      local_result;
+  logic         readout_valid;
+  logic         readout_ready;
+  result_t      readout_result;
   logic         park_free;
   logic [4:0]   park_free_index;
   logic         park_reserve;
@@ -96,6 +102,7 @@ module salon_itu
 
   // ray state
   logic         odd_cycle;
+  logic         commit_slot;
   logic         node_read;
   logic [7:0]   node_read_ray;
   logic         triangle_read;
@@ -122,12 +129,12 @@ module salon_itu
   logic [31:0]  load_divisor;
   logic [31:0]  load_mult_x;
   logic [31:0]  load_mult_y;
-  logic [1:0]   load_tag;
+  logic [2:0]   load_tag;
   logic         load_done;
   logic [31:0]  load_quotient;
   logic [31:0]  load_product_x;
   logic [31:0]  load_product_y;
-  logic [1:0]   load_done_tag;
+  logic [2:0]   load_done_tag;
   logic         load_starved;
   logic         loader_valid;
   logic         loader_ready;
@@ -213,7 +220,7 @@ module salon_itu
   // Scan chains are stitched after placement
   assign scan_out = '0;
 
-  cmd_if u_cmd_if (
+  cmd_if #(.FREE_WIDTH(RESULT_FREE_WIDTH)) u_cmd_if (
       .clk                  (clk),
       .rst                  (rst),
       .scan_en              (scan_en),
@@ -230,9 +237,12 @@ module salon_itu
       .l1_rsp_data          (l1_rsp_data),
       .result_free          (result_free),
       .result_reserve       (reserve_command),
-      .loader_pending       (loader_pending),
+      .loader_waiting       (loader_waiting),
       .local_valid          (local_valid),
       .local_result         (local_result),
+      .readout_valid        (readout_valid),
+      .readout_ready        (readout_ready),
+      .readout_result       (readout_result),
       .park_free            (park_free),
       .park_free_index      (park_free_index),
       .park_reserve         (park_reserve),
@@ -301,6 +311,7 @@ module salon_itu
       .rst                 (rst),
       .scan_en             (scan_en),
       .odd_cycle           (odd_cycle),
+      .commit_slot         (commit_slot),
       .node_read           (node_read),
       .node_read_ray       (node_read_ray),
       .rec_write           (rec_write),
@@ -325,7 +336,7 @@ module salon_itu
       .rec_rdata           (rec_rdata)
   );
 
-  ray_loader u_ray_loader (
+  ray_loader #(.FREE_WIDTH(RESULT_FREE_WIDTH)) u_ray_loader (
       .clk              (clk),
       .rst              (rst),
       .scan_en          (scan_en),
@@ -334,6 +345,7 @@ module salon_itu
       .shd_ray_data     (shd_ray_data),
       .result_free      (result_free),
       .result_reserve   (reserve_loader),
+      .result_waiting   (loader_waiting),
       .load_valid       (load_valid),
       .load_ready       (load_ready),
       .load_divisor     (load_divisor),
@@ -359,7 +371,7 @@ module salon_itu
       .count_rejected   (count_rejected)
   );
 
-  fp_divider #(.TAG_WIDTH(2)) u_fp_divider (
+  fp_divider #(.TAG_WIDTH(3)) u_fp_divider (
       .clk            (clk),
       .rst            (rst),
       .scan_en        (scan_en),
@@ -435,7 +447,7 @@ module salon_itu
       .omm_lookup_v       (omm_lookup_v),
       .omm_lookup_done    (omm_lookup_done),
       .omm_lookup_state   (omm_lookup_state),
-      .commit_slot        (odd_cycle),
+      .commit_slot        (commit_slot),
       .rec_write          (rec_write),
       .rec_write_ray      (rec_write_ray),
       .rec_write_data     (rec_write_data),
@@ -494,7 +506,7 @@ module salon_itu
   assign box_result.cookie  = box_info.cookie;
   assign box_result.payload = {31'd0, box_order, box_mask};
 
-  result_queue u_result_queue (
+  result_queue #(.DEPTH(RESULT_DEPTH)) u_result_queue (
       .clk             (clk),
       .rst             (rst),
       .scan_en         (scan_en),
@@ -510,7 +522,9 @@ module salon_itu
       .loader_valid    (loader_valid),
       .loader_ready    (loader_ready),
       .loader_result   (loader_result),
-      .loader_pending  (loader_pending),
+      .readout_valid   (readout_valid),
+      .readout_ready   (readout_ready),
+      .readout_result  (readout_result),
       .trv_res_valid   (trv_res_valid),
       .trv_res_ready   (trv_res_ready),
       .trv_res_data    (trv_res_data)

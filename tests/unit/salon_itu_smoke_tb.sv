@@ -59,6 +59,8 @@ module salon_itu_smoke_tb #(
   logic         command_taken = 1'b0;
   int           burst_triangles = 0;
   int           last_ray_cycle = -1;
+  int           worst_ray_gap = 0;
+  logic         timing_rays = 1'b0;
 
   // burst measurements
   int           triangle_lines [$];
@@ -225,6 +227,9 @@ module salon_itu_smoke_tb #(
       if (last_ray_cycle >= 0 && cycle - last_ray_cycle < 15) begin
         $display("FAIL: rays taken %0d cycles apart", cycle - last_ray_cycle);
         errors++;
+      end
+      if (timing_rays && last_ray_cycle >= 0 && cycle - last_ray_cycle > worst_ray_gap) begin
+        worst_ray_gap = cycle - last_ray_cycle;
       end
       last_ray_cycle = cycle;
     end
@@ -406,11 +411,18 @@ module salon_itu_smoke_tb #(
     $display("Ray loads");
     send_ray(8'd3, {32'hBF800000, 32'h3E800000, 32'h3E800000}, {32'h3F800000, 32'h0, 32'h0},
              32'h80000000, 32'h42C80000, 10'h003, 14'd0);
+    timing_rays = 1'b1;
     send_ray(8'd5, '0, {32'h3F800000, 32'h0, 32'h0}, 32'h0, 32'h3F800000, 10'h005, 14'h0001);
     send_ray(8'd6, {32'h0, 32'h7FC00000, 32'h0}, {32'h3F800000, 32'h0, 32'h0}, 32'h0, 32'h3F800000,
              10'h006, 14'd0);
     send_ray(8'd7, '0, {32'h80000000, 32'h00000001, 32'h0}, 32'h0, 32'h3F800000, 10'h007, 14'd0);
     send_ray(8'd8, '0, {32'h3F800000, 32'h0, 32'h0}, 32'h40000000, 32'h3F800000, 10'h008, 14'd0);
+    timing_rays = 1'b0;
+    $display("  rays taken at most %0d cycles apart", worst_ray_gap);
+    if (worst_ray_gap != 15) begin
+      $display("FAIL: back-to-back rays were taken %0d cycles apart, expected 15", worst_ray_gap);
+      errors++;
+    end
     wait_result(RES_REJECTED, 10'h005, "reserved bits", found, seen);
     expect_payload(found, seen, 43'd4, "reserved bits");
     wait_result(RES_REJECTED, 10'h006, "NaN origin", found, seen);
@@ -434,6 +446,12 @@ module salon_itu_smoke_tb #(
 
     $display("Readout after the hit");
     expect_readout(8'd3, 10'h032, {32'h3E800000, 32'h3F000000, 32'h00001234, 32'h3F800000});
+
+    $display("Rejected ray into a loaded slot");
+    send_ray(8'd3, '0, '0, 32'h0, 32'h3F800000, 10'h009, 14'd0);
+    wait_result(RES_REJECTED, 10'h009, "zero direction", found, seen);
+    expect_payload(found, seen, 43'd2, "zero direction");
+    expect_readout(8'd3, 10'h035, {32'h3E800000, 32'h3F000000, 32'h00001234, 32'h3F800000});
 
     $display("Stale L1 response");
     @(negedge clk);
@@ -463,6 +481,7 @@ module salon_itu_smoke_tb #(
     for (int i = 0; i < BURST; i++) begin
       if (burst_triangle(i)) begin
         wait_result(RES_TRIANGLE, 10'(10'h100 + i), $sformatf("burst %0d triangle", i), found, seen);
+        expect_payload(found, seen, (i == 1) ? 43'd1 : 43'd2, "burst triangle");
       end else begin
         wait_result(RES_NODE, 10'(10'h100 + i), $sformatf("burst %0d node", i), found, seen);
       end
@@ -487,10 +506,10 @@ module salon_itu_smoke_tb #(
     $display("Counters");
     apb_expect(12'h010, 32'd1, 1'b0);
     apb_expect(12'h018, 32'd2, 1'b0);
-    apb_expect(12'h01C, 32'd4, 1'b0);
+    apb_expect(12'h01C, 32'd5, 1'b0);
     apb_expect(12'h020, 32'(1 + BURST - burst_triangles), 1'b0);
     apb_expect(12'h024, 32'(1 + burst_triangles), 1'b0);
-    apb_expect(12'h028, 32'd1, 1'b0);
+    apb_expect(12'h028, 32'd2, 1'b0);
     apb_write(12'h01C, 32'd0);
     apb_expect(12'h01C, 32'd0, 1'b0);
 
