@@ -132,9 +132,11 @@ A node or triangle command allocates one of 32 request tags and sends the line
 request to the L1. A triangle command for a ray that is not forced opaque also
 reserves an any-hit entry before its request is sent, so a command waits in
 the command port while all 32 entries are reserved. Each command gives exactly
-one result, except a readout, which gives four. The block accepts a command
-only when space for its results is reserved in the result queue, so results
-never stall the pipelines behind them.
+one result, except a readout, which gives four. The block accepts a node,
+triangle or release command only when space for its result is reserved in the
+result queue, so results never stall the pipelines behind them. A readout
+waits until the result queue is empty and then sends its four words back to
+back.
 
 A readout returns the ray's hit record as it stands when the command is
 executed. The traversal unit must wait for the results of all tests of a ray

@@ -255,12 +255,18 @@ Inside the block every unit runs on ``clk`` and resets synchronously on
   misses, micromap states and any-hit responses. A micromap lookup answers
   exactly 3 cycles after it is asked. ``commit_slot`` is high in the cycles in
   which ``u_hit_rec`` is free for a commit, and a commit compares, writes the
-  record and drives ``fwd_*`` in one such cycle. Every holder of a closest t for
+  record and drives ``fwd_*`` in one such cycle. ``commit_slot`` is high on odd
+  cycles, except when a triangle read lost the previous odd cycle to a commit,
+  so commits and triangle reads alternate when both wait. Every holder of a closest t for
   an in-flight test lowers it to ``fwd_t`` when ``fwd_ray`` matches, in the same
   edge. ``hit_commit`` gives at most one result a cycle.
 - The result queue always takes a result, because ``cmd_if`` and the ray loader
   reserve space for every result before they accept the command or ray that
-  will give it.
+  will give it. A ray that waits keeps the last free result slot from new
+  commands.
+- The ray loader holds two rays. One is checked and issues its three divider
+  operations while the other collects its results and is written, so a ray is
+  taken every 15 cycles while the divider has no hits to do.
 - ``omm_decode`` is told of every accepted triangle line with a micromap
   (``prefetch_*``). When the micromap is neither cached nor being filled and
   its line buffer is free, it asks ``cmd_if`` for a fill, and it always takes
