@@ -136,7 +136,7 @@ stored at load.
    Where an operand is infinite or NaN, the IEEE rules for the two products and
    the difference apply.
 4. The test misses when any of U, V and W is NaN, or when one of them is below
-   zero and another above zero.
+   zero and another above zero. A zero of either sign is neither.
 5. ``det = (U (+) V) (+) W``. The test misses when det is zero or NaN. A
    triangle with det below zero is back-facing, and one with det above zero is
    front-facing, and the ray's cull flags remove them.
@@ -144,7 +144,8 @@ stored at load.
    is NaN.
 7. With tc the ray's closest t, the interval test passes when det is above zero,
    ``T >= tmin (*) det`` and ``T <= tc (*) det``, or when det is below zero,
-   ``T <= tmin (*) det`` and ``T >= tc (*) det``.
+   ``T <= tmin (*) det`` and ``T >= tc (*) det``. A comparison with a NaN
+   bound fails (tmin of zero with an infinite det, for example).
 8. A passing candidate is divided: ``q = rne(1 / det)``, ``t = T (*) q``,
    ``u = U (*) q`` and ``v = V (*) q``. So u is the weight of vertex A and v
    that of vertex B, and an edge function that is exactly zero can give a

@@ -1,0 +1,72 @@
+// Shared edge-function unit
+
+module tri_edge (
+    input  logic        clk,
+    input  logic [31:0] a,
+    input  logic [31:0] b,
+    input  logic [31:0] c,
+    input  logic [31:0] d,
+    output logic [31:0] result
+);
+
+  logic [109:0] first_partial;
+  logic [109:0] second_partial;
+  logic [121:0] products;
+  logic [117:0] aligned;
+  logic [128:0] summed;
+
+  logic [109:0] stage9_edge_first_partial;
+  logic [109:0] stage9_edge_second_partial;
+  logic [121:0] stage10_edge_products;
+  logic [117:0] stage11_edge_aligned;
+  logic [128:0] stage12_edge_summed;
+
+  // form a * b and c * d exactly
+  fp32_mul_operands u_first (
+      .a(a),
+      .b(b),
+      .partial(first_partial)
+  );
+
+  fp32_mul_operands u_second (
+      .a(c),
+      .b(d),
+      .partial(second_partial)
+  );
+
+  fp32_edge_products u_products (
+      .first_partial(stage9_edge_first_partial),
+      .second_partial(stage9_edge_second_partial),
+      .products(products)
+  );
+
+  // subtract with one rounding
+  fp32_edge_align u_align (
+      .products(stage10_edge_products),
+      .aligned(aligned)
+  );
+
+  fp32_sum #(.WIDTH(48), .EXPONENT_OFFSET(-12'sd126)) u_sum (
+      .aligned(stage11_edge_aligned),
+      .summed(summed)
+  );
+
+  fp32_round #(.WIDTH(48)) u_round (
+      .summed(stage12_edge_summed),
+      .result(result)
+  );
+
+  always_ff @(posedge clk) begin
+    stage9_edge_first_partial <= first_partial;
+    stage9_edge_second_partial <= second_partial;
+    stage10_edge_products <= products;
+    stage11_edge_aligned <= aligned;
+  end
+
+  // keep the repeated leading-zero counts apart for the shifter slices
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stage12_edge_summed <= summed;
+  end
+
+endmodule
