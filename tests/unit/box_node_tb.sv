@@ -147,7 +147,8 @@ module box_node_tb
     real   box_interval_limit;
 
     if (!$value$plusargs("vectors=%s", path)) begin
-      path = "box_vectors.hex";
+      $display("FAIL: no vector file given, use +vectors=<path>");
+      $fatal(1);
     end
     file = $fopen(path, "r");
     if (file == 0) begin

@@ -386,10 +386,13 @@ module fp_divider_tb;
     int    load_index;
 
     if (!$value$plusargs("vectors=%s", vector_path)) begin
-      vector_path = "build/divider/vectors.hex";
+      $fatal(1, "no vector file given, use +vectors=<path>");
     end
+
+    // The full sweep takes minutes, so it runs only with +exhaustive. The default
+    // step of 61 is coprime with the 252 exponents, so every exponent is still swept.
     if (!$value$plusargs("sweep_step=%d", sweep_step)) begin
-      sweep_step = 1;
+      sweep_step = $test$plusargs("exhaustive") ? 1 : 61;
     end
     corrupt_expectation = $test$plusargs("corrupt_expectation");
     read_vectors(vector_path);

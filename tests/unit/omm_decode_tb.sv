@@ -1105,7 +1105,7 @@ module omm_decode_tb;
     if ($value$plusargs("vectors=%s", vector_path)) begin
       test_vectors(vector_path);
     end else begin
-      $display("note: no +vectors file given, reference cross-check not run");
+      fail("no vector file given, use +vectors=<path>");
     end
     drain();
     step(10);

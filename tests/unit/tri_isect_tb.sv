@@ -143,7 +143,8 @@ module tri_isect_tb;
   initial begin
     string path;
     if (!$value$plusargs("vectors=%s", path)) begin
-      path = "build/tri/tri_vectors.hex";
+      $display("FAIL: no vector file given, use +vectors=<path>");
+      $fatal(1);
     end
     load(path);
     if (vectors.size() == 0) begin
