@@ -241,6 +241,7 @@ def expect_word(command):
     else:
         word |= command.t << 96 | command.u << 128 | command.v << 160 | command.prim << 192
     word |= (command.delay & 0xFFFF) << 224
+    word |= (getattr(command, "answer_after", -1) + 1) << 240
     return word
 
 
@@ -459,6 +460,52 @@ def case_triangle():
     case.triangle(ray_slot, flat, condition=LOADED)
     case.readout(ray_slot)
 
+    # special values on a few reused slots, each released after its readout
+    spare_slots = list(range(slot, slot + 8))
+    slot += 8
+    spare_tests = []
+
+    def spare_test(origin, direction, line, tmin=0.0, tmax=float("inf")):
+        ray_slot = spare_slots[len(spare_tests) % len(spare_slots)]
+        case.load(ray_slot, origin, direction, tmin, tmax)
+        command = case.triangle(ray_slot, line, m.FLAG_FORCE_OPAQUE, condition=LOADED)
+        case.readout(ray_slot)
+        case.release(ray_slot)
+        spare_tests.append(command)
+        return command
+
+    # zero times infinity in the shear and in T
+    # A vertex z of 3e38 sheared by Sz = 2 overflows. With the ray on the opposite edge,
+    # whose edge function is exactly zero, T is 0 * inf = NaN and the test misses. An
+    # infinite z with Sx = Sy = 0 is NaN in the shear instead, and a finite z hits.
+    rim = [[f(0.0), f(-1.0), None], [f(-1.0), f(0.0), f(1.0)], [f(1.0), f(0.0), f(1.0)]]
+    for far_z, expect_hit in ((f(3e38), False), (INF, False), (f(1e30), True)):
+        for rotation in range(3):
+            for mirror in (False, True):
+                corners = [list(corner) for corner in rim]
+                corners[0][2] = far_z
+                if mirror:
+                    corners[1], corners[2] = corners[2], corners[1]
+                corners = corners[rotation:] + corners[:rotation]
+                line = case.line(m.make_triangle(corners, 210 + 6 * rotation + 2 * mirror))
+                command = spare_test([0.0, 0.0, 0.0], [0.0, 0.0, 0.5], line)
+                assert command.candidate == expect_hit, "zero times infinity case"
+
+    # T exactly at tmin * det or at tc * det passes, and one step past either misses
+    above = m.f32_value(f(4.0) + 1)
+    below = m.f32_value(f(4.0) - 1)
+    interval_tests = []
+    for tmin, tmax, expect_hit in ((4.0, 8.0, True), (1.0, 4.0, True), (4.0, 4.0, True), (above, 8.0, False),
+                                   (1.0, below, False)):
+        for direction in ([0.0, 0.0, 1.0], [0.0, 0.0, -1.0]):
+            plane = 4.0 * direction[2]
+            line = case.line(m.make_triangle([[f(-1.0), f(-1.0), f(plane)], [f(2.0), f(-1.0), f(plane)],
+                                              [f(-1.0), f(2.0), f(plane)]], 240 + len(interval_tests)))
+            command = spare_test([0.0, 0.0, 0.0], direction, line, tmin, tmax)
+            interval_tests.append((command, expect_hit))
+    for command, expect_hit in interval_tests:
+        assert command.pass_high == expect_hit, "interval edge case"
+
     # closest-hit update with bypass: t = 5 commits, t = 6 must not
     for order in ((5.0, 6.0), (9.0, 7.0, 5.0), (5.0, 6.0, 4.0, 7.0, 3.0)):
         origin = [0.0, 0.0, 0.0]
@@ -568,6 +615,43 @@ def case_anyhit():
                           delay=rng.randrange(1, 300))
         case.readout(ray)
         case.release(ray)
+
+    # younger candidates of one ray in entries past the tenth, behind rays that hold the rest
+    # Entries are taken lowest first, so the blockers decide which entry each candidate gets
+    # and how many older entries of its ray every response must step past.
+    for blockers in (7, 8, 6, 9):
+        case.quiet()
+        blocker_slots = list(range(100, 100 + blockers))
+        for blocker in blocker_slots:
+            case.load(blocker, origin, direction)
+            line = hit_line(case, 16 * blocker + blockers, origin, direction, rng.uniform(5.0, 30.0), opaque=0)
+            case.triangle(blocker, line, condition=LOADED, accept=False, delay=500)
+        case.load(110, origin, direction)
+        for k, t in enumerate(sorted(distinct_ts(rng, 5, 2.0, 40.0), reverse=True)):
+            line = hit_line(case, 100 * blockers + k, origin, direction, t, opaque=0)
+            case.triangle(110, line, condition=LOADED if k == 0 else NOW, accept=k % 2 == 1,
+                          delay=rng.randrange(2, 12))
+        case.readout(110)
+        case.release(110)
+        for blocker in blocker_slots:
+            case.readout(blocker)
+            case.release(blocker)
+
+    # a release completes while another ray's request waits for it
+    # The shader holds the other ray's response until the release result is back, so a
+    # release that waited for any ray but its own would never finish.
+    for opaque in (1, 0):
+        case.quiet()
+        case.load(120, origin, direction)
+        line = hit_line(case, 1700 + opaque, origin, direction, 9.0, opaque=0)
+        waiting = case.triangle(120, line, condition=LOADED, accept=True, delay=5)
+        case.load(121, origin, direction)
+        line = hit_line(case, 1710 + opaque, origin, direction, 6.0, opaque=opaque)
+        case.triangle(121, line, condition=LOADED, accept=True, delay=5)
+        released = case.release(121)
+        waiting.answer_after = released.index
+        case.readout(120)
+        case.release(120)
     case.counters(["TRIANGLES", "COMMITS", "AHIT_REQUESTS", "AHIT_DROPS"])
     case.write()
 
@@ -579,12 +663,13 @@ def case_park():
     origin = [0.0, 0.0, 0.0]
 
     # 32 rays park a candidate each behind a slow shader
+    parked = []
     for ray in range(32):
         direction = [rng.uniform(-0.3, 0.3), rng.uniform(-0.3, 0.3), 1.0]
         case.load(ray, origin, direction)
         ray_origin, ray_direction = ray_floats(case, ray)
         line = hit_line(case, 5000 + ray, ray_origin, ray_direction, rng.uniform(2, 20), opaque=0)
-        case.triangle(ray, line, condition=LOADED, accept=ray % 2 == 0, delay=2500 + 10 * ray)
+        parked.append(case.triangle(ray, line, condition=LOADED, accept=ray % 2 == 0, delay=2500 + 10 * ray))
     case.op(OP_WAIT_REQUESTS, 32)
 
     # opaque hits of other rays keep committing, with nodes mixed in
@@ -598,7 +683,13 @@ def case_park():
             node = case.line(random_node(rng, ray_origin, ray_direction, t))
             case.node(ray, node)
         case.readout(ray)
-        case.release(ray)
+        released = case.release(ray)
+        # Hold most parked responses until the first release of another ray is back, because
+        # a release must never wait for entries of other rays. The first four are answered
+        # freely, since the parked candidates hold every result slot until then.
+        if ray == 32:
+            for command in parked[4:]:
+                command.answer_after = released.index
 
     # a triangle command that must wait for a free entry
     case.load(100, origin, [0.0, 0.0, 1.0])
@@ -710,8 +801,84 @@ def case_micromap():
     case.quiet()
     case.apb_write(REG_CTRL, 1)
     case.sim.omm_enable = True
+
+    # every subtriangle of run-length micromaps whose state changes every few states
+    # The variant differs only in the last run of each word, so a run that spills over
+    # earlier states is seen in one of the two.
+    case.quiet()
+    case.l1_mode(20, 60, reorder=1)
+    states = changing_runs(rng, 4)
+    variant = list(states)
+    for last in (127, 255):
+        first = last
+        while first > 0 and states[first - 1] == states[last]:
+            first -= 1
+        variant[first:last + 1] = [2] * (last + 1 - first)
+    small = changing_runs(rng, 3)
+    sweeps = [(states, 4), (variant, 4), (small, 3)]
+    sweep_slots = list(range(100, 164))
+    routes = (m.ROUTE_TRANSPARENT, m.ROUTE_COMMIT, m.ROUTE_ANYHIT, m.ROUTE_ANYHIT)
+    for number, (sweep_states, level) in enumerate(sweeps):
+        address = case.omm_line(m.omm_encode_runs(sweep_states))
+        assert m.omm_decode(case.memory[address], level, 1) == sweep_states
+        omm_triangle(address, level, 1)
+        case.quiet()
+        case.wait(400)
+        for first in range(0, 4 ** level, len(sweep_slots)):
+            for ray_slot, index in zip(sweep_slots, range(first, first + len(sweep_slots))):
+                command = subtriangle_test(case, ray_slot, 30000 + 256 * number + index, address, level, index)
+                assert command.route == routes[sweep_states[index]]
+            for ray_slot in sweep_slots:
+                case.release(ray_slot)
     case.counters(["OMM_FILLS", "TRIANGLES", "COMMITS", "AHIT_REQUESTS"])
     case.write()
+
+
+def changing_runs(rng, level):
+    """Run-length states in runs of one to five, mostly 0 and 1, that fit in one line."""
+    count = 4 ** level
+    while True:
+        states = []
+        while len(states) < count:
+            choices = [s for s in (0, 0, 1, 1, 2) if not states or s != states[-1]]
+            states.extend([rng.choice(choices)] * rng.randrange(1, 6))
+        states = states[:count]
+        try:
+            m.omm_encode_runs(states)
+        except ValueError:
+            continue
+        return states
+
+
+def subtriangle_center(index, level):
+    """Barycentrics u and v at the center of one subtriangle."""
+    n = 1 << level
+    for j in range(n):
+        row = j * (2 * n - j)
+        offset = index - row
+        if 0 <= offset < 2 * (n - j) - 1:
+            i, inverted = divmod(offset, 2)
+            share = 2.0 / 3 if inverted else 1.0 / 3
+            return (i + share) / n, (j + share) / n
+    raise ValueError("no subtriangle %d at level %d" % (index, level))
+
+
+def subtriangle_test(case, slot, prim, omm_address, level, index):
+    """A micromap triangle that a fresh ray hits at the center of subtriangle index."""
+    rng = case.rng
+    u, v = subtriangle_center(index, level)
+    origin = [rng.uniform(-2, 2), rng.uniform(-2, 2), 0.0]
+    size = rng.uniform(0.5, 2.0)
+    depth = rng.uniform(2.0, 30.0)
+    mirror = rng.choice((1.0, -1.0))
+    corners = [(1 - u, -v), (-u, 1 - v), (-u, -v)]
+    vertices = [[f(origin[0] + mirror * size * x), f(origin[1] + size * y), f(depth)] for x, y in corners]
+    line = case.line(m.make_triangle(vertices, prim, rng.randrange(2), has_omm=1, level=level, omm_format=1,
+                                     omm_address=omm_address))
+    case.load(slot, origin, [0.0, 0.0, 1.0])
+    command = case.triangle(slot, line, condition=LOADED, omm_strict=True, delay=rng.randrange(2, 20))
+    assert m.omm_index(command.u, command.v, level) == index, "subtriangle %d" % index
+    return command
 
 
 def case_burst():

@@ -154,6 +154,24 @@ def test_triangle_hit_and_watertight():
     expect(m.tri_test(flat, state, m.F32_INF) is None, "zero determinant misses")
 
 
+def test_triangle_special_products():
+    state, record = unit_ray((0.0, 0.0, 0.0), (0.0, 0.0, 0.5))
+    expect(state.shear_x == 0 and state.shear_z == f(2.0), "zero shear constant")
+    rim = [[f(-1.0), f(0.0), f(1.0)], [f(1.0), f(0.0), f(1.0)]]
+    finite = m.make_triangle([[f(0.0), f(-1.0), f(1e30)]] + rim, 1)
+    overflow = m.make_triangle([[f(0.0), f(-1.0), f(3e38)]] + rim, 2)
+    infinite = m.make_triangle([[f(0.0), f(-1.0), m.F32_INF]] + rim, 3)
+    hit = m.tri_test(finite, state, record & 0xFFFFFFFF)
+    expect(hit is not None and hit[1] == 0 and hit[4] == f(2.0), "zero edge function with a far vertex hits")
+    expect(m.tri_test(overflow, state, m.F32_INF) is None, "zero times an overflowed Az is NaN")
+    expect(m.tri_test(infinite, state, m.F32_INF) is None, "zero shear times an infinite z is NaN")
+    state, _ = unit_ray((0.0, 0.0, 0.0), (0.0, 0.0, 1.0), 4.0, 4.0)
+    plane = m.make_triangle([[f(-1.0), f(-1.0), f(4.0)], [f(2.0), f(-1.0), f(4.0)],
+                             [f(-1.0), f(2.0), f(4.0)]], 4)
+    expect(m.tri_test(plane, state, f(4.0)) is not None, "T equal to both bounds passes")
+    expect(m.tri_test(plane, state, f(4.0) - 1) is None, "T one step above tc * det misses")
+
+
 def test_micromap_index_and_decode():
     for level in range(5):
         n = 1 << level

@@ -11,6 +11,7 @@ module salon_itu_tb;
   localparam int STALL_LIMIT = 20000;
   localparam int CYCLE_LIMIT = 400000;
   localparam int LATENCY_LIMIT = 64;
+  localparam int ANSWER_WAIT_LIMIT = 2000;
 
   // program opcodes
   localparam logic [7:0] OP_END            = 8'h00;
@@ -1137,8 +1138,17 @@ module salon_itu_tb;
   // Pick the next any-hit response: each ray answers in request order, rays in any order.
   function automatic bit response_ready(int slot);
     int id;
+    int after;
     id = anyhit_queue[slot][0];
     if (cycle < response_due[id]) return 1'b0;
+
+    // Hold a response until another command's result, which must not depend on it.
+    after = int'(expect_table[id][253:240]) - 1;
+    if (after >= 0 && !done[after] && !lost[after] && !response_stale[id]) begin
+      if (cycle < response_due[id] + ANSWER_WAIT_LIMIT) return 1'b0;
+      report_error($sformatf("command %0d (ray %0d) still has no result %0d cycles after the any-hit request of command %0d was due",
+                             after, command_slot(after), ANSWER_WAIT_LIMIT, id));
+    end
     if (response_stale[id] && expect_table[id][75] && cycle < response_due[id] + 3000) begin
       foreach (anyhit_queue[slot][i]) begin
         if (!response_stale[anyhit_queue[slot][i]]) return 1'b1;
