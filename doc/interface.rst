@@ -136,7 +136,10 @@ one result, except a readout, which gives four. The block accepts a node,
 triangle or release command only when space for its result is reserved in the
 result queue, so results never stall the pipelines behind them. A readout
 waits until the result queue is empty and then sends its four words back to
-back.
+back. A candidate that is parked for the any-hit shader gives its result slot
+back, and takes one again when its response arrives, so a full park never
+stops commands of other rays. A response, and each entry discarded by an end of
+search, waits until a slot is free. Opaque commits and misses never wait.
 
 A readout returns the ray's hit record as it stands when the command is
 executed. The traversal unit must wait for the results of all tests of a ray

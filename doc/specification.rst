@@ -264,7 +264,9 @@ Inside the block every unit runs on ``clk`` and resets synchronously on
 - The result queue always takes a result, because ``cmd_if`` and the ray loader
   reserve space for every result before they accept the command or ray that
   will give it. A ray that waits keeps the last free result slot from new
-  commands.
+  commands. A candidate that leaves for the any-hit park gives its slot back.
+  The park holds one slot while it has a response to match or an entry to
+  discard, and a freed slot goes to the park before new commands.
 - The ray loader holds two rays. One is checked and issues its three divider
   operations while the other collects its results and is written, so a ray is
   taken every 15 cycles while the divider has no hits to do.

@@ -54,6 +54,10 @@ module anyhit_park
     output logic [1:0]   result_outcome,
     output logic         result_end,
 
+    output logic         result_slot_request,
+    input  logic         result_slot_held,
+    output logic         result_slot_use,
+
     input  logic [7:0]   release_ray,
     output logic         release_busy,
 
@@ -202,6 +206,7 @@ module anyhit_park
 
   // discarded entries
   logic               discard_any;
+  logic               drain_ready;
   logic [ENTRIES-1:0] drain_select;
   logic               drain_go;
 
@@ -369,8 +374,9 @@ module anyhit_park
   end
 
   // Matching waits while the candidate queue can fill an entry, so that a
-  // fill never meets a change to the positions of the same ray.
-  assign match_go = response_valid && !apply_valid && !hold;
+  // fill never meets a change to the positions of the same ray. It also waits
+  // for a result slot, because a parked candidate gave its own slot back.
+  assign match_go = response_valid && !apply_valid && !hold && result_slot_held;
   assign match_found = answerable != '0;
   assign match_cancelled = (answerable & is_cancelled) != '0;
   assign match_drop = match_go && !match_found;
@@ -410,10 +416,15 @@ module anyhit_park
     end
   end
 
-  // drain discarded entries one a cycle
+  // drain discarded entries, each on a result slot of its own
   assign discard_any = is_discarded != '0;
   assign drain_select = is_discarded & (~is_discarded + 32'd1);
-  assign drain_go = !apply_valid && discard_any && result_take;
+  assign drain_ready = discard_any && result_slot_held && !match_go;
+  assign drain_go = !apply_valid && drain_ready && result_take;
+
+  // ask for a result slot while an entry can still give a result
+  assign result_slot_request = response_valid || (is_known != '0);
+  assign result_slot_use = (match_go && match_found) || drain_go;
 
   // read the apply, drain or send entry
   always_comb begin
@@ -458,7 +469,7 @@ module anyhit_park
   assign accept_end = apply_end;
 
   // ignored, cancelled and discarded outcomes
-  assign result_valid = apply_valid ? !apply_to_commit : discard_any;
+  assign result_valid = apply_valid ? !apply_to_commit : drain_ready;
   assign result_ray = read_ray;
   assign result_cookie = read_cookie;
   assign result_outcome = (apply_valid && !apply_cancelled) ? OUT_NOT_CLOSER : OUT_DISCARDED;

@@ -53,6 +53,11 @@ module hit_commit
     output logic         res_valid,
     output result_t      res,
 
+    output logic         result_slot_return,
+    output logic         result_slot_request,
+    input  logic         result_slot_held,
+    output logic         result_slot_use,
+
     output logic         count_commit,
     output logic         count_ahit_request,
     output logic         count_ahit_drop,
@@ -522,6 +527,9 @@ module hit_commit
       .result_cookie    (park_result_cookie),
       .result_outcome   (park_result_outcome),
       .result_end       (park_result_end),
+      .result_slot_request(result_slot_request),
+      .result_slot_held (result_slot_held),
+      .result_slot_use  (result_slot_use),
       .release_ray      (release_ray),
       .release_busy     (release_busy),
       .shd_ahit_valid   (shd_ahit_valid),
@@ -533,6 +541,15 @@ module hit_commit
       .count_request    (park_count_request),
       .count_drop       (park_count_drop)
   );
+
+  // give the command's result slot back as the candidate parks
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_slot_return <= 1'b0;
+    end else begin
+      result_slot_return <= exit_anyhit;
+    end
+  end
 
   // pick the result that can wait
   assign shared_push = exit_transparent || (park_result_valid && park_result_take);

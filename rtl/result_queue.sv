@@ -14,6 +14,11 @@ module result_queue
     input  logic         reserve_loader,
     output logic [FREE_WIDTH-1:0] free,
 
+    input  logic         park_slot_return,
+    input  logic         park_slot_request,
+    input  logic         park_slot_use,
+    output logic         park_slot,
+
     input  logic         node_valid,
     input  result_t      node_result,
     input  logic         triangle_valid,
@@ -64,6 +69,10 @@ module result_queue
   pointer_t     lane_pointer [3];
   result_t      head;
   result_t      port_result;
+  logic [FREE_WIDTH-1:0] free_left;
+  logic         slot_keep;
+  logic         slot_take;
+  logic         slot_give;
 
   // Drop the payload bits that no queued result uses
   function automatic stored_t pack(input result_t value);
@@ -179,17 +188,31 @@ module result_queue
       .out_data  (trv_res_data)
   );
 
-  // Free a reserved slot as its result leaves the queue
+  // Free a reserved slot as its result leaves the queue or its candidate parks
+  assign free_left = free - FREE_WIDTH'(reserve_command) - FREE_WIDTH'(reserve_loader) + FREE_WIDTH'(pop)
+                   + FREE_WIDTH'(park_slot_return);
+
+  // Keep one slot for the any-hit park while it asks for one. The slot is taken
+  // from what is left after this cycle's reservations, so the park gets a freed
+  // slot ahead of new commands and rays.
+  assign slot_keep = park_slot & ~park_slot_use;
+  assign slot_take = park_slot_request & ~slot_keep & (free_left != '0);
+  assign slot_give = slot_keep & ~park_slot_request;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      free <= FREE_WIDTH'(DEPTH);
+      free      <= FREE_WIDTH'(DEPTH);
+      park_slot <= 1'b0;
     end else begin
-      free <= free - FREE_WIDTH'(reserve_command) - FREE_WIDTH'(reserve_loader) + FREE_WIDTH'(pop);
+      free      <= free_left - FREE_WIDTH'(slot_take) + FREE_WIDTH'(slot_give);
+      park_slot <= (slot_keep & park_slot_request) | slot_take;
     end
   end
 
   // Check that reservations keep the queue from overflowing
   assert property (@(posedge clk) disable iff (rst) count_next <= FREE_WIDTH'(DEPTH));
-  assert property (@(posedge clk) disable iff (rst) count + free <= FREE_WIDTH'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst)
+                   (FREE_WIDTH + 1)'(count) + (FREE_WIDTH + 1)'(free) + (FREE_WIDTH + 1)'(park_slot) <= (FREE_WIDTH + 1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst) !(park_slot_use && !park_slot));
 
 endmodule

@@ -174,6 +174,10 @@ module salon_itu
   result_t      commit_result;
   logic         commit_ahit_valid;
   logic         commit_ahres_ready;
+  logic         park_slot_return;
+  logic         park_slot_request;
+  logic         park_slot_use;
+  logic         park_slot;
   logic         count_commit;
   logic         count_ahit_request;
   logic         count_ahit_drop;
@@ -467,6 +471,10 @@ module salon_itu
       .shd_ahres_data     (shd_ahres_data),
       .res_valid          (commit_valid),
       .res                (commit_result),
+      .result_slot_return (park_slot_return),
+      .result_slot_request(park_slot_request),
+      .result_slot_held   (park_slot),
+      .result_slot_use    (park_slot_use),
       .count_commit       (count_commit),
       .count_ahit_request (count_ahit_request),
       .count_ahit_drop    (count_ahit_drop),
@@ -507,27 +515,31 @@ module salon_itu
   assign box_result.payload = {31'd0, box_order, box_mask};
 
   result_queue #(.DEPTH(RESULT_DEPTH)) u_result_queue (
-      .clk             (clk),
-      .rst             (rst),
-      .scan_en         (scan_en),
-      .reserve_command (reserve_command),
-      .reserve_loader  (reserve_loader),
-      .free            (result_free),
-      .node_valid      (box_valid),
-      .node_result     (box_result),
-      .triangle_valid  (commit_valid),
-      .triangle_result (commit_result),
-      .local_valid     (local_valid),
-      .local_result    (local_result),
-      .loader_valid    (loader_valid),
-      .loader_ready    (loader_ready),
-      .loader_result   (loader_result),
-      .readout_valid   (readout_valid),
-      .readout_ready   (readout_ready),
-      .readout_result  (readout_result),
-      .trv_res_valid   (trv_res_valid),
-      .trv_res_ready   (trv_res_ready),
-      .trv_res_data    (trv_res_data)
+      .clk               (clk),
+      .rst               (rst),
+      .scan_en           (scan_en),
+      .reserve_command   (reserve_command),
+      .reserve_loader    (reserve_loader),
+      .free              (result_free),
+      .park_slot_return  (park_slot_return),
+      .park_slot_request (park_slot_request),
+      .park_slot_use     (park_slot_use),
+      .park_slot         (park_slot),
+      .node_valid        (box_valid),
+      .node_result       (box_result),
+      .triangle_valid    (commit_valid),
+      .triangle_result   (commit_result),
+      .local_valid       (local_valid),
+      .local_result      (local_result),
+      .loader_valid      (loader_valid),
+      .loader_ready      (loader_ready),
+      .loader_result     (loader_result),
+      .readout_valid     (readout_valid),
+      .readout_ready     (readout_ready),
+      .readout_result    (readout_result),
+      .trv_res_valid     (trv_res_valid),
+      .trv_res_ready     (trv_res_ready),
+      .trv_res_data      (trv_res_data)
   );
 
   apb_regs #(.BOX_LANES(BOX_LANES)) u_apb_regs (

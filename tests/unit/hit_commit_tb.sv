@@ -50,6 +50,10 @@ module hit_commit_tb;
   logic [12:0]  shd_ahres_data = '0;
   logic         res_valid;
   result_t      res;
+  logic         result_slot_return;
+  logic         result_slot_request;
+  logic         result_slot_held = 1'b0;
+  logic         result_slot_use;
   logic         count_commit;
   logic         count_ahit_request;
   logic         count_ahit_drop;
@@ -247,6 +251,38 @@ module hit_commit_tb;
               expected[cookie].ray, expected[cookie].outcome, expected[cookie].search_end, expected[cookie].anyhit));
         end
       end
+    end
+  end
+
+  // result queue model: hands the park one slot at a time while the pool
+  // lasts, -1 for no limit, and gets back the slot of every parked candidate
+  int slot_pool = -1;
+  int slots_returned = 0;
+  int slots_used = 0;
+
+  always @(posedge clk) begin
+    bit keep;
+    bit take;
+    if (rst) begin
+      result_slot_held <= 1'b0;
+    end else begin
+      if (result_slot_use && !result_slot_held) begin
+        fail("result slot used while none is held");
+      end
+      slots_returned = slots_returned + int'(result_slot_return);
+      slots_used = slots_used + int'(result_slot_use);
+      if (result_slot_return && slot_pool >= 0) begin
+        slot_pool = slot_pool + 1;
+      end
+      keep = result_slot_held && !result_slot_use;
+      take = result_slot_request && !keep && slot_pool != 0;
+      if (keep && !result_slot_request && slot_pool >= 0) begin
+        slot_pool = slot_pool + 1;
+      end
+      if (take && slot_pool > 0) begin
+        slot_pool = slot_pool - 1;
+      end
+      result_slot_held <= (keep && result_slot_request) || take;
     end
   end
 
@@ -703,6 +739,62 @@ module hit_commit_tb;
     end
     report("micromap states", mark);
 
+    // responses and discards wait for result slots
+    mark = errors;
+    requests_before = requests.size();
+    request_budget = 1;
+    release_ray = 8'd90;
+    expect_result(80, 90, OUT_COMMITTED, 1, 1);
+    expect_result(82, 90, OUT_DISCARDED, 0, 1);
+    expect_result(83, 90, OUT_DISCARDED, 0, 1);
+    expect_result(84, 91, OUT_COMMITTED, 0, 0);
+    candidate(80, 90, 9, NO_FLAGS, 0, 0, 0, 3);
+    candidate(81, 90, 8, NO_FLAGS, 0, 0, 0, 3);
+    candidate(82, 90, 7, NO_FLAGS, 0, 0, 0, 3);
+    candidate(83, 90, 6, NO_FLAGS, 0, 0, 0, 3);
+    wait_requests(requests_before + 1);
+    steps(10);
+    slot_pool = 0;
+    respond(90, 1, 1, epoch);
+    candidate(84, 91, 4, FORCE_OPAQUE, 0, 0, 0, 3);
+    steps(20);
+    if (!expected[80].seen || !expected[84].seen) begin
+      fail("a commit waited while no result slot was free");
+    end
+    if (expected[82].seen || expected[83].seen) begin
+      fail("a discarded entry drained without a result slot");
+    end
+    slot_pool = 1;
+    steps(20);
+    if (expected[82].seen == expected[83].seen) begin
+      fail("one free result slot did not drain exactly one discarded entry");
+    end
+    slot_pool = 1;
+    wait_results("discards on free slots");
+    if (result_slot_held || slot_pool != 0) begin
+      fail("park kept a result slot after draining its discards");
+    end
+    expect_result(81, 90, OUT_DISCARDED, 0, 1);
+    request_budget = -1;
+    wait_requests(requests_before + 2);
+    respond(90, 1, 0, epoch);
+    steps(20);
+    if (expected[81].seen) begin
+      fail("a response was applied without a result slot");
+    end
+    if (shd_ahres_ready) begin
+      fail("response port ready while a response waits for a slot");
+    end
+    slot_pool = 1;
+    wait_results("response on a free slot");
+    slot_pool = -1;
+    check_record(90, 9);
+    check_record(91, 4);
+    if (release_busy) begin
+      fail("ray 90 still parked after its last response");
+    end
+    report("responses and discards wait for result slots", mark);
+
     // a full park never holds back opaque commits of other rays
     mark = errors;
     requests_before = requests.size();
@@ -761,6 +853,17 @@ module hit_commit_tb;
       fail("park not empty after every response");
     end
     report("32 parked rays with opaque commits going on", mark);
+
+    // give every parked candidate exactly one result slot
+    mark = errors;
+    steps(4);
+    if (slots_used != slots_returned) begin
+      fail($sformatf("%0d result slots given back by parked candidates, %0d taken", slots_returned, slots_used));
+    end
+    if (result_slot_held) begin
+      fail("park holds a result slot while empty");
+    end
+    report("one result slot for each parked candidate", mark);
 
     // count events
     mark = errors;

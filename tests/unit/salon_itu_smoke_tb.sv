@@ -11,6 +11,10 @@ module salon_itu_smoke_tb #(
   localparam int TRIANGLE_WAIT_LIMIT = 8;
   localparam int WARM_UP = 4;
   localparam int NODE_INTERVAL = (4 + BOX_LANES - 1) / BOX_LANES;
+  localparam int PARKED_RAYS = 32;
+  localparam int OPAQUE_RAYS = 8;
+  localparam int PARKED_NODES = 40;
+  localparam int OPAQUE_LATENCY_LIMIT = 64;
 
   logic         clk = 1'b0;
   logic         pclk = 1'b0;
@@ -61,6 +65,10 @@ module salon_itu_smoke_tb #(
   int           last_ray_cycle = -1;
   int           worst_ray_gap = 0;
   logic         timing_rays = 1'b0;
+  logic         shader_silent = 1'b0;
+  int           triangle_line_cycle = 0;
+  int           commit_cycle = 0;
+  int           worst_opaque_latency = 0;
 
   // burst measurements
   int           triangle_lines [$];
@@ -151,6 +159,7 @@ module salon_itu_smoke_tb #(
       l1_rsp_valid <= 1'b0;
       if (l1_rsp_data[320]) begin
         triangle_lines.push_back(cycle);
+        triangle_line_cycle = cycle;
       end
     end
   end
@@ -191,7 +200,14 @@ module salon_itu_smoke_tb #(
     end
   end
 
-  // Accept every any-hit request 20 cycles later
+  // Note the cycle of each record write
+  always @(posedge clk) begin
+    if (dut.rec_write) begin
+      commit_cycle = cycle;
+    end
+  end
+
+  // Take every any-hit request and accept it, unless the shader is told to stay silent
   always @(posedge clk) begin
     if (shd_ahit_valid && shd_ahit_ready) begin
       ahit_pending.push_back(shd_ahit_data);
@@ -202,7 +218,7 @@ module salon_itu_smoke_tb #(
   end
 
   always @(negedge clk) begin
-    if (!shd_ahres_valid && ahit_pending.size() != 0) begin
+    if (!shd_ahres_valid && !shader_silent && ahit_pending.size() != 0) begin
       shd_ahres_valid <= 1'b1;
       shd_ahres_data  <= {ahit_pending[0][103], ahit_pending[0][71], ahit_pending[0][39], 1'b0, 1'b1,
                           ahit_pending[0][7:0]};
@@ -534,6 +550,67 @@ module salon_itu_smoke_tb #(
     repeat (3) @(negedge pclk);
     presetn = 1'b1;
     apb_expect(12'h004, 32'h00000001, 1'b0);
+
+    $display("Opaque hits while %0d rays wait for a silent shader", PARKED_RAYS);
+    for (int i = 0; i < PARKED_RAYS + OPAQUE_RAYS; i++) begin
+      send_ray(8'(10 + i), {32'hBF800000, 32'h3E800000, 32'h3E800000}, {32'h3F800000, 32'h0, 32'h0},
+               32'h0, 32'h42C80000, 10'(10'h300 + i), 14'd0);
+    end
+    for (int i = 0; i < PARKED_RAYS + OPAQUE_RAYS; i++) begin
+      wait_result(RES_LOADED, 10'(10'h300 + i), $sformatf("ray %0d loaded", 10 + i), found, seen);
+    end
+    shader_silent = 1'b1;
+    for (int i = 0; i < PARKED_RAYS; i++) begin
+      queue_command(CMD_TRIANGLE, 8'(10 + i), 4'b0010, 10'(10'h200 + i), 40'h200);
+    end
+    begin
+      int waited;
+      waited = 0;
+      while ((ahit_pending.size() < PARKED_RAYS || commands.size() != 0) && waited < TIMEOUT) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    $display("  %0d any-hit requests wait for the shader", ahit_pending.size());
+    if (ahit_pending.size() != PARKED_RAYS) begin
+      $display("FAIL: %0d any-hit requests sent, expected %0d", ahit_pending.size(), PARKED_RAYS);
+      errors++;
+    end
+    for (int i = 0; i < PARKED_NODES; i++) begin
+      queue_command(CMD_NODE, 8'(10 + PARKED_RAYS), 4'b0000, 10'(10'h280 + i), 40'h100);
+    end
+    for (int i = 0; i < PARKED_NODES; i++) begin
+      wait_result(RES_NODE, 10'(10'h280 + i), $sformatf("node %0d beside the park", i), found, seen);
+      expect_payload(found, seen, 43'hE41, "node beside the park");
+    end
+    for (int i = 0; i < OPAQUE_RAYS; i++) begin
+      send_command(CMD_TRIANGLE, 8'(10 + PARKED_RAYS + i), 4'b0001, 10'(10'h2C0 + i), 40'h200);
+      wait_result(RES_TRIANGLE, 10'(10'h2C0 + i), $sformatf("opaque hit of ray %0d", 10 + PARKED_RAYS + i),
+                  found, seen);
+      expect_payload(found, seen, 43'd1, "opaque hit beside the park");
+      if (seen && commit_cycle - triangle_line_cycle > worst_opaque_latency) begin
+        worst_opaque_latency = commit_cycle - triangle_line_cycle;
+      end
+    end
+    $display("  opaque hits committed at most %0d cycles after their lines", worst_opaque_latency);
+    if (worst_opaque_latency > OPAQUE_LATENCY_LIMIT) begin
+      $display("FAIL: opaque latency %0d cycles beside the park, limit %0d", worst_opaque_latency,
+               OPAQUE_LATENCY_LIMIT);
+      errors++;
+    end
+    if (shd_ahres_valid || ahit_pending.size() != PARKED_RAYS) begin
+      $display("FAIL: the shader answered while it was told to stay silent");
+      errors++;
+    end
+    shader_silent = 1'b0;
+    for (int i = 0; i < PARKED_RAYS; i++) begin
+      wait_result(RES_TRIANGLE, 10'(10'h200 + i), $sformatf("parked ray %0d", 10 + i), found, seen);
+      expect_payload(found, seen, 43'h9, "accepted any-hit candidate");
+    end
+    for (int i = 0; i < PARKED_RAYS; i++) begin
+      send_command(CMD_RELEASE, 8'(10 + i), 4'd0, 10'(10'h340 + i), 40'd0);
+      wait_result(RES_RELEASED, 10'(10'h340 + i), $sformatf("release of ray %0d", 10 + i), found, seen);
+    end
 
     repeat (20) @(posedge clk);
     if (results.size() != 0) begin

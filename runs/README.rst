@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Records of the runs named in the last column are in this folder.
+WNS and TNS are setup at SS and hold is at FF, in ps. Area is the
+synthesized or placed standard-cell area plus 7,174 um2 of macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-lanes1
+     - de5daf1
+     - synthesis, 137,796 cells
+     -
+     -
+     -
+     -
+     -
+     - 26,580
+     - ``synthesis.rst``
+   * - synth-lanes2
+     - 321ea9b
+     - synthesis, 161,074 cells
+     -
+     -
+     -
+     -
+     -
+     - 29,386
+     - ``synthesis.rst``
