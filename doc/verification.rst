@@ -27,11 +27,11 @@ Runs
    * - ``+test=box``
      - The conservative off-face case and its mirror, a ray lying on a box face with a zero direction component, axis-aligned rays from inside and outside a node, extreme node origins and exponents, random boxes checked bit-exactly and as a superset of the exact test
    * - ``+test=triangle``
-     - Shared edges and vertices, det zero, cull flags, NaN and infinite vertices, zero times infinity in the shear and in T, T exactly at the interval bounds, subnormal coordinates, the closest-hit update with its bypass, random traffic with several tests of one ray in flight
+     - Shared edges and vertices, det zero, cull flags, NaN and infinite vertices, zero times infinity in the shear and in T, T exactly at the interval bounds, a zero tmin or closest t against an infinite det, subnormal coordinates, the closest-hit update with its bypass, random traffic with several tests of one ray in flight
    * - ``+test=anyhit``
      - Two and three candidates of one ray answered out of order across rays, younger candidates in park entries past the tenth, end of search, a late response for a cancelled entry that must not touch the ray's next candidate, a release that must complete while another ray's response is held
    * - ``+test=park``
-     - 32 rays parked behind a slow shader while opaque hits of other rays commit within 64 cycles, a triangle command waiting for a free entry
+     - 32 rays parked behind a shader that holds every response until 64 other rays have finished their node, opaque triangle, readout and release commands. The shader then accepts half of the parked candidates and ignores the rest, and a triangle command waits for a free entry.
    * - ``+test=micromap``
      - Both formats at levels 0 to 4, every subtriangle of run-length micromaps whose states change within a cache word, codes that run past bit 511, a cold cache with a long L1 latency, invalidation after a micromap is rewritten, micromaps disabled
    * - ``+test=burst``
@@ -56,6 +56,13 @@ only node tests the mask is checked bit-exactly, and elsewhere it must lie
 between the masks for the ray's final and initial closest t. The committed
 triangle results of one ray must leave with strictly falling t, and the final
 readout must equal the model's closest hit, so the cases use distinct t values.
+
+The bench counts the any-hit requests that have no response yet. The other
+rays' commands in ``+test=park`` must be accepted and give their results while
+that count is 32, and every opaque hit among them is held to the latency
+bound. In every run, a line request for a triangle that may go to the shader
+is an error while the count is 32. The park run prints how long the park was
+full and what completed in that time.
 
 Figures
 -------

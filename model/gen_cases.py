@@ -242,6 +242,7 @@ def expect_word(command):
         word |= command.t << 96 | command.u << 128 | command.v << 160 | command.prim << 192
     word |= (command.delay & 0xFFFF) << 224
     word |= (getattr(command, "answer_after", -1) + 1) << 240
+    word |= int(getattr(command, "while_parked", False)) << 254
     return word
 
 
@@ -506,6 +507,15 @@ def case_triangle():
     for command, expect_hit in interval_tests:
         assert command.pass_high == expect_hit, "interval edge case"
 
+    # zero tmin or closest t times an infinite det is a NaN bound, so the test misses
+    wide = [[f(-1e20), f(-1e20), f(2.0)], [f(0.0), f(1e20), f(2.0)], [f(1e20), f(-1e20), f(2.0)]]
+    for winding in range(2):
+        corners = wide if winding == 0 else [wide[0], wide[2], wide[1]]
+        line = case.line(m.make_triangle(corners, 260 + winding))
+        for tmax in (10.0, 0.0):
+            command = spare_test([0.0, 0.0, 0.0], [0.0, 0.0, 1.0], line, 0.0, tmax)
+            assert command.candidate and not command.pass_high, "NaN interval bound case"
+
     # closest-hit update with bypass: t = 5 commits, t = 6 must not
     for order in ((5.0, 6.0), (9.0, 7.0, 5.0), (5.0, 6.0, 4.0, 7.0, 3.0)):
         origin = [0.0, 0.0, 0.0]
@@ -669,27 +679,32 @@ def case_park():
         case.load(ray, origin, direction)
         ray_origin, ray_direction = ray_floats(case, ray)
         line = hit_line(case, 5000 + ray, ray_origin, ray_direction, rng.uniform(2, 20), opaque=0)
-        parked.append(case.triangle(ray, line, condition=LOADED, accept=ray % 2 == 0, delay=2500 + 10 * ray))
+        parked.append(case.triangle(ray, line, condition=LOADED, accept=ray % 2 == 0, delay=1000 + 10 * ray))
     case.op(OP_WAIT_REQUESTS, 32)
 
-    # opaque hits of other rays keep committing, with nodes mixed in
-    for ray in range(32, 96):
-        direction = random_direction(rng)
-        case.load(ray, origin, direction)
-        ray_origin, ray_direction = ray_floats(case, ray)
-        for k, t in enumerate(sorted(distinct_ts(rng, 3, 1.0, 30.0), reverse=True)):
-            line = hit_line(case, 6000 + 4 * ray + k, ray_origin, ray_direction, t, opaque=1)
-            case.triangle(ray, line, m.FLAG_FORCE_OPAQUE, condition=LOADED)
-            node = case.line(random_node(rng, ray_origin, ray_direction, t))
-            case.node(ray, node)
-        case.readout(ray)
-        released = case.release(ray)
-        # Hold most parked responses until the first release of another ray is back, because
-        # a release must never wait for entries of other rays. The first four are answered
-        # freely, since the parked candidates hold every result slot until then.
-        if ray == 32:
-            for command in parked[4:]:
-                command.answer_after = released.index
+    # other rays run nodes and opaque triangles, readouts and releases with the park full
+    traffic = []
+    for group in range(32, 96, 8):
+        rays = range(group, group + 8)
+        for ray in rays:
+            case.load(ray, origin, random_direction(rng))
+        for ray in rays:
+            ray_origin, ray_direction = ray_floats(case, ray)
+            for k, t in enumerate(sorted(distinct_ts(rng, 3, 1.0, 30.0), reverse=True)):
+                line = hit_line(case, 6000 + 4 * ray + k, ray_origin, ray_direction, t, opaque=1)
+                traffic.append(case.triangle(ray, line, m.FLAG_FORCE_OPAQUE, condition=LOADED))
+                node = case.line(random_node(rng, ray_origin, ray_direction, t))
+                traffic.append(case.node(ray, node))
+        for ray in rays:
+            traffic.append(case.readout(ray))
+            traffic.append(case.release(ray))
+
+    # The shader holds every response until the last release is back, so the block must
+    # finish all of the traffic above with its park full.
+    for command in traffic:
+        command.while_parked = True
+    for command in parked:
+        command.answer_after = traffic[-1].index
 
     # a triangle command that must wait for a free entry
     case.load(100, origin, [0.0, 0.0, 1.0])
@@ -700,6 +715,8 @@ def case_park():
         case.readout(ray)
     case.counters(["TRIANGLES", "COMMITS", "AHIT_REQUESTS"])
     case.write()
+    hit_rays = sum(1 for c in traffic if c.kind == 2 and c.record >> 32 & 0xFFFFFFFF != 0xFFFFFFFF)
+    assert hit_rays >= 60, "too few rays commit an opaque hit while the park is full"
 
 
 def micromap_states(rng, level, style):

@@ -273,6 +273,8 @@ def product_difference(a, b, c, d):
 
 
 def less(a, b):
+    if is_nan(a) or is_nan(b):
+        return False
     return key(a) < key(b)
 
 
@@ -495,6 +497,11 @@ def box_test(node_line, ray_state, closest_t):
     """Bit-exact node result: (mask, order)."""
     _, _, _, valid = node_fields(node_line)
     entries, exits = box_slabs(node_line, ray_state)
+
+    # NaN bounds fail every comparison
+    if is_nan(ray_state.tmin) or is_nan(closest_t):
+        return 0, box_order(0, entries)
+
     tmin = key(ray_state.tmin)
     closest = key(closest_t)
     mask = 0
@@ -512,6 +519,8 @@ def box_exact(node_line, ray_state, closest_t):
     slab). A child with a non-finite node origin is counted as a miss.
     """
     origin, exponents, children, valid = node_fields(node_line)
+    if is_nan(ray_state.tmin) or is_nan(closest_t):
+        return 0
     tmin = key(ray_state.tmin)
     closest = key(closest_t)
     mask = 0
@@ -613,8 +622,15 @@ def tri_geometry(tri_line, ray_state, flags):
 
 def tri_interval(t_num, det, tmin, closest_t):
     """Step 7: the interval test against tmin and the closest t."""
-    low = key(f32_mul(tmin, det))
-    high = key(f32_mul(closest_t, det))
+    low = f32_mul(tmin, det)
+    high = f32_mul(closest_t, det)
+
+    # NaN bounds fail their comparison
+    if is_nan(low) or is_nan(high):
+        return False
+
+    low = key(low)
+    high = key(high)
     t = key(t_num)
     if key(det) > 0:
         return t >= low and t <= high

@@ -9,6 +9,7 @@ import salon_model as m
 
 # Set by --inject-error to prove that a wrong expectation fails the run.
 INJECT = {"error": False}
+INJECTED = {"conservative off-face case hits", "NaN closest t hits no child", "tmin * det of NaN misses"}
 
 
 def f(x):
@@ -16,7 +17,7 @@ def f(x):
 
 
 def expect(condition, message):
-    if INJECT["error"] and message == "conservative off-face case hits":
+    if INJECT["error"] and message in INJECTED:
         condition = not condition
     if not condition:
         raise AssertionError(message)
@@ -107,6 +108,22 @@ def test_ray_on_face():
     expect(m.box_test(line, state, m.F32_INF)[0] == 0, "parallel ray outside misses")
 
 
+def test_box_nan_bounds():
+    state, _ = unit_ray((0.0, 0.5, 0.0), (0.0, 0.0, 1.0))
+    line = m.make_node([f(-1.0), f(0.0), f(5.0)], [0, 0, 0],
+                       [((0, 0, 0), (1, 1, 1)), ((2, 0, 0), (3, 1, 1)),
+                        ((0, 2, 0), (1, 3, 1)), ((1, 0, 0), (1, 1, 1))], 0b1111)
+    expect(m.box_test(line, state, m.F32_INF)[0] == 0b1001, "finite bounds hit two children")
+    mask, order = m.box_test(line, state, m.F32_NAN)
+    expect(mask == 0, "NaN closest t hits no child")
+    expect(order == 0b11100100, "missed children in child order")
+    expect(m.box_exact(line, state, m.F32_NAN) == 0, "exact test with a NaN closest t")
+
+    # tmin is NaN only in a state word that no ray load writes
+    state.tmin = m.F32_NAN
+    expect(m.box_test(line, state, m.F32_INF)[0] == 0, "NaN tmin hits no child")
+
+
 def test_box_order_and_superset():
     rng = random.Random(5)
     for _ in range(300):
@@ -172,6 +189,25 @@ def test_triangle_special_products():
     expect(m.tri_test(plane, state, f(4.0) - 1) is None, "T one step above tc * det misses")
 
 
+def test_triangle_nan_interval_bounds():
+    big = f(1e20)
+    state, _ = unit_ray((0.0, 0.0, 0.0), (0.0, 0.0, 1.0), 0.0, 10.0)
+    wide = m.make_triangle([[f(-1e20), f(-1e20), f(2.0)], [f(0.0), big, f(2.0)],
+                            [big, f(-1e20), f(2.0)]], 5)
+    t_num, u, v, det = m.tri_geometry(wide, state, 0)
+    expect(det == m.F32_INF and t_num == m.F32_INF, "overflowed edge functions give infinite det and T")
+    expect(m.f32_mul(state.tmin, det) == m.F32_NAN, "zero tmin times infinite det is NaN")
+    expect(not m.tri_interval(t_num, det, state.tmin, f(10.0)), "tmin * det of NaN misses")
+    expect(m.tri_test(wide, state, f(10.0)) is None, "infinite det with zero tmin misses")
+    expect(not m.tri_interval(f(3.0), m.F32_INF, f(1.0), 0), "tc * det of NaN misses")
+    expect(not m.tri_interval(f(-3.0), 0xFF800000, f(1.0), 0), "tc * det of NaN misses below zero")
+    expect(m.tri_interval(m.F32_INF, m.F32_INF, f(1.0), f(10.0)), "infinite T within infinite bounds passes")
+
+    # the same triangle with tmin above zero keeps its bounds
+    state, _ = unit_ray((0.0, 0.0, 0.0), (0.0, 0.0, 1.0), 0.5, 10.0)
+    expect(m.tri_test(wide, state, f(10.0)) is not None, "infinite det with tmin above zero passes")
+
+
 def test_micromap_index_and_decode():
     for level in range(5):
         n = 1 << level
@@ -207,7 +243,7 @@ def main():
         try:
             test()
             print("pass", test.__name__)
-        except AssertionError as error:
+        except (AssertionError, ValueError) as error:
             failed += 1
             print("FAIL", test.__name__, error)
     print("%d of %d model tests failed" % (failed, len(tests)))

@@ -12,6 +12,7 @@ module salon_itu_tb;
   localparam int CYCLE_LIMIT = 400000;
   localparam int LATENCY_LIMIT = 64;
   localparam int ANSWER_WAIT_LIMIT = 2000;
+  localparam int PARK_ENTRIES = 32;
 
   // program opcodes
   localparam logic [7:0] OP_END            = 8'h00;
@@ -392,6 +393,9 @@ module salon_itu_tb;
   bit          last_ahit_pending = 1'b0;
   logic [135:0] last_ahit_data;
 
+  // any-hit requests sent and not yet answered
+  int          parked = 0;
+
   // resets
   bit          main_reset_active = 1'b0;
 
@@ -411,6 +415,11 @@ module salon_itu_tb;
   longint      wait_reason [5];
   longint      ray_port [4];
   longint      ray_port_at_last [4];
+  longint      park_full_cycles = 0;
+  int          park_full_commands = 0;
+  int          park_full_nodes = 0;
+  int          park_full_hits = 0;
+  int          park_full_latency = -1;
 
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
@@ -634,6 +643,7 @@ module salon_itu_tb;
       foreach (anyhit_queue[s][i]) response_stale[anyhit_queue[s][i]] = 1'b1;
     end
     if (ahres_presenting && ahres_command >= 0) response_stale[ahres_command] = 1'b1;
+    parked = 0;
     for (int k = 0; k < 262144; k++) by_cookie[k] = -1;
     by_prim.delete();
     address_count.delete();
@@ -676,6 +686,18 @@ module salon_itu_tb;
     end
     tag_outstanding[tag[4:0]] = 1'b1;
     if (address - line_base >= 40'(omm_first)) counts[COUNT_OMM_FILLS]++;
+
+    // A triangle that may go to the shader reserves an entry before its line request, and
+    // every entry is held while all of them wait for the shader. The command itself may
+    // still be taken into the port register.
+    if (parked >= PARK_ENTRIES && address_count.exists(address) && address_count[address] == 1) begin
+      int id;
+      id = address_command[address];
+      if (command_kind(id) == 2'd1 && !expect_table[id][50]) begin
+        report_error($sformatf("line of triangle command %0d (ray %0d) requested with %0d candidates parked", id,
+                               command_slot(id), parked));
+      end
+    end
   endtask
 
   task automatic monitor_l1_response();
@@ -716,6 +738,7 @@ module salon_itu_tb;
     last_progress = cycle;
     counts[COUNT_AHIT_REQUESTS]++;
     anyhit_requests_total++;
+    parked++;
     slot = shd_ahit_data[7:0];
     t = shd_ahit_data[39:8];
     u = shd_ahit_data[71:40];
@@ -762,6 +785,7 @@ module salon_itu_tb;
       return;
     end
     responded[ahres_command] = 1'b1;
+    parked--;
     response_accept[ahres_command] = expect_table[ahres_command][72];
     response_end[ahres_command] = expect_table[ahres_command][73];
     if (expect_table[ahres_command][73]) slot_end_sent[ahres_slot] = 1'b1;
@@ -804,6 +828,11 @@ module salon_itu_tb;
     end
     by_cookie[{slot, cookie}] = id;
     issued[id] = 1'b1;
+    if (parked >= PARK_ENTRIES) begin
+      park_full_commands++;
+    end else if (expect_table[id][254]) begin
+      report_error($sformatf("command %0d (ray %0d) accepted with only %0d candidates parked", id, slot, parked));
+    end
     if (expect_table[id][64]) begin
       if (port_window_first < 0) begin
         port_window_first = cycle;
@@ -866,6 +895,7 @@ module salon_itu_tb;
       node_window_last = cycle;
     end
     node_result_cycles.push_back(cycle);
+    if (parked >= PARK_ENTRIES) park_full_nodes++;
   endtask
 
   task automatic check_triangle(int id, logic [42:0] payload);
@@ -936,6 +966,12 @@ module salon_itu_tb;
         if (latency > LATENCY_LIMIT) begin
           report_error($sformatf("%s: opaque hit committed %0d cycles after its line", name, latency));
         end
+        if (parked >= PARK_ENTRIES) begin
+          park_full_hits++;
+          if (latency > park_full_latency) park_full_latency = latency;
+        end
+      end else if (e[254]) begin
+        report_error({name, ": opaque hit with the park full but no latency measured"});
       end
     end
     if (e[64] && outcome == 2'd0 && !went && line_sequence[id] >= 0) begin
@@ -1062,6 +1098,9 @@ module salon_itu_tb;
       return;
     end
     slot_outstanding[slot]--;
+    if (expect_table[id][254] && parked < PARK_ENTRIES) begin
+      report_error($sformatf("result of command %0d (ray %0d) with only %0d candidates parked", id, slot, parked));
+    end
     case (kind)
       3'd0: check_node(id, payload);
       3'd1: check_triangle(id, payload);
@@ -1559,6 +1598,10 @@ module salon_itu_tb;
       if (tag_outstanding[k]) report_error($sformatf("L1 tag %0d still outstanding at the end", k));
     end
     errors += l1_errors;
+    if (park_full_cycles > 0) begin
+      $display("park full for %0d cycles: %0d commands accepted, %0d node results, %0d opaque hits committed, worst opaque latency %0d cycles",
+               park_full_cycles, park_full_commands, park_full_nodes, park_full_hits, park_full_latency);
+    end
     if (max_latency >= 0) begin
       $display("opaque hits measured: %0d", latency_count);
       $display("FIGURE opaque_latency_cycles %0d", max_latency);
@@ -1704,6 +1747,8 @@ module salon_itu_tb;
       else wait_reason[command_queue[0].condition]++;
     end
     else port_busy[3]++;
+
+    if (parked >= PARK_ENTRIES) park_full_cycles++;
 
     if (shd_ray_valid && shd_ray_ready) ray_port[0]++;
     else if (shd_ray_valid) ray_port[1]++;
