@@ -34,20 +34,26 @@ module omm_decode
   // A tag key holds the line address, the format and the level.
   localparam int KEY_WIDTH = 44;
 
+  // Each copy of the prefetch key serves the comparators of one tag group.
+  localparam int KEY_COPIES = 2;
+  localparam int GROUP_TAGS = TAGS / KEY_COPIES;
+
   // tags
   logic [TAGS-1:0]           tag_valid;
   logic [TAGS-1:0]           tag_decoded;
   logic [TAGS-1:0]           match;
-  logic [KEY_WIDTH-1:0]      compare_key;
   logic [KEY_WIDTH-1:0]      lookup_key;
   logic [4:0]                victim;
 
   // prefetch and fill
   logic                      prefetch_held;
-  logic [KEY_WIDTH-1:0]      prefetch_key;
   logic [KEY_WIDTH-1:0]      prefetch_key_in;
+  logic [KEY_COPIES-1:0][KEY_WIDTH-1:0] prefetch_keys;
   logic                      prefetch_take;
   logic                      prefetch_compare;
+  logic                      prefetch_checked;
+  logic                      prefetch_missed;
+  logic                      allocate_next;
   logic                      allocate;
   logic                      buffer_free;
   logic                      fill_waiting;
@@ -107,10 +113,16 @@ module omm_decode
   assign prefetch_key_in = {prefetch_desc.address, prefetch_desc.format, clamp_level(prefetch_desc.level)};
 
   // Share one comparator array. A lookup takes it, and a held prefetch waits for a free cycle.
-  assign compare_key = lookup_valid ? lookup_key : prefetch_key;
+  for (genvar group = 0; group < KEY_COPIES; group++) begin : g_group
+    logic [KEY_WIDTH-1:0] compare_key;
+
+    assign compare_key = lookup_valid ? lookup_key : prefetch_keys[group];
+  end
 
   // store and compare the keys
   for (genvar entry = 0; entry < TAGS; entry++) begin : g_tag
+    localparam int GROUP = entry / GROUP_TAGS;
+
     logic                 key_clock;
     logic [KEY_WIDTH-1:0] key;
 
@@ -122,17 +134,20 @@ module omm_decode
     );
 
     always_ff @(posedge key_clock) begin
-      key <= prefetch_key;
+      key <= prefetch_keys[GROUP];
     end
 
-    assign match[entry] = tag_valid[entry] && (key == compare_key);
+    assign match[entry] = tag_valid[entry] && (key == g_group[GROUP].compare_key);
   end
 
-  // hold one prefetch until the comparators are free
-  assign buffer_free = !fill_req_valid && !fill_waiting && !expand_busy;
+  // Allocate in the cycle after the compare, from a registered miss, so the
+  // comparators never drive the tag state. Nothing allocates in between,
+  // because only one prefetch is held at a time.
+  assign allocate_next = prefetch_checked && prefetch_missed;
+  assign buffer_free = !fill_req_valid && !fill_waiting && !expand_busy && !allocate_next;
   assign prefetch_take = enable && prefetch_valid && prefetch_desc.present && buffer_free && !prefetch_held && !invalidate;
   assign prefetch_compare = prefetch_held && !lookup_valid;
-  assign allocate = prefetch_compare && (match == '0) && !invalidate;
+  assign allocate = allocate_next && !invalidate;
 
   always_ff @(posedge clk) begin
     if (rst || invalidate) begin
@@ -151,8 +166,24 @@ module omm_decode
       .gated_clk   (prefetch_clock)
   );
 
+  always_ff @(posedge clk) begin
+    if (rst || invalidate) begin
+      prefetch_checked <= 1'b0;
+    end else begin
+      prefetch_checked <= prefetch_compare;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prefetch_missed <= match == '0;
+  end
+
+  // copy the key for each tag group
+  (* keep *)
   always_ff @(posedge prefetch_clock) begin
-    prefetch_key <= prefetch_key_in;
+    for (int copy = 0; copy < KEY_COPIES; copy++) begin
+      prefetch_keys[copy] <= prefetch_key_in;
+    end
   end
 
   // Replace round-robin. An allocation needs a free line buffer, so no entry is
@@ -174,9 +205,9 @@ module omm_decode
   );
 
   always_ff @(posedge fill_clock) begin
-    fill_req_address <= prefetch_key[KEY_WIDTH-1:4];
-    fill_run_length <= prefetch_key[3];
-    fill_level <= prefetch_key[2:0];
+    fill_req_address <= prefetch_keys[0][KEY_WIDTH-1:4];
+    fill_run_length <= prefetch_keys[0][3];
+    fill_level <= prefetch_keys[0][2:0];
     fill_tag <= victim;
   end
 
