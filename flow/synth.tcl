@@ -18,7 +18,8 @@ set macro_libs [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_64x256.lib]
 
 # Keep out cells without a scan twin, and the cells the flow places itself.
 # DFFHQx4 and DFFLQx4 have only Q, while the scan flops SDFH and SDFL have only QN.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* TAPCELL*}
+# DFFASRHQNx1 stays: only the reset synchronizers' asynchronous flops map to it.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL* TAPCELL*}
 set dont_use_args {}
 foreach pattern $dont_use {
   lappend dont_use_args -dont_use $pattern
@@ -29,20 +30,22 @@ foreach lib [concat $std_libs $macro_libs] {
   read_liberty -lib -overwrite $lib
 }
 
-# Read the RTL
-set slang_args [list --top $top -D SYNTHESIS --ignore-assertions]
+# Read the RTL, with the kit's clock gate in place of the clock_gate wrapper's latch
+set slang_args [list --top $top --ignore-assertions --blackboxed-module clock_gate]
 foreach dir $::env(RTL_INCLUDES) {
   lappend slang_args -I$dir
 }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
+read_verilog -overwrite flow/clock_gate.v
 setattr -unset init
 hierarchy -check -top $top
 
 # Elaborate and flatten; adders go to Kogge-Stone, multipliers to Booth
-synth -top $top -flatten -booth -noabc -run :fine \
+synth -top $top -flatten -booth -noabc \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $top -flatten -booth -noabc -run fine: \
-  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# Name every register after the RTL bit it holds, before purging the aliases
+yosys rename -wire -suffix _reg t:\$_*FF*
 chformal -remove
 delete t:\$print
 opt -purge
@@ -65,10 +68,9 @@ foreach lib $std_libs {
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
   -constr $constr_file -D 1000
 
-# Name every register after the RTL bit it holds
+# Tie constants and split buses
 splitnets
 opt_clean -purge
-rename -wire -suffix _reg t:DFFHQN* t:DFFLQN*
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
