@@ -245,7 +245,7 @@ Inside the block every unit runs on ``clk`` and resets synchronously on
   cycles after the job is taken. Its outputs never wait.
 - A candidate goes to ``fp_divider`` (``hit_*``) and to ``hit_commit``
   (``cand_*``) in the same cycle. The divider finishes hit operations in order,
-  at most 15 cycles after they arrive. A hit operation waits at most 4 cycles
+  at most 16 cycles after they arrive. A hit operation waits at most 4 cycles
   for a load operation in progress, and a load operation starts only when no
   hit operation waits. Each operation occupies the divider for at most 5
   cycles. ``load_starved`` is high while a load operation has waited 64 cycles
@@ -321,13 +321,13 @@ can absorb extra stages, because the traversal unit's scheduling fixes them.
    * - det, T and the interval test
      - 8
    * - Divider wait, reciprocal and products
-     - 4 + 7 + 4
+     - 4 + 8 + 4
    * - Commit on an odd slot
      - 2
    * - Total
-     - 53
+     - 54
 
-The 11 spare cycles pay for stages that timing needs. Each intersector stage's
+The 10 spare cycles pay for stages that timing needs. Each intersector stage's
 worst path must still use at least 70% of the period less the setup
 uncertainty, which is 0.7 x (1000 - 30) = 679 ps at SS.
 

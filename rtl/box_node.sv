@@ -152,7 +152,11 @@ module box_node
   logic [2:0][31:0] axis_exit_term;
 
   for (genvar unit = 0; unit < AXIS_UNITS; unit++) begin : setup_units
+    localparam int SLICES = 4;
+
     logic        start;
+    logic        origin_enable;
+    logic        origin_clock;
     logic [31:0] node_origin;
     logic [31:0] ray_origin;
     logic [31:0] product_reciprocal;
@@ -160,18 +164,76 @@ module box_node
     logic [31:0] entry_term;
     logic [31:0] exit_term;
 
-    // Feed one axis per step, x first
+    // Start one axis per step, x first
     always_comb begin
       start = 1'b0;
-      node_origin = job.line.origin[unit];
-      ray_origin = job.ray.origin[unit];
       for (int step = 0; step < AXIS_STEPS; step++) begin
         if (pulse[1 + step] & (unit + step * AXIS_UNITS < 3)) begin
           start = 1'b1;
-          node_origin = job.line.origin[unit + step * AXIS_UNITS];
-          ray_origin = job.ray.origin[unit + step * AXIS_UNITS];
         end
       end
+    end
+
+    logic [AXIS_STEPS-1:1][SLICES-1:0] step_select;
+
+    // Copy each step pulse, one copy per 16 origin bits.
+    // Each copy is a separate kept process, because synthesis merges identical flops otherwise.
+    for (genvar step = 1; step < AXIS_STEPS; step++) begin : step_copies
+      for (genvar slice = 0; slice < SLICES; slice++) begin : slices
+        if (unit + step * AXIS_UNITS < 3) begin : used
+          logic select;
+
+          (* keep *)
+          always_ff @(posedge clk) begin
+            if (rst) begin
+              select <= 1'b0;
+            end
+            else begin
+              select <= pulse[step - 1];
+            end
+          end
+
+          assign step_select[step][slice] = select;
+        end
+        else begin : unused
+          assign step_select[step][slice] = 1'b0;
+        end
+      end
+    end
+
+    // Load the origins of each axis a cycle before its setup starts.
+    // The first axis is taken from the job port, because the job register loads in the same cycle.
+    logic [63:0] origins;
+
+    always_comb begin
+      logic [63:0] step_origins;
+      origin_enable = accept;
+      origins = {node_job.line.origin[unit], node_job.ray.origin[unit]};
+      for (int step = 1; step < AXIS_STEPS; step++) begin
+        if (unit + step * AXIS_UNITS < 3) begin
+          if (pulse[step]) begin
+            origin_enable = 1'b1;
+          end
+          step_origins = {job.line.origin[unit + step * AXIS_UNITS], job.ray.origin[unit + step * AXIS_UNITS]};
+          for (int slice = 0; slice < SLICES; slice++) begin
+            if (step_select[step][slice]) begin
+              origins[16 * slice +: 16] = step_origins[16 * slice +: 16];
+            end
+          end
+        end
+      end
+    end
+
+    clock_gate origin_gate (
+        .clk(clk),
+        .enable(origin_enable),
+        .test_enable(scan_en),
+        .gated_clk(origin_clock)
+    );
+
+    always_ff @(posedge origin_clock) begin
+      node_origin <= origins[63:32];
+      ray_origin <= origins[31:0];
     end
 
     // Feed the reciprocal when the axis reaches setup stage 4

@@ -9,7 +9,7 @@ module fp32_recip (
     input  logic [31:0] divisor,
     output logic        ready,
 
-    output logic        finishing,
+    output logic        releasing,
     output logic        rounding,
     output logic [31:0] quotient
 );
@@ -19,6 +19,9 @@ module fp32_recip (
   localparam logic [1:0] CLASS_INFINITY = 2'd2;
   localparam logic [1:0] CLASS_NAN    = 2'd3;
 
+  logic        divisor_gated_clk;
+  logic [31:0] setup_divisor;
+  logic        setup_phase;
   logic [7:0]  divisor_exponent;
   logic [22:0] divisor_fraction;
   logic        divisor_exact;
@@ -52,6 +55,8 @@ module fp32_recip (
 
   logic        iteration_gated_clk;
   logic [4:0]  iterate_phase;
+  logic [5:0]  first_select;
+  logic        finishing;
   logic [27:0] residual_sum;
   logic [27:0] residual_carry;
   logic [25:0] positive_digits;
@@ -66,6 +71,8 @@ module fp32_recip (
   logic [1:0]  first_step_negative;
   logic [27:0] next_residual_sum;
   logic [27:0] next_residual_carry;
+  logic [1:0]  second_selected_positive;
+  logic [1:0]  second_selected_negative;
   logic [1:0]  second_step_positive;
   logic [1:0]  second_step_negative;
 
@@ -80,9 +87,21 @@ module fp32_recip (
   logic [31:0] packed_quotient;
   logic        quotient_gated_clk;
 
+  // Register the divisor; the table and the third digit follow a cycle later
+  clock_gate u_divisor_gate (
+      .clk         (clk),
+      .enable      (start),
+      .test_enable (scan_en),
+      .gated_clk   (divisor_gated_clk)
+  );
+
+  always_ff @(posedge divisor_gated_clk) begin
+    setup_divisor <= divisor;
+  end
+
   // Classify the divisor
-  assign divisor_exponent = divisor[30:23];
-  assign divisor_fraction = divisor[22:0];
+  assign divisor_exponent = setup_divisor[30:23];
+  assign divisor_fraction = setup_divisor[22:0];
   assign divisor_exact = divisor_fraction == 23'd0;
 
   // Find the result exponent; only a power of two keeps the larger one
@@ -194,6 +213,8 @@ module fp32_recip (
       .negated_threshold_plus_1  (start_negated_threshold[1]),
       .negated_threshold_zero    (start_negated_threshold[2]),
       .negated_threshold_minus_1 (start_negated_threshold[3]),
+      .given_positive_digit      (2'b00),
+      .given_negative_digit      (2'b00),
       .next_residual_sum         (setup_residual_sum),
       .next_residual_carry       (setup_residual_carry),
       .positive_digit            (setup_positive_digit),
@@ -203,7 +224,7 @@ module fp32_recip (
   // Register the setup result and the operand
   clock_gate u_setup_gate (
       .clk         (clk),
-      .enable      (start),
+      .enable      (setup_phase),
       .test_enable (scan_en),
       .gated_clk   (setup_gated_clk)
   );
@@ -213,7 +234,7 @@ module fp32_recip (
     first_residual_carry <= setup_residual_carry;
     first_positive_digits <= {start_leading_digits, setup_positive_digit};
     first_negative_digit <= setup_negative_digit;
-    operand_sign <= divisor[31];
+    operand_sign <= setup_divisor[31];
     operand_exponent <= start_exponent;
     operand_exact <= divisor_exact;
     operand_class <= start_class;
@@ -222,18 +243,14 @@ module fp32_recip (
 
   // Run two steps a cycle for five cycles, the first from the setup register.
   // Residuals are carry-save, with four integer bits and 24 fraction bits.
+  // Each copy of the first-cycle select drives one slice of the operand mux.
   always_comb begin
-    if (iterate_phase[0]) begin
-      step_residual_sum = first_residual_sum;
-      step_residual_carry = first_residual_carry;
-      held_positive_digits = {16'd0, first_positive_digits};
-      held_negative_digits = {20'd0, first_negative_digit};
-    end else begin
-      step_residual_sum = residual_sum;
-      step_residual_carry = residual_carry;
-      held_positive_digits = positive_digits[21:0];
-      held_negative_digits = negative_digits[21:0];
-    end
+    step_residual_sum[13:0] = first_select[0] ? first_residual_sum[13:0] : residual_sum[13:0];
+    step_residual_sum[27:14] = first_select[1] ? first_residual_sum[27:14] : residual_sum[27:14];
+    step_residual_carry[13:0] = first_select[2] ? first_residual_carry[13:0] : residual_carry[13:0];
+    step_residual_carry[27:14] = first_select[3] ? first_residual_carry[27:14] : residual_carry[27:14];
+    held_positive_digits = first_select[4] ? {16'd0, first_positive_digits} : positive_digits[21:0];
+    held_negative_digits = first_select[5] ? {20'd0, first_negative_digit} : negative_digits[21:0];
   end
 
   fp32_recip_step u_first_step (
@@ -244,13 +261,79 @@ module fp32_recip (
       .negated_threshold_plus_1  (negated_threshold[1]),
       .negated_threshold_zero    (negated_threshold[2]),
       .negated_threshold_minus_1 (negated_threshold[3]),
+      .given_positive_digit      (2'b00),
+      .given_negative_digit      (2'b00),
       .next_residual_sum         (middle_residual_sum),
       .next_residual_carry       (middle_residual_carry),
       .positive_digit            (first_step_positive),
       .negative_digit            (first_step_negative)
   );
 
-  fp32_recip_step u_second_step (
+  // Select the second digit for each possible first digit while the first is
+  // decoded. Only the top residual bits of each candidate are used, and the rest
+  // is removed in synthesis.
+  for (genvar candidate = 0; candidate < 5; candidate++) begin : candidates
+    localparam logic [1:0] POSITIVE = (candidate == 0) ? 2'b10 : (candidate == 1) ? 2'b01 : 2'b00;
+    localparam logic [1:0] NEGATIVE = (candidate == 4) ? 2'b10 : (candidate == 3) ? 2'b01 : 2'b00;
+
+    logic [27:0] residual_sum;
+    logic [27:0] residual_carry;
+    logic [1:0]  unused_positive;
+    logic [1:0]  unused_negative;
+    logic [27:0] unused_sum;
+    logic [27:0] unused_carry;
+    logic [1:0]  positive_digit;
+    logic [1:0]  negative_digit;
+
+    fp32_recip_step #(
+        .SELECT (1'b0)
+    ) u_candidate_step (
+        .residual_sum              (step_residual_sum),
+        .residual_carry            (step_residual_carry),
+        .divisor                   ({1'b1, operand_fraction}),
+        .negated_threshold_plus_2  (negated_threshold[0]),
+        .negated_threshold_plus_1  (negated_threshold[1]),
+        .negated_threshold_zero    (negated_threshold[2]),
+        .negated_threshold_minus_1 (negated_threshold[3]),
+        .given_positive_digit      (POSITIVE),
+        .given_negative_digit      (NEGATIVE),
+        .next_residual_sum         (residual_sum),
+        .next_residual_carry       (residual_carry),
+        .positive_digit            (unused_positive),
+        .negative_digit            (unused_negative)
+    );
+
+    fp32_recip_step u_candidate_select (
+        .residual_sum              (residual_sum),
+        .residual_carry            (residual_carry),
+        .divisor                   ({1'b1, operand_fraction}),
+        .negated_threshold_plus_2  (negated_threshold[0]),
+        .negated_threshold_plus_1  (negated_threshold[1]),
+        .negated_threshold_zero    (negated_threshold[2]),
+        .negated_threshold_minus_1 (negated_threshold[3]),
+        .given_positive_digit      (2'b00),
+        .given_negative_digit      (2'b00),
+        .next_residual_sum         (unused_sum),
+        .next_residual_carry       (unused_carry),
+        .positive_digit            (positive_digit),
+        .negative_digit            (negative_digit)
+    );
+  end
+
+  // Pick the candidate that matches the first digit
+  always_comb begin
+    case ({first_step_positive, first_step_negative})
+      4'b1000: {second_selected_positive, second_selected_negative} = {candidates[0].positive_digit, candidates[0].negative_digit};
+      4'b0100: {second_selected_positive, second_selected_negative} = {candidates[1].positive_digit, candidates[1].negative_digit};
+      4'b0001: {second_selected_positive, second_selected_negative} = {candidates[3].positive_digit, candidates[3].negative_digit};
+      4'b0010: {second_selected_positive, second_selected_negative} = {candidates[4].positive_digit, candidates[4].negative_digit};
+      default: {second_selected_positive, second_selected_negative} = {candidates[2].positive_digit, candidates[2].negative_digit};
+    endcase
+  end
+
+  fp32_recip_step #(
+      .SELECT (1'b0)
+  ) u_second_step (
       .residual_sum              (middle_residual_sum),
       .residual_carry            (middle_residual_carry),
       .divisor                   ({1'b1, operand_fraction}),
@@ -258,25 +341,41 @@ module fp32_recip (
       .negated_threshold_plus_1  (negated_threshold[1]),
       .negated_threshold_zero    (negated_threshold[2]),
       .negated_threshold_minus_1 (negated_threshold[3]),
+      .given_positive_digit      (second_selected_positive),
+      .given_negative_digit      (second_selected_negative),
       .next_residual_sum         (next_residual_sum),
       .next_residual_carry       (next_residual_carry),
       .positive_digit            (second_step_positive),
       .negative_digit            (second_step_negative)
   );
 
-  // Count the iteration cycles
+  // Count the setup and iteration cycles
   always_ff @(posedge clk) begin
     if (rst) begin
+      setup_phase <= 1'b0;
       iterate_phase <= 5'b00000;
       rounding <= 1'b0;
     end else begin
-      iterate_phase <= {iterate_phase[3:0], start};
+      setup_phase <= start;
+      iterate_phase <= {iterate_phase[3:0], setup_phase};
       rounding <= iterate_phase[4];
     end
   end
 
-  // The next operation may set up during the last iteration
-  assign ready = iterate_phase[3:0] == 4'b0000;
+  // Copy the first-cycle select so that no copy drives more than 28 mux bits.
+  // Each copy is a separate kept process, because synthesis merges identical flops otherwise.
+  // The copies hold no reset, because the gated iteration registers ignore them in reset.
+  for (genvar copy = 0; copy < 6; copy++) begin : first_select_copies
+    (* keep *)
+    always_ff @(posedge clk) begin
+      first_select[copy] <= setup_phase;
+    end
+  end
+
+  // The next operation may take the divisor register from the fourth iteration on,
+  // and may set up during the last one
+  assign ready = ~setup_phase & (iterate_phase[2:0] == 3'b000);
+  assign releasing = iterate_phase[3];
   assign finishing = iterate_phase[4];
 
   clock_gate u_iteration_gate (

@@ -1,6 +1,8 @@
 // Radix-4 reciprocal step
 
-module fp32_recip_step (
+module fp32_recip_step #(
+    parameter bit SELECT = 1'b1
+) (
     input  logic [27:0] residual_sum,
     input  logic [27:0] residual_carry,
     input  logic [23:0] divisor,
@@ -8,6 +10,8 @@ module fp32_recip_step (
     input  logic [7:0]  negated_threshold_plus_1,
     input  logic [7:0]  negated_threshold_zero,
     input  logic [7:0]  negated_threshold_minus_1,
+    input  logic [1:0]  given_positive_digit,
+    input  logic [1:0]  given_negative_digit,
 
     output logic [27:0] next_residual_sum,
     output logic [27:0] next_residual_carry,
@@ -70,11 +74,18 @@ module fp32_recip_step (
       .at_least          (at_least_minus_1)
   );
 
-  // Decode the quotient digit; zero needs no signal
-  assign digit_plus_2 = at_least_plus_2;
-  assign digit_plus_1 = at_least_plus_1 & ~at_least_plus_2;
-  assign digit_minus_1 = at_least_minus_1 & ~at_least_zero;
-  assign digit_minus_2 = ~at_least_minus_1;
+  // Decode the quotient digit, or take the one selected ahead; zero needs no signal
+  if (SELECT) begin : decode
+    assign digit_plus_2 = at_least_plus_2;
+    assign digit_plus_1 = at_least_plus_1 & ~at_least_plus_2;
+    assign digit_minus_1 = at_least_minus_1 & ~at_least_zero;
+    assign digit_minus_2 = ~at_least_minus_1;
+  end else begin : given
+    assign digit_plus_2 = given_positive_digit[1];
+    assign digit_plus_1 = given_positive_digit[0];
+    assign digit_minus_1 = given_negative_digit[0];
+    assign digit_minus_2 = given_negative_digit[1];
+  end
 
   // Select the divisor multiple, inverted for a positive digit
   assign single_multiple = {4'b0000, divisor};

@@ -39,6 +39,8 @@ module fp_divider #(
   localparam logic [31:0] ONE = 32'h3F800000;
 
   logic [1:0]           queue_count;
+  logic [1:0]           queue_count_next;
+  logic [7:0]           queue_filled;
   logic [127:0]         queue_head;
   logic [127:0]         queue_tail;
   logic                 queue_push;
@@ -51,7 +53,7 @@ module fp_divider #(
   logic                 queue_tail_gated_clk;
 
   logic                 recip_ready;
-  logic                 recip_finishing;
+  logic                 recip_releasing;
   logic                 recip_rounding;
   logic [31:0]          recip_quotient;
   logic                 start_queue;
@@ -78,6 +80,7 @@ module fp_divider #(
   logic                 second_result_gated_clk;
   logic [31:0]          first_result;
   logic [31:0]          second_result;
+  logic                 done_load;
   logic [TAG_WIDTH-1:0] done_tag;
 
   logic [5:0]           wait_count;
@@ -136,11 +139,26 @@ module fp_divider #(
     queue_tail <= queue_tail_data;
   end
 
+  assign queue_count_next = queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_count <= 2'd0;
     end else begin
-      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+      queue_count <= queue_count_next;
+    end
+  end
+
+  // Copy the queue state for the operand mux, one copy per 16 bits.
+  // Each copy is a separate kept process, because synthesis merges identical flops otherwise.
+  for (genvar copy = 0; copy < 8; copy++) begin : queue_filled_copies
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        queue_filled[copy] <= 1'b0;
+      end else begin
+        queue_filled[copy] <= queue_count_next != 2'd0;
+      end
     end
   end
 
@@ -148,24 +166,27 @@ module fp_divider #(
   queue_overflow: assert property (@(posedge clk) disable iff (rst)
       !(queue_push && !queue_pop && queue_count == 2'd2));
 
-  // Select the operands of the starting operation
+  // Select the operands of the starting operation. The selects leave out the
+  // divider's ready flag, because the operands are only loaded on a start.
   always_comb begin
-    if (start_queue) begin
-      start_divisor = queue_head[127:96];
-      start_multiplicand[0] = queue_head[95:64];
-      start_multiplicand[1] = queue_head[63:32];
-      start_multiplicand[2] = queue_head[31:0];
-    end else if (start_hit) begin
-      start_divisor = hit_det;
-      start_multiplicand[0] = hit_t_num;
-      start_multiplicand[1] = hit_u_num;
-      start_multiplicand[2] = hit_v_num;
-    end else begin
-      start_divisor = load_divisor;
-      start_multiplicand[0] = ONE;
-      start_multiplicand[1] = load_mult_x;
-      start_multiplicand[2] = load_mult_y;
+    logic [127:0] hit_operands;
+    logic [127:0] load_operands;
+    logic [127:0] selected;
+    hit_operands = {hit_det, hit_t_num, hit_u_num, hit_v_num};
+    load_operands = {load_divisor, ONE, load_mult_x, load_mult_y};
+    for (int slice = 0; slice < 8; slice++) begin
+      if (queue_filled[slice]) begin
+        selected[16 * slice +: 16] = queue_head[16 * slice +: 16];
+      end else if (hit_valid) begin
+        selected[16 * slice +: 16] = hit_operands[16 * slice +: 16];
+      end else begin
+        selected[16 * slice +: 16] = load_operands[16 * slice +: 16];
+      end
     end
+    start_divisor = selected[127:96];
+    start_multiplicand[0] = selected[95:64];
+    start_multiplicand[1] = selected[63:32];
+    start_multiplicand[2] = selected[31:0];
   end
 
   // Form the reciprocal
@@ -176,7 +197,7 @@ module fp_divider #(
       .start     (start),
       .divisor   (start_divisor),
       .ready     (recip_ready),
-      .finishing (recip_finishing),
+      .releasing (recip_releasing),
       .rounding  (recip_rounding),
       .quotient  (recip_quotient)
   );
@@ -196,8 +217,8 @@ module fp_divider #(
   end
 
   // Feed one multiplicand a cycle; a load multiplies its quotient by 1.0.
-  // They move on in the last iteration, when the next operation may overwrite them.
-  assign multiplicand_enable = recip_finishing | slot[0] | slot[1];
+  // They move on in the cycle when the next operation may overwrite them.
+  assign multiplicand_enable = recip_releasing | slot[0] | slot[1];
 
   clock_gate u_multiplicand_gate (
       .clk         (clk),
@@ -207,7 +228,7 @@ module fp_divider #(
   );
 
   always_ff @(posedge multiplicand_gated_clk) begin
-    if (recip_finishing) begin
+    if (recip_releasing) begin
       multiplicand <= operation_multiplicand;
       post_load <= operation_load;
       post_tag <= operation_tag;
@@ -235,7 +256,9 @@ module fp_divider #(
     end
   end
 
-  // Capture the first two products; the third is read from the multiplier's output register
+  // Capture the first two products; the third is read from the multiplier's output register.
+  // The requester and tag move on with the first product, because the next operation
+  // overwrites them in the cycle before the last product.
   clock_gate u_first_result_gate (
       .clk         (clk),
       .enable      (slot[MULTIPLY_STAGES]),
@@ -245,6 +268,8 @@ module fp_divider #(
 
   always_ff @(posedge first_result_gated_clk) begin
     first_result <= product;
+    done_load <= post_load;
+    done_tag <= post_tag;
   end
 
   clock_gate u_second_result_gate (
@@ -256,7 +281,6 @@ module fp_divider #(
 
   always_ff @(posedge second_result_gated_clk) begin
     second_result <= product;
-    done_tag <= post_tag;
   end
 
   // Report the operation while its last product is on the multiplier output
@@ -265,8 +289,8 @@ module fp_divider #(
       hit_done <= 1'b0;
       load_done <= 1'b0;
     end else begin
-      hit_done <= slot[MULTIPLY_STAGES + 1] & ~post_load;
-      load_done <= slot[MULTIPLY_STAGES + 1] & post_load;
+      hit_done <= slot[MULTIPLY_STAGES + 1] & ~done_load;
+      load_done <= slot[MULTIPLY_STAGES + 1] & done_load;
     end
   end
 

@@ -8,7 +8,7 @@ module fp_divider_tb;
   localparam int TAG_WIDTH = 2;
   localparam logic [31:0] ONE = 32'h3F800000;
   localparam int HIT_SPACING = 6;
-  localparam int HIT_LATENCY_LIMIT = 15;
+  localparam int HIT_LATENCY_LIMIT = 16;
   localparam int OCCUPANCY_LIMIT = 5;
   localparam int STARVE_CYCLES = 64;
 
