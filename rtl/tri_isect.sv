@@ -58,6 +58,7 @@ module tri_isect
   logic [31:0]      sheared_x;
   logic [31:0]      sheared_y;
   logic [31:0]      sheared_z;
+  logic [31:0]      stage5_sheared_z;
 
   logic [2:0][1:0][31:0] stage8_vertex;
   logic [31:0]      edge_a;
@@ -69,8 +70,8 @@ module tri_isect
 
   logic [INFO_ENTRIES-1:0][INFO_WIDTH-1:0] stage1_info_ring;
   logic [INFO_ENTRIES-1:0][31:0]           stage1_closest_ring;
-  logic [Z_ENTRIES-1:0][2:0][31:0]         stage5_z_ring;
-  logic [EDGE_ENTRIES-1:0][2:0][31:0]      stage13_edge_ring;
+  logic [Z_ENTRIES-1:0][2:0][31:0]         stage6_z_ring;
+  logic [EDGE_ENTRIES-1:0][2:0][31:0]      stage14_edge_ring;
 
   logic [2:0] info_write;
   logic [1:0] z_write;
@@ -88,8 +89,8 @@ module tri_isect
   logic [8:0][3:0]  product_b_select;
   logic [3:0][3:0]  sum_a_select;
   logic [4:0][3:0]  sum_b_select;
-  logic [INFO_ENTRIES-1:0][39:0]      info_ring_low;
-  logic [39:0]      interval_fields;
+  logic [INFO_ENTRIES-1:0][31:0]      info_ring_low;
+  logic [31:0]      interval_fields;
   logic [INFO_ENTRIES-1:0][105:0]     info_ring_high;
   logic [105:0]     final_fields;
   logic [31:0]      interval_closest_entry;
@@ -98,6 +99,25 @@ module tri_isect
 
   logic [31:0]  product_a;
   logic [31:0]  product_b;
+  logic         product_z_sign;
+  logic [7:0]   product_z_exponent;
+  logic [23:0]  product_z_significand;
+  logic         product_z_zero;
+  logic         product_z_infinite;
+  logic         product_z_nan;
+  logic [12:0]  product_z_negative;
+  logic [12:0]  product_z_single;
+  logic [12:0]  product_z_double;
+  logic [2:0][38:0] stage13_product_z_digits;
+  logic [11:0]  stage13_product_z_operand;
+  logic         product_edge_sign;
+  logic [7:0]   product_edge_exponent;
+  logic [23:0]  product_edge_significand;
+  logic         product_edge_zero;
+  logic         product_edge_infinite;
+  logic         product_edge_nan;
+  logic [2:0][23:0] stage13_product_edge_significand;
+  logic [11:0]  stage13_product_edge_operand;
   logic [109:0] product_partial;
   logic [86:0]  product_split;
   logic [86:0]  stage14_product_split;
@@ -114,13 +134,9 @@ module tri_isect
   logic [74:0]  stage15_sum_summed;
   logic [31:0]  stage16_sum;
   logic [31:0]  stage16_det;
-  logic [12:0]  sum_negative;
-  logic [12:0]  sum_single;
-  logic [12:0]  sum_double;
-  logic [5:0][38:0] stage16_det_digits;
+  logic [5:0][23:0] stage16_det_significand;
   logic [11:0]  stage16_det_operand;
 
-  logic [7:0]   interval_ray;
   logic [31:0]  interval_tmin;
   logic [31:0]  interval_closest;
   logic [1:0]   bound_sign;
@@ -129,8 +145,16 @@ module tri_isect
   logic [1:0]   bound_zero;
   logic [1:0]   bound_infinite;
   logic [1:0]   bound_nan;
+  logic [1:0][12:0]  bound_negative;
+  logic [1:0][12:0]  bound_single;
+  logic [1:0][12:0]  bound_double;
+  logic [1:0][2:0][38:0] stage16_bound_digits;
+  logic [1:0][11:0]  stage16_bound_operand;
   logic [1:0][109:0] bound_partial;
-  logic [1:0][109:0] stage17_bound_partial;
+  logic [1:0][86:0]  bound_split;
+  logic [1:0][86:0]  stage17_bound_split;
+  logic [1:0][23:0]  bound_upper;
+  logic [1:0]        bound_carry_unused;
   logic [1:0][47:0]  bound_product;
   logic [1:0][22:0]  bound_fraction;
   logic [1:0]        bound_fraction_carry;
@@ -393,10 +417,10 @@ module tri_isect
       if (accept) begin
         info_write <= (info_write == 3'(INFO_ENTRIES - 1)) ? 3'd0 : info_write + 3'd1;
       end
-      if (job_age[8]) begin
+      if (job_age[9]) begin
         z_write <= (z_write == 2'(Z_ENTRIES - 1)) ? 2'd0 : z_write + 2'd1;
       end
-      if (job_age[17]) begin
+      if (job_age[18]) begin
         edge_write <= ~edge_write;
       end
     end
@@ -419,7 +443,7 @@ module tri_isect
       .select(edge_read_select)
   );
 
-  tri_ring_select #(.ENTRIES(INFO_ENTRIES), .COPIES(8)) stage17_info_interval_select (
+  tri_ring_select #(.ENTRIES(INFO_ENTRIES), .COPIES(8)) stage16_info_interval_select (
       .clk(clk),
       .rst(rst),
       .scan_en(scan_en),
@@ -469,87 +493,170 @@ module tri_isect
     );
   end
 
+  // Register z once before the nine ring entries load it, to keep the
+  // shear rounding off the wide fanout.
+  always_ff @(posedge clk) begin
+    stage5_sheared_z <= sheared_z;
+  end
+
   for (genvar entry = 0; entry < Z_ENTRIES; entry++) begin : g_z
     for (genvar vertex = 0; vertex < 3; vertex++) begin : g_vertex
-      tri_hold #(.WIDTH(32)) stage5_z_entry (
+      tri_hold #(.WIDTH(32)) stage6_z_entry (
           .clk(clk),
           .scan_en(scan_en),
-          .enable(job_age[4 + 2 * vertex] && (z_write == 2'(entry))),
-          .data(sheared_z),
-          .value(stage5_z_ring[entry][vertex])
+          .enable(job_age[5 + 2 * vertex] && (z_write == 2'(entry))),
+          .data(stage5_sheared_z),
+          .value(stage6_z_ring[entry][vertex])
       );
     end
   end
 
+  // Fill the edge ring from the registered result one cycle later, so that the
+  // rounding output drives one register instead of seven.
   for (genvar entry = 0; entry < EDGE_ENTRIES; entry++) begin : g_edge
-    tri_hold #(.WIDTH(32)) stage13_w_entry (
+    tri_hold #(.WIDTH(32)) stage14_w_entry (
         .clk(clk),
         .scan_en(scan_en),
-        .enable(job_age[14] && (edge_write == 1'(entry))),
-        .data(edge_result),
-        .value(stage13_edge_ring[entry][0])
+        .enable(job_age[15] && (edge_write == 1'(entry))),
+        .data(stage13_edge_result),
+        .value(stage14_edge_ring[entry][0])
     );
 
-    tri_hold #(.WIDTH(32)) stage13_u_entry (
-        .clk(clk),
-        .scan_en(scan_en),
-        .enable(job_age[16] && (edge_write == 1'(entry))),
-        .data(edge_result),
-        .value(stage13_edge_ring[entry][1])
-    );
-
-    tri_hold #(.WIDTH(32)) stage13_v_entry (
+    tri_hold #(.WIDTH(32)) stage14_u_entry (
         .clk(clk),
         .scan_en(scan_en),
         .enable(job_age[17] && (edge_write == 1'(entry))),
-        .data(edge_result),
-        .value(stage13_edge_ring[entry][2])
+        .data(stage13_edge_result),
+        .value(stage14_edge_ring[entry][1])
+    );
+
+    tri_hold #(.WIDTH(32)) stage14_v_entry (
+        .clk(clk),
+        .scan_en(scan_en),
+        .enable(job_age[18] && (edge_write == 1'(entry))),
+        .data(stage13_edge_result),
+        .value(stage14_edge_ring[entry][2])
     );
   end
 
   // form U*Az, V*Bz and W*Cz on one multiplier
-  tri_select #(.COPIES(4)) stage14_product_edge_select (
+  tri_select #(.COPIES(4)) stage12_product_edge_select (
       .clk(clk),
       .rst(rst),
-      .next(job_age[16] | job_age[17]),
+      .next(job_age[15] | job_age[16]),
       .select(product_a_select[0])
   );
 
   for (genvar entry = 0; entry < EDGE_ENTRIES; entry++) begin : g_product_w
-    tri_select #(.COPIES(4)) stage14_product_w_select (
+    tri_select #(.COPIES(4)) stage12_product_w_select (
         .clk(clk),
         .rst(rst),
-        .next(job_age[18] & edge_read_select[entry][0]),
+        .next(job_age[17] & edge_read_select[entry][0]),
         .select(product_a_select[1 + entry])
     );
   end
 
   for (genvar entry = 0; entry < Z_ENTRIES; entry++) begin : g_product_z
     for (genvar vertex = 0; vertex < 3; vertex++) begin : g_vertex
-      tri_select #(.COPIES(4)) stage14_product_z_select (
+      tri_select #(.COPIES(4)) stage12_product_z_select (
           .clk(clk),
           .rst(rst),
-          .next(job_age[16 + vertex] & z_read_select[entry][0]),
+          .next(job_age[15 + vertex] & z_read_select[entry][0]),
           .select(product_b_select[3 * entry + vertex])
       );
     end
   end
 
   tri_mux #(.ENTRIES(3), .WIDTH(32), .COPIES(4)) u_product_a_mux (
-      .data({stage13_edge_ring[1][0], stage13_edge_ring[0][0], stage13_edge_result}),
+      .data({stage14_edge_ring[1][0], stage14_edge_ring[0][0], edge_result}),
       .select(product_a_select),
       .value(product_a)
   );
 
   tri_mux #(.ENTRIES(9), .WIDTH(32), .COPIES(4)) u_product_b_mux (
-      .data(stage5_z_ring),
+      .data(stage6_z_ring),
       .select(product_b_select),
       .value(product_b)
   );
 
-  fp32_mul_operands u_product_operands (
-      .a(product_a),
-      .b(product_b),
+  // Recode z a cycle early and hold the digits once for each third of the
+  // rows, because the ring read and the recoding would otherwise lengthen the
+  // multiplier stage.
+  fp32_unpack u_product_z_unpack (
+      .value(product_b),
+      .sign(product_z_sign),
+      .exponent(product_z_exponent),
+      .significand(product_z_significand),
+      .zero(product_z_zero),
+      .infinite(product_z_infinite),
+      .nan(product_z_nan)
+  );
+
+  fp32_booth_encode u_product_z_encode (
+      .multiplier(product_z_significand),
+      .negative(product_z_negative),
+      .single(product_z_single),
+      .double(product_z_double)
+  );
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_product_z_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      stage13_product_z_digits[copy] <= {product_z_negative, product_z_single, product_z_double};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage13_product_z_operand <= {product_z_sign, product_z_exponent, product_z_zero, product_z_infinite, product_z_nan};
+  end
+
+  // Unpack the edge operand a cycle early too, with one copy of the
+  // significand for each third of the rows.
+  fp32_unpack u_product_edge_unpack (
+      .value(product_a),
+      .sign(product_edge_sign),
+      .exponent(product_edge_exponent),
+      .significand(product_edge_significand),
+      .zero(product_edge_zero),
+      .infinite(product_edge_infinite),
+      .nan(product_edge_nan)
+  );
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_product_edge_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      stage13_product_edge_significand[copy] <= product_edge_significand;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage13_product_edge_operand <= {product_edge_sign, product_edge_exponent, product_edge_zero, product_edge_infinite,
+                                     product_edge_nan};
+  end
+
+  fp32_mul_tree u_product_tree (
+      .a_sign(stage13_product_edge_operand[11]),
+      .a_exponent(stage13_product_edge_operand[10:3]),
+      .a_significand_low(stage13_product_edge_significand[0]),
+      .a_significand_middle(stage13_product_edge_significand[1]),
+      .a_significand_high(stage13_product_edge_significand[2]),
+      .a_zero(stage13_product_edge_operand[2]),
+      .a_infinite(stage13_product_edge_operand[1]),
+      .a_nan(stage13_product_edge_operand[0]),
+      .b_sign(stage13_product_z_operand[11]),
+      .b_exponent(stage13_product_z_operand[10:3]),
+      .b_negative_right(stage13_product_z_digits[0][38:26]),
+      .b_negative_middle(stage13_product_z_digits[1][38:26]),
+      .b_negative_left(stage13_product_z_digits[2][38:26]),
+      .b_single_right(stage13_product_z_digits[0][25:13]),
+      .b_single_middle(stage13_product_z_digits[1][25:13]),
+      .b_single_left(stage13_product_z_digits[2][25:13]),
+      .b_double_right(stage13_product_z_digits[0][12:0]),
+      .b_double_middle(stage13_product_z_digits[1][12:0]),
+      .b_double_left(stage13_product_z_digits[2][12:0]),
+      .b_zero(stage13_product_z_operand[2]),
+      .b_infinite(stage13_product_z_operand[1]),
+      .b_nan(stage13_product_z_operand[0]),
       .partial(product_partial)
   );
 
@@ -629,13 +736,13 @@ module tri_isect
   );
 
   tri_mux #(.ENTRIES(4), .WIDTH(32), .COPIES(4)) u_sum_a_mux (
-      .data({stage16_sum, stage15_product_hold, stage13_edge_ring[1][1], stage13_edge_ring[0][1]}),
+      .data({stage16_sum, stage15_product_hold, stage14_edge_ring[1][1], stage14_edge_ring[0][1]}),
       .select(sum_a_select),
       .value(sum_a)
   );
 
   tri_mux #(.ENTRIES(5), .WIDTH(32), .COPIES(4)) u_sum_b_mux (
-      .data({stage15_product_hold, stage13_edge_ring[1][0], stage13_edge_ring[0][0], stage15_product, stage13_edge_result}),
+      .data({stage15_product_hold, stage14_edge_ring[1][0], stage14_edge_ring[0][0], stage15_product, stage13_edge_result}),
       .select(sum_b_select),
       .value(sum_b)
   );
@@ -675,26 +782,18 @@ module tri_isect
       .value(stage16_det)
   );
 
-  // Recode det once. Each digit's selects are held three times for each
-  // bound multiplier, one copy for each third of the partial-product row.
-  fp32_booth_encode u_det_encode (
-      .multiplier({sum[30:23] != 8'd0, sum[22:0]}),
-      .negative(sum_negative),
-      .single(sum_single),
-      .double(sum_double)
-  );
-
+  // det is a rounded result, so it is never subnormal. It is the multiplicand
+  // of both bound multipliers, held once for each third of their rows.
   for (genvar copy = 0; copy < 6; copy++) begin : g_det_copy
-    tri_hold #(.WIDTH(39), .KEEP(1'b1)) stage16_det_digits_hold (
+    tri_hold #(.WIDTH(24), .KEEP(1'b1)) stage16_det_significand_hold (
         .clk(clk),
         .scan_en(scan_en),
         .enable(job_age[23]),
-        .data({sum_negative, sum_single, sum_double}),
-        .value(stage16_det_digits[copy])
+        .data({sum[30:23] != 8'd0, sum[22:0]}),
+        .value(stage16_det_significand[copy])
     );
   end
 
-  // det is a rounded result, so it is never subnormal
   tri_hold #(.WIDTH(12)) stage16_det_operand_hold (
       .clk(clk),
       .scan_en(scan_en),
@@ -704,16 +803,17 @@ module tri_isect
       .value(stage16_det_operand)
   );
 
-  // Read tmin and tc of the job at the interval stage. A forward that comes
-  // after this cycle still lowers the closest t of the candidate, but not the
-  // bound. The larger bound can only pass an extra candidate, which the
-  // commit compare then rejects.
+  // Read tmin and tc one cycle before the bound multipliers, from the ring
+  // alone. A forward in this cycle or later still lowers the closest t of the
+  // candidate but not the bound, to keep fwd_t out of the multipliers. The
+  // larger bound can only pass an extra candidate, which the commit compare
+  // then rejects.
   for (genvar entry = 0; entry < INFO_ENTRIES; entry++) begin : g_info_low
-    assign info_ring_low[entry] = {stage1_info_ring[entry][INFO_WIDTH-1:INFO_WIDTH-8], stage1_info_ring[entry][31:0]};
+    assign info_ring_low[entry] = stage1_info_ring[entry][31:0];
     assign info_ring_high[entry] = stage1_info_ring[entry][INFO_WIDTH-1:32];
   end
 
-  tri_mux #(.ENTRIES(INFO_ENTRIES), .WIDTH(40), .COPIES(4)) u_interval_mux (
+  tri_mux #(.ENTRIES(INFO_ENTRIES), .WIDTH(32), .COPIES(4)) u_interval_mux (
       .data(info_ring_low),
       .select({info_interval_select[4][3:0], info_interval_select[3][3:0], info_interval_select[2][3:0],
                info_interval_select[1][3:0], info_interval_select[0][3:0]}),
@@ -727,12 +827,10 @@ module tri_isect
       .value(interval_closest_entry)
   );
 
-  assign interval_ray = interval_fields[39:32];
-  assign interval_tmin = interval_fields[31:0];
-  assign interval_closest = forwarded(interval_ray) ? fwd_t : interval_closest_entry;
+  assign interval_tmin = interval_fields;
+  assign interval_closest = interval_closest_entry;
 
   // form tmin * det and tc * det
-
   for (genvar side = 0; side < 2; side++) begin : g_bound
     fp32_unpack u_unpack (
         .value(side == 0 ? interval_tmin : interval_closest),
@@ -744,34 +842,68 @@ module tri_isect
         .nan(bound_nan[side])
     );
 
+    // recode the bound, with one copy of the digits for each third of the rows
+    fp32_booth_encode u_encode (
+        .multiplier(bound_significand[side]),
+        .negative(bound_negative[side]),
+        .single(bound_single[side]),
+        .double(bound_double[side])
+    );
+
+    for (genvar copy = 0; copy < 3; copy++) begin : g_copy
+      tri_hold #(.WIDTH(39), .KEEP(1'b1)) stage16_bound_digits_hold (
+          .clk(clk),
+          .scan_en(scan_en),
+          .enable(job_age[23]),
+          .data({bound_negative[side], bound_single[side], bound_double[side]}),
+          .value(stage16_bound_digits[side][copy])
+      );
+    end
+
+    tri_hold #(.WIDTH(12)) stage16_bound_operand_hold (
+        .clk(clk),
+        .scan_en(scan_en),
+        .enable(job_age[23]),
+        .data({bound_sign[side], bound_exponent[side], bound_zero[side], bound_infinite[side], bound_nan[side]}),
+        .value(stage16_bound_operand[side])
+    );
+
     fp32_mul_tree u_tree (
-        .a_sign(bound_sign[side]),
-        .a_exponent(bound_exponent[side]),
-        .a_significand_low(bound_significand[side]),
-        .a_significand_middle(bound_significand[side]),
-        .a_significand_high(bound_significand[side]),
-        .a_zero(bound_zero[side]),
-        .a_infinite(bound_infinite[side]),
-        .a_nan(bound_nan[side]),
-        .b_sign(stage16_det_operand[11]),
-        .b_exponent(stage16_det_operand[10:3]),
-        .b_negative_right(stage16_det_digits[3*side][38:26]),
-        .b_negative_middle(stage16_det_digits[3*side+1][38:26]),
-        .b_negative_left(stage16_det_digits[3*side+2][38:26]),
-        .b_single_right(stage16_det_digits[3*side][25:13]),
-        .b_single_middle(stage16_det_digits[3*side+1][25:13]),
-        .b_single_left(stage16_det_digits[3*side+2][25:13]),
-        .b_double_right(stage16_det_digits[3*side][12:0]),
-        .b_double_middle(stage16_det_digits[3*side+1][12:0]),
-        .b_double_left(stage16_det_digits[3*side+2][12:0]),
-        .b_zero(stage16_det_operand[2]),
-        .b_infinite(stage16_det_operand[1]),
-        .b_nan(stage16_det_operand[0]),
+        .a_sign(stage16_det_operand[11]),
+        .a_exponent(stage16_det_operand[10:3]),
+        .a_significand_low(stage16_det_significand[3*side]),
+        .a_significand_middle(stage16_det_significand[3*side+1]),
+        .a_significand_high(stage16_det_significand[3*side+2]),
+        .a_zero(stage16_det_operand[2]),
+        .a_infinite(stage16_det_operand[1]),
+        .a_nan(stage16_det_operand[0]),
+        .b_sign(stage16_bound_operand[side][11]),
+        .b_exponent(stage16_bound_operand[side][10:3]),
+        .b_negative_right(stage16_bound_digits[side][0][38:26]),
+        .b_negative_middle(stage16_bound_digits[side][1][38:26]),
+        .b_negative_left(stage16_bound_digits[side][2][38:26]),
+        .b_single_right(stage16_bound_digits[side][0][25:13]),
+        .b_single_middle(stage16_bound_digits[side][1][25:13]),
+        .b_single_left(stage16_bound_digits[side][2][25:13]),
+        .b_double_right(stage16_bound_digits[side][0][12:0]),
+        .b_double_middle(stage16_bound_digits[side][1][12:0]),
+        .b_double_left(stage16_bound_digits[side][2][12:0]),
+        .b_zero(stage16_bound_operand[side][2]),
+        .b_infinite(stage16_bound_operand[side][1]),
+        .b_nan(stage16_bound_operand[side][0]),
         .partial(bound_partial[side])
     );
 
-    // add the rows and round the fraction, then finish beside the compare
-    assign bound_product[side] = stage17_bound_partial[side][109:62] + stage17_bound_partial[side][61:14];
+    // resolve the low half of the rows before the register
+    fp32_mul_carry u_carry (
+        .partial(bound_partial[side]),
+        .split(bound_split[side])
+    );
+
+    // add the high half and round the fraction, then finish beside the compare
+    assign {bound_upper[side], bound_carry_unused[side]} = {stage17_bound_split[side][86:63], 1'b1}
+                                                         + {stage17_bound_split[side][62:39], stage17_bound_split[side][38]};
+    assign bound_product[side] = {bound_upper[side], stage17_bound_split[side][37:14]};
 
     fp32_product_fraction u_fraction (
         .product(bound_product[side]),
@@ -794,10 +926,10 @@ module tri_isect
   end
 
   always_ff @(posedge clk) begin
-    stage17_bound_partial <= bound_partial;
+    stage17_bound_split <= bound_split;
     for (int side = 0; side < 2; side++) begin
       stage18_bound_fraction[side] <= {bound_fraction[side], bound_fraction_carry[side], bound_high[side],
-                                       stage17_bound_partial[side][13:0]};
+                                       stage17_bound_split[side][13:0]};
     end
   end
 
@@ -817,7 +949,7 @@ module tri_isect
   );
 
   for (genvar entry = 0; entry < EDGE_ENTRIES; entry++) begin : g_edge_flat
-    assign edge_ring_flat[entry] = stage13_edge_ring[entry];
+    assign edge_ring_flat[entry] = stage14_edge_ring[entry];
   end
 
   tri_mux #(.ENTRIES(EDGE_ENTRIES), .WIDTH(96), .COPIES(12)) u_final_edge_mux (

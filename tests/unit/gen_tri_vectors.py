@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import salon_model as m  # noqa: E402
 
 # Forwards up to this age reach the interval test, and up to OUTPUT_AGE the result
-INTERVAL_AGE = 24
+INTERVAL_AGE = 22
 OUTPUT_AGE = 26
 
 
