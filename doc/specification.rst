@@ -396,3 +396,126 @@ ignores the state while it is clear. An invalidation clears every tag at once.
 A lookup already in flight, or asked in the same cycle, answers from before the
 invalidation. A fill whose request has been sent is taken when it arrives and
 thrown away, and a decode in progress stops.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle of width W and height H less its northeast
+corner, W/3 wide and 2H/5 tall, where the texture unit's sampler cache sits.
+The core is the outline less a margin m = 2.16 um on every side, the notch's
+edges included. The margin is the least common multiple of the row height
+(0.27 um) and the M4 pitch (0.048 um), so a macro flush with the core edge
+lies on the row grid with its M4 pins on track. The core's area is then
+
+   (W - 2m)(H - 2m) - (W/3)(2H/5) = (26/15) H^2 - 6mH + 4m^2
+
+with W = 2H. ``flow/floorplan.tcl`` sets it to the synthesized cell area plus
+the macro area (7,174 um2), divided by the starting utilization of 0.54, and
+solves for H, rounded up to two rows. The notch corner is snapped to the site
+and row grids. For the plan's 8,200 um2 of cells this gives 264.6 x 132.3 um.
+For the synthesized netlist's 19,559 um2 it gives 345.6 x 172.8 um, with the
+notch corner at (230.4, 103.7). OpenROAD takes a rectangular die, so the die is
+the bounding rectangle and the notch carries hard placement and routing
+blockages on every layer, with no rows. ``scripts/check_floorplan.tcl`` proves
+it empty.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Instance
+     - Place
+   * - ``u_ray_dir``, ``u_ray_org``, ``u_ray_rcp``, ``u_hit_rec``
+     - In a row from the west, flush with the south and west core edges, orientation MY (pins east), one every 27.756 um: the macro's 16.72 um, a 2 um halo, a 7 um channel for the read and write registers and hold buffers, and the next halo, rounded to the site grid. ``u_hit_rec`` is eastmost, nearest the commit unit, and ``u_ray_dir``, read only by triangle dispatch, westmost.
+   * - ``u_omm_cache``
+     - Flush with the south edge, centred between the end of the macro row (x = 111.2 um) and the notch, orientation MY
+
+Macros are never turned by 90 degrees. The north band, from the top of the
+macros and their halos (y = 88.2 um) to the top edge, holds the command and
+result queues at the west end under the traversal pins, the L1 skid and tag
+table under the L1 pins, the box unit and the triangle buffer toward the
+notch's inside corner. The intersector, the commit unit and the APB slave sit
+under the notch.
+
+.. list-table:: Pins (M4 and M5)
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Span
+   * - ``trv_*``
+     - West
+     - y from 88.2 um to H - 2 um
+   * - ``l1_*``
+     - North
+     - x from 0.15W to the notch less 2 um
+   * - ``shd_ray_*``
+     - South
+     - x from 111.2 um to 0.72W
+   * - ``shd_ahit_*``, ``shd_ahres_*``
+     - South
+     - x from 0.72W to W - 2 um
+   * - ``clk``, ``rst_n``
+     - South
+     - within 1 um of W/2
+   * - ``apb_*``
+     - East
+     - y from 0.30H to the notch less 2 um
+   * - ``pclk``, ``presetn``
+     - East
+     - y from 0.24H to 0.28H
+   * - ``scan_*``, ``test_mode``
+     - East
+     - y from 2 um to 0.22H
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps, with
+the block's supply pins on M9. No strap enters the notch. Each macro's M4 rails
+are joined by M5 straps every 2.16 um over it. The static drop limit is 3% of
+0.63 V, 18.9 mV on each rail. The load is taken as 3 mW for each 256x128 macro,
+2 mW for the 64x256 and up to 60 mW for the cells, 74 mW or 118 mA in all,
+spread as 4 uA/um2. Each level is a strap fed at both ends by the level
+above, so its drop is J s r L^2 / 8, with J the current density, s the width
+of the strip one strap serves, r its resistance per um and L the pitch of the
+level above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Pitch (um)
+     - Drop (mV)
+   * - M1 and M2 rails
+     - 0.018
+     - 0.54
+     - 0.9
+   * - V2 to V4 under each M5 strap
+     -
+     -
+     - 1.1
+   * - M5
+     - 0.12
+     - 10.8
+     - 2.4
+   * - M6
+     - 0.288
+     - 10.8
+     - 3.3
+   * - M7
+     - 0.544
+     - 21.6
+     - 3.7
+   * - M8
+     - 1.6
+     - 21.6
+     - 1.1
+   * - M9, the supply pins
+     - 1.6
+     - 21.6
+     - 0
+
+The sum, 12.5 mV or 2.0%, leaves about 6 mV for the vias above M5 and local
+hot spots. The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias
+0.114 um, as the design rules require.

@@ -37,3 +37,30 @@ reason = "asynchronous resets, each released through a two-stage synchronizer in
 
 [power]
 workload = "test=workload"
+
+# Clock and reset pins, driven like the other inputs
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "presetn"
+driver = "BUFx2_ASAP7_75t_L"
+
+# Scan shift: every port is driven and loaded as in functional mode, and the
+# tester allows at least the functional budgets
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3.0

@@ -93,15 +93,23 @@ set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[16]}]
 # only give the bound a clocked start.
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_input_delay {*}$pclk_outside 0 [get_ports presetn]
+# Bound the main reset to its synchronizer
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# No hold check on the asynchronous main reset
 set_false_path -hold -from [get_ports rst_n]
+# Bound the APB reset to its synchronizer
 set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]
+# No hold check on the asynchronous APB reset
 set_false_path -hold -from [get_ports presetn]
 
 # Bound the clk and pclk crossings to one clk period and drop their hold
 # checks. The APB handshake holds address and data stable until acknowledged,
 # so only the settling time of each crossing matters.
+# Bound the handshake from clk into the pclk synchronizers
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# No hold check between the unrelated clocks, clk to pclk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# Bound the handshake from pclk into the clk synchronizers
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# No hold check between the unrelated clocks, pclk to clk
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -56,6 +56,13 @@ set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$pclk_outside -max 2000 [get_ports {scan_out[16]}]
 set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[16]}]
 
+# The scan enable switches between shift and capture, from the tester, so it
+# is timed against both clocks
+set_input_delay {*}$clk_outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$pclk_outside -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$pclk_outside -min 0 -add_delay [get_ports scan_en]
+
 # Functional ports keep their budgets; the tester holds them during shift
 set trv_in [get_ports -filter "direction == input" trv_*]
 set trv_out [get_ports -filter "direction == output" trv_*]
@@ -90,14 +97,22 @@ set_output_delay {*}$pclk_outside -min 0 $apb_out
 # give the bound a clocked start.
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_input_delay {*}$pclk_outside 0 [get_ports presetn]
+# Bound the main reset to its synchronizer
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# No hold check on the asynchronous main reset
 set_false_path -hold -from [get_ports rst_n]
+# Bound the APB reset to its synchronizer
 set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]
+# No hold check on the asynchronous APB reset
 set_false_path -hold -from [get_ports presetn]
 
 # Bound the clk and pclk crossings and drop their hold checks. The tester
 # clocks the two domains apart, and no chain crosses between them.
+# Bound the handshake from clk into the pclk synchronizers
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# No hold check between the unrelated clocks, clk to pclk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# Bound the handshake from pclk into the clk synchronizers
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# No hold check between the unrelated clocks, pclk to clk
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
