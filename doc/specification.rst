@@ -253,10 +253,13 @@ Inside the block every unit runs on ``clk`` and resets synchronously on
 - ``box_node`` takes a node job every 4 / ``BOX_LANES`` cycles (rounded up)
   and gives one result for each job, in order, without waiting.
 - ``hit_commit`` gets every test's outcome: candidates from the intersector,
-  misses, micromap states and any-hit responses. A micromap lookup answers
-  exactly 3 cycles after it is asked. ``commit_slot`` is high in the cycles in
-  which ``u_hit_rec`` is free for a commit, and a commit compares, writes the
-  record and drives ``fwd_*`` in one such cycle. ``commit_slot`` is high on odd
+  misses, micromap states and any-hit responses. ``omm_decode`` answers a
+  micromap lookup exactly 3 cycles after it sees it. ``hit_commit`` asks from
+  registers in the cycle after the candidate's division completes, so the
+  state reaches it exactly 4 cycles after that division. ``commit_slot`` is
+  high in the cycles in which ``u_hit_rec`` is free for a commit, and a commit
+  compares, writes the record and drives ``fwd_*`` in one such cycle.
+  ``commit_slot`` is high on odd
   cycles, except when a triangle read lost the previous odd cycle to a commit,
   so commits and triangle reads alternate when both wait. Every holder of a closest t for
   an in-flight test lowers it to ``fwd_t`` when ``fwd_ray`` matches, in the same
@@ -389,8 +392,10 @@ most 170 codes. A lookup sees the micromap as decoded from the cycle after its
 last word is written, and a lookup that reads the cache delays a pending word
 write by one cycle.
 
-Lookups are answered exactly three cycles after they are asked, one per
-cycle. A lookup whose micromap is not decoded, or whose triangle has no
+Lookups are answered exactly three cycles after the decoder sees them, one
+per cycle. The commit unit asks from registers, a cycle after the division
+that gives the barycentrics, so it has the state four cycles after that
+division. A lookup whose micromap is not decoded, or whose triangle has no
 micromap, returns state 3. ``CTRL`` bit 0 stops new fills, and the commit unit
 ignores the state while it is clear. An invalidation clears every tag at once.
 A lookup already in flight, or asked in the same cycle, answers from before the

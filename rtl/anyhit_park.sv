@@ -5,6 +5,7 @@ module anyhit_park
 (
     input  logic         clk,
     input  logic         rst,
+    input  logic         rst_port,
     input  logic         scan_en,
     input  logic [2:0]   epoch,
 
@@ -104,14 +105,15 @@ module anyhit_park
     return 6'(level4[0]) + 6'(level4[1]);
   endfunction
 
-  // lowest set bit as an index
+  // lowest set bit as an index: the bit is isolated with an adder and encoded with
+  // OR trees, so the depth is logarithmic rather than a chain over the entries
   function automatic logic [4:0] lowest_index(input logic [31:0] bits);
-    logic [4:0] index;
+    logic [31:0] lowest;
+    logic [4:0]  index;
+    lowest = bits & (~bits + 32'd1);
     index = '0;
-    for (int k = ENTRIES - 1; k >= 0; k--) begin
-      if (bits[k]) begin
-        index = 5'(k);
-      end
+    for (int k = 0; k < ENTRIES; k++) begin
+      index = index | ({5{lowest[k]}} & 5'(k));
     end
     return index;
   endfunction
@@ -159,10 +161,20 @@ module anyhit_park
   // reservations
   logic [5:0]         reserved_count;
   logic [5:0]         send_used;
+  logic [6:0]         budget_used;
   logic [ENTRIES-1:0] free_without_current;
-  logic               budget_next;
+  logic               offer_free;
+  logic [4:0]         offer_free_index;
+  logic               offer_taken;
+  logic [4:0]         offer_taken_index;
   logic               park_free_next;
   logic [4:0]         park_free_index_next;
+
+  // request and response registers of the ports, and the release check
+  logic [ENTRIES-1:0] release_match;
+  logic               request_valid;
+  logic               request_valid_next;
+  logic               response_ready;
 
   // send order
   logic [5:0]         send_write;
@@ -193,10 +205,20 @@ module anyhit_park
   logic               match_end;
   logic               match_drop;
 
-  // response apply
+  // response apply, with the matched entry's fields
   logic               apply_valid;
   logic [ENTRIES-1:0] apply_select;
   logic [4:0]         apply_index;
+  logic [7:0]         apply_ray;
+  logic [30:0]        apply_t;
+  logic [30:0]        apply_u;
+  logic [30:0]        apply_v;
+  logic [31:0]        apply_prim;
+  logic [30:0]        apply_closest;
+  logic [9:0]         apply_cookie;
+  logic               apply_forward;
+  logic               apply_closest_clock;
+  logic [30:0]        match_closest;
   logic               apply_accept;
   logic               apply_end;
   logic               apply_cancelled;
@@ -240,20 +262,24 @@ module anyhit_park
   assign is_holder = is_parked | is_sent | is_answered;
   assign is_known = ~is_free & ~is_reserved;
 
-  // offer the lowest free entry, a cycle ahead
+  // Offer the lowest free entry, a cycle ahead. The command port's reservation comes
+  // late in the cycle, so the offer is formed both with and without it, and it picks.
   assign reserved_count = count_ones(is_reserved);
   assign send_used = send_write - send_read;
-  assign budget_next = 7'(send_used) + 7'(reserved_count) + 7'(park_reserve) < 7'(ENTRIES);
+  assign budget_used = 7'(send_used) + 7'(reserved_count);
 
   always_comb begin
     free_without_current = is_free;
-    if (park_reserve) begin
-      free_without_current[park_free_index] = 1'b0;
-    end
+    free_without_current[park_free_index] = 1'b0;
   end
 
-  assign park_free_next = budget_next && (free_without_current != '0);
-  assign park_free_index_next = lowest_index(free_without_current);
+  assign offer_free = (budget_used < 7'(ENTRIES)) && (is_free != '0);
+  assign offer_free_index = lowest_index(is_free);
+  assign offer_taken = (budget_used < 7'(ENTRIES - 1)) && (free_without_current != '0);
+  assign offer_taken_index = lowest_index(free_without_current);
+
+  assign park_free_next = park_reserve ? offer_taken : offer_free;
+  assign park_free_index_next = park_reserve ? offer_taken_index : offer_free_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -317,7 +343,7 @@ module anyhit_park
 
   assign send_found = send_head != '0;
   assign send_stale = send_pending && !send_found;
-  assign send_go = send_found && !apply_valid && !discard_any && !match_go && (!shd_ahit_valid || shd_ahit_ready);
+  assign send_go = send_found && !apply_valid && !discard_any && !match_go && (!request_valid || shd_ahit_ready);
   assign send_select = send_go ? send_head : '0;
 
   always_ff @(posedge clk) begin
@@ -337,7 +363,7 @@ module anyhit_park
   // register responses at the boundary
   clock_gate u_response_gate (
       .clk        (clk),
-      .enable     (shd_ahres_ready),
+      .enable     (response_ready),
       .test_enable(scan_en),
       .gated_clk  (response_clock)
   );
@@ -346,14 +372,24 @@ module anyhit_park
     response_data <= shd_ahres_data;
   end
 
-  assign response_valid_next = (shd_ahres_valid && shd_ahres_ready) || (response_valid && !match_go);
+  assign response_valid_next = (shd_ahres_valid && response_ready) || (response_valid && !match_go);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       response_valid <= 1'b0;
-      shd_ahres_ready <= 1'b0;
+      response_ready <= 1'b0;
     end else begin
       response_valid <= response_valid_next;
+      response_ready <= !response_valid_next;
+    end
+  end
+
+  // The port's ready is a copy that drives nothing else, so it can sit by its pin
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shd_ahres_ready <= 1'b0;
+    end else begin
       shd_ahres_ready <= !response_valid_next;
     end
   end
@@ -387,7 +423,9 @@ module anyhit_park
   assign discard_select = match_end ? (same_ray_ordered & is_parked) : '0;
   assign cancel_select = match_end ? (same_ray_ordered & is_sent) : '0;
 
-  // hold the matched entry for its apply step
+  // Hold the matched entry for its apply step, with its fields, which the read port
+  // gives in the matching cycle. The closest t follows the ray's forwards while the
+  // entry waits, as the entry's own does.
   clock_gate u_apply_gate (
       .clk        (clk),
       .enable     (match_go),
@@ -401,6 +439,30 @@ module anyhit_park
     apply_accept <= response_accept;
     apply_end <= response_end;
     apply_cancelled <= match_cancelled;
+    apply_ray <= read_ray;
+    apply_t <= read_t;
+    apply_u <= read_u;
+    apply_v <= read_v;
+    apply_prim <= read_prim;
+    apply_cookie <= read_cookie;
+  end
+
+  assign match_closest = (fwd_valid && fwd_ray == response_ray) ? fwd_t : read_closest;
+  assign apply_forward = fwd_valid && apply_valid && fwd_ray == apply_ray;
+
+  clock_gate u_apply_closest_gate (
+      .clk        (clk),
+      .enable     (match_go || apply_forward),
+      .test_enable(scan_en),
+      .gated_clk  (apply_closest_clock)
+  );
+
+  always_ff @(posedge apply_closest_clock) begin
+    if (match_go) begin
+      apply_closest <= match_closest;
+    end else begin
+      apply_closest <= fwd_t;
+    end
   end
 
   assign apply_to_commit = apply_accept && !apply_cancelled;
@@ -426,10 +488,12 @@ module anyhit_park
   assign result_slot_request = response_valid || (is_known != '0);
   assign result_slot_use = (match_go && match_found) || drain_go;
 
-  // read the apply, drain or send entry
+  // Read the matching, drain or send entry. Each of them uses the read port only in a
+  // cycle in which the ones before it do not: a send waits for the drains and for a
+  // match, and a drain for a match.
   always_comb begin
-    if (apply_valid) begin
-      read_select = apply_select;
+    if (match_go) begin
+      read_select = answerable;
     end else if (discard_any) begin
       read_select = drain_select;
     end else begin
@@ -459,19 +523,19 @@ module anyhit_park
   // accepted candidate to the commit stage
   assign accept_valid = apply_valid && apply_to_commit;
   assign accept_index = apply_index;
-  assign accept_ray = read_ray;
-  assign accept_t = read_t;
-  assign accept_u = read_u;
-  assign accept_v = read_v;
-  assign accept_prim = read_prim;
-  assign accept_closest = read_closest;
-  assign accept_cookie = read_cookie;
+  assign accept_ray = apply_ray;
+  assign accept_t = apply_t;
+  assign accept_u = apply_u;
+  assign accept_v = apply_v;
+  assign accept_prim = apply_prim;
+  assign accept_closest = apply_closest;
+  assign accept_cookie = apply_cookie;
   assign accept_end = apply_end;
 
   // ignored, cancelled and discarded outcomes
   assign result_valid = apply_valid ? !apply_to_commit : drain_ready;
-  assign result_ray = read_ray;
-  assign result_cookie = read_cookie;
+  assign result_ray = apply_valid ? apply_ray : read_ray;
+  assign result_cookie = apply_valid ? apply_cookie : read_cookie;
   assign result_outcome = (apply_valid && !apply_cancelled) ? OUT_NOT_CLOSER : OUT_DISCARDED;
   assign result_end = apply_valid && apply_end;
 
@@ -487,13 +551,24 @@ module anyhit_park
     shd_ahit_data <= {read_prim, epoch[2], read_v, epoch[1], read_u, epoch[0], read_t, read_ray};
   end
 
+  assign request_valid_next = send_go || (request_valid && !shd_ahit_ready);
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= request_valid_next;
+    end
+  end
+
+  // The port's valid is a copy that drives nothing else, so it can sit by its pin. It
+  // clears at the first edge of a reset, one edge before the park itself.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst || rst_port) begin
       shd_ahit_valid <= 1'b0;
-    end else if (send_go) begin
-      shd_ahit_valid <= 1'b1;
-    end else if (shd_ahit_ready) begin
-      shd_ahit_valid <= 1'b0;
+    end else begin
+      shd_ahit_valid <= request_valid_next;
     end
   end
 
@@ -503,16 +578,25 @@ module anyhit_park
       count_request <= 1'b0;
       count_drop <= 1'b0;
     end else begin
-      count_request <= shd_ahit_valid && shd_ahit_ready;
+      count_request <= request_valid && shd_ahit_ready;
       count_drop <= match_drop;
     end
   end
 
-  // find the released ray in every entry that knows its ray
+  // Find the released ray in every entry that knows its ray. The flag is registered:
+  // the command port reads it a cycle after it presents the ray, and the entries of a
+  // ray being released can only leave in that time, since all its tests have ended.
   always_comb begin
-    release_busy = 1'b0;
     for (int k = 0; k < ENTRIES; k++) begin
-      release_busy = release_busy | (is_known[k] && entry_ray[k] == release_ray);
+      release_match[k] = is_known[k] && entry_ray[k] == release_ray;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_busy <= 1'b0;
+    end else begin
+      release_busy <= release_match != '0;
     end
   end
 
@@ -539,12 +623,11 @@ module anyhit_park
     logic        position_clock;
     logic [2:0]  state_next;
 
-    // step the entry state
+    // Step the entry state. A reservation takes a free entry, and no other event
+    // touches a free entry, so the reservation, which comes late from the command
+    // port, is applied last.
     always_comb begin
       state_next = entry_state[k];
-      if (reserve_select[k]) begin
-        state_next = RESERVED;
-      end
       if (fill_select[k]) begin
         state_next = PARKED;
       end
@@ -562,6 +645,9 @@ module anyhit_park
       end
       if (free_select[k]) begin
         state_next = FREE;
+      end
+      if (reserve_select[k]) begin
+        state_next = RESERVED;
       end
     end
 

@@ -7,6 +7,7 @@ module cmd_if
 ) (
     input  logic         clk,
     input  logic         rst,
+    input  logic         rst_port,
     input  logic         scan_en,
     input  logic [2:0]   epoch,
 
@@ -101,6 +102,7 @@ module cmd_if
   tag_entry_t   tag_entry [TAGS];
   tag_entry_t   tag_write_entry;
   logic [4:0]   free_tag;
+  logic [TAGS-1:0] free_tag_select;
   logic         tag_available;
   logic         allocate;
   logic         issue_test;
@@ -125,6 +127,7 @@ module cmd_if
 
   // responses
   logic         response_ready_reg;
+  logic         response_ready_next;
   logic         transfer;
   logic [1:0]   response_count;
   logic [1:0]   response_count_next;
@@ -154,17 +157,20 @@ module cmd_if
   logic         room;
 
   // Take commands through a skid buffer
-  skid_buffer #(.WIDTH(64)) u_command (
-      .clk       (clk),
-      .rst       (rst),
-      .scan_en   (scan_en),
-      .in_valid  (trv_cmd_valid),
-      .in_ready  (trv_cmd_ready),
-      .in_data   (trv_cmd_data),
-      .hold      (1'b0),
-      .out_valid (command_valid),
-      .out_ready (command_pop),
-      .out_data  (command)
+  skid_buffer #(.WIDTH(64), .PORT_IN(1'b1)) u_command (
+      .clk            (clk),
+      .rst            (rst),
+      .rst_port       (rst_port),
+      .scan_en        (scan_en),
+      .in_valid       (trv_cmd_valid),
+      .in_ready       (),
+      .in_ready_port  (trv_cmd_ready),
+      .in_data        (trv_cmd_data),
+      .hold           (1'b0),
+      .out_valid      (command_valid),
+      .out_valid_port (),
+      .out_ready      (command_pop),
+      .out_data       (command)
   );
 
   assign command_kind    = command[63:62];
@@ -173,21 +179,21 @@ module cmd_if
   assign command_cookie  = command[49:40];
   assign command_address = command[39:0];
 
-  // Pick the lowest free tag
+  // Pick the lowest free tag: the lowest clear bit of tag_valid, isolated with an
+  // adder so that the pick has logarithmic depth, then encoded with OR trees.
+  assign free_tag_select = ~tag_valid & (tag_valid + TAGS'(1));
+  assign tag_available   = ~&tag_valid;
+
   always_comb begin
-    free_tag      = 5'd0;
-    tag_available = 1'b0;
-    for (int i = TAGS - 1; i >= 0; i--) begin
-      if (!tag_valid[i]) begin
-        free_tag      = 5'(i);
-        tag_available = 1'b1;
-      end
+    free_tag = 5'd0;
+    for (int i = 0; i < TAGS; i++) begin
+      free_tag = free_tag | ({5{free_tag_select[i]}} & 5'(i));
     end
   end
 
   // Give micromap fills the tag ahead of a waiting command
   assign needs_park     = (command_kind == CMD_TRIANGLE) & ~command_flags.force_opaque;
-  assign fill_req_ready = tag_available & request_ready & ~rst;
+  assign fill_req_ready = tag_available & request_ready;
   assign issue_fill     = fill_req_valid & fill_req_ready;
   assign result_room    = loader_waiting ? (result_free > FREE_WIDTH'(1)) : (result_free != '0);
   assign issue_test     = command_valid & ~command_kind[1] & ~fill_req_valid & tag_available & request_ready
@@ -207,17 +213,20 @@ module cmd_if
   assign request_address = issue_fill ? fill_req_address : command_address;
   assign request_data    = {epoch, free_tag, request_address};
 
-  skid_buffer #(.WIDTH(48)) u_request (
-      .clk       (clk),
-      .rst       (rst),
-      .scan_en   (scan_en),
-      .in_valid  (allocate),
-      .in_ready  (request_ready),
-      .in_data   (request_data),
-      .hold      (1'b0),
-      .out_valid (l1_req_valid),
-      .out_ready (l1_req_ready),
-      .out_data  (l1_req_data)
+  skid_buffer #(.WIDTH(48), .PORT_OUT(1'b1)) u_request (
+      .clk            (clk),
+      .rst            (rst),
+      .rst_port       (rst_port),
+      .scan_en        (scan_en),
+      .in_valid       (allocate),
+      .in_ready       (request_ready),
+      .in_ready_port  (),
+      .in_data        (request_data),
+      .hold           (1'b0),
+      .out_valid      (),
+      .out_valid_port (l1_req_valid),
+      .out_ready      (l1_req_ready),
+      .out_data       (l1_req_data)
   );
 
   // Track outstanding tags
@@ -226,7 +235,7 @@ module cmd_if
       tag_valid <= '0;
     end else begin
       for (int i = 0; i < TAGS; i++) begin
-        if (allocate && free_tag == 5'(i)) begin
+        if (allocate && free_tag_select[i]) begin
           tag_valid[i] <= 1'b1;
         end else if (head_leave && head_class != LINE_DROP && head_tag[4:0] == 5'(i)) begin
           tag_valid[i] <= 1'b0;
@@ -239,7 +248,7 @@ module cmd_if
     gated_register #(.WIDTH($bits(tag_entry_t))) u_entry (
         .clk     (clk),
         .scan_en (scan_en),
-        .enable  (allocate && free_tag == 5'(i)),
+        .enable  (allocate && free_tag_select[i]),
         .d       (tag_write_entry),
         .q       (tag_entry[i])
     );
@@ -248,8 +257,8 @@ module cmd_if
   // Start a readout once the previous one has left. Its words wait in the record register.
   assign readout_start = command_valid & (command_kind == CMD_READOUT) & (local_state == LOCAL_IDLE);
 
-  // Release once the ray's any-hit entries are gone. The busy flag is read one cycle
-  // after the ray is presented, so a registered flag still answers for this ray.
+  // Release once the ray's any-hit entries are gone. The busy flag is registered, and
+  // it is read one cycle after the ray is presented, so it answers for this ray.
   assign release_ray = command_ray;
 
   always_ff @(posedge clk) begin
@@ -359,8 +368,7 @@ module cmd_if
   endfunction
 
   // Land responses in two entries
-  assign l1_rsp_ready = response_ready_reg & ~rst;
-  assign transfer     = l1_rsp_valid & l1_rsp_ready;
+  assign transfer = l1_rsp_valid & response_ready_reg;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -450,7 +458,7 @@ module cmd_if
     if (rst) begin
       peek_valid <= 1'b0;
     end else begin
-      peek_valid <= l1_rsp_valid & ~l1_rsp_ready;
+      peek_valid <= l1_rsp_valid & ~response_ready_reg;
     end
   end
 
@@ -459,7 +467,7 @@ module cmd_if
   end
 
   assign peek_class = line_class(peek_tag);
-  assign next_known = peek_valid & ~l1_rsp_ready;
+  assign next_known = peek_valid & ~response_ready_reg;
 
   // Count lines already taken that still need space. A landing line of unknown kind counts as both.
   assign landing_node     = transfer & (~peek_valid | (peek_class == LINE_NODE));
@@ -496,11 +504,23 @@ module cmd_if
     end
   end
 
+  assign response_ready_next = room & next_space;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       response_ready_reg <= 1'b0;
     end else begin
-      response_ready_reg <= room & next_space;
+      response_ready_reg <= response_ready_next;
+    end
+  end
+
+  // The port's ready is a copy that drives nothing else, so it can sit by its pin
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l1_rsp_ready <= 1'b0;
+    end else begin
+      l1_rsp_ready <= response_ready_next;
     end
   end
 

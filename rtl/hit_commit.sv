@@ -5,6 +5,8 @@ module hit_commit
 (
     input  logic         clk,
     input  logic         rst,
+    input  logic         rst_park,
+    input  logic         rst_port,
     input  logic         scan_en,
     input  logic [2:0]   epoch,
     input  logic         omm_enable,
@@ -28,6 +30,7 @@ module hit_commit
     input  logic [1:0]   omm_lookup_state,
 
     input  logic         commit_slot,
+    input  logic         commit_slot_next,
     output logic         rec_write,
     output logic [7:0]   rec_write_ray,
     output logic [127:0] rec_write_data,
@@ -67,6 +70,10 @@ module hit_commit
   localparam int QUEUE_DEPTH = 4;
   localparam int RESULT_DEPTH = 8;
 
+  // The lookup leaves a register a cycle after the division completes, and the
+  // decoder answers 3 cycles after it sees it
+  localparam int LOOKUP_STAGES = 4;
+
   // Results that can wait are taken only up to this fill level, so that a miss
   // and a commit, which cannot wait, always find room behind them.
   localparam int RESULT_SHARED_LIMIT = 4;
@@ -88,27 +95,63 @@ module hit_commit
   logic [1:0]             queue_write;
   logic [1:0]             queue_divide;
   logic [1:0]             queue_read;
+  logic [1:0]             queue_behind;
   logic [30:0]            candidate_closest;
   logic                   candidate_lookup;
 
   // micromap lookups in flight
-  logic [2:0]             lookup_pending;
-  logic [1:0]             lookup_index  [3];
+  logic [LOOKUP_STAGES-1:0] lookup_pending;
+  logic [1:0]             lookup_index  [LOOKUP_STAGES];
+  logic                   lookup_arrives;
+  logic [1:0]             lookup_arrive_index;
+
+  // The queue head is held in registers of its own, a copy of the entry at
+  // queue_read, so that the route, the commit register and the park's fill bus
+  // start from flip-flops rather than from the queue's read multiplexer.
+  typedef struct packed {
+    test_info_t  info;
+    logic [31:0] prim;
+    logic        opaque;
+    logic        lookup;
+    logic [30:0] t;
+    logic [30:0] u;
+    logic [30:0] v;
+    logic [1:0]  state;
+    logic [30:0] closest;
+    logic        live;
+    logic        divided;
+    logic        looked;
+  } head_t;
+
+  head_t                  head;
+  head_t                  head_stay;
+  head_t                  head_move;
+  head_t                  behind;
+  logic                   head_push;
+  logic                   head_divide;
+  logic                   head_forward;
+  logic                   behind_push;
+  logic                   behind_divide;
+  logic                   behind_look;
+  logic                   behind_forward;
 
   // queue head and its route
   test_info_t             head_info;
   logic [7:0]             head_ray;
-  logic [1:0]             next_read;
-  test_info_t             next_info;
   logic                   head_lookup_now;
   logic                   head_ready;
   logic                   head_ready_soon;
   logic [1:0]             head_state;
   logic [30:0]            head_closest;
   logic                   head_closer;
-  logic                   route_commit;
-  logic                   route_anyhit;
-  logic                   route_transparent;
+  logic [3:0]             route_commit_by;
+  logic [3:0]             route_anyhit_by;
+  logic [3:0]             route_transparent_by;
+  logic [3:0]             route_unknown_by;
+  logic [3:0]             exit_by;
+  logic [3:0]             exit_commit_by;
+  logic [3:0]             exit_anyhit_by;
+  logic [3:0]             exit_transparent_by;
   logic                   route_unknown;
   logic                   exit;
   logic                   exit_commit;
@@ -132,6 +175,18 @@ module hit_commit
   logic                   commit_now;
   logic                   commit_write;
   logic                   commit_clock;
+  logic                   commit_closer_in;
+  logic                   write_next;
+
+  // forwards, from registers loaded with the commit register: one set for the
+  // ports and one for the holders inside this unit
+  logic                   fwd_valid_int;
+  logic [7:0]             fwd_ray_int;
+  logic [30:0]            fwd_t_int;
+  logic [30:0]            fwd_t_port;
+
+  // micromap lookup registers
+  logic                   lookup_load;
 
   // park connections
   logic                   accept_valid;
@@ -179,7 +234,7 @@ module hit_commit
   logic [1:0]             push_count;
 
   // take candidates in order
-  assign candidate_closest = (fwd_valid && fwd_ray == cand.info.ray) ? fwd_t[30:0] : cand.closest_t[30:0];
+  assign candidate_closest = (fwd_valid_int && fwd_ray_int == cand.info.ray) ? fwd_t_int : cand.closest_t[30:0];
   assign candidate_lookup = !cand.info.flags.force_opaque && cand.omm.present && omm_enable;
 
   always_ff @(posedge clk) begin
@@ -200,25 +255,47 @@ module hit_commit
     end
   end
 
-  // ask the micromap decoder as the division completes
-  assign omm_lookup_valid = div_done && queue_lookup[queue_divide];
-  assign omm_lookup_desc = queue_omm[queue_divide];
-  assign omm_lookup_u = {1'b0, div_u[30:0]};
-  assign omm_lookup_v = {1'b0, div_v[30:0]};
+  // Ask the micromap decoder as the division completes, from registers, so that
+  // the decoder's tag compare starts at flip-flops. The decoder sees the lookup a
+  // cycle after the division and answers 3 cycles later.
+  assign lookup_load = div_done && queue_lookup[queue_divide];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      omm_lookup_valid <= 1'b0;
+    end else begin
+      omm_lookup_valid <= lookup_load;
+    end
+  end
+
+  gated_register #(.WIDTH($bits(omm_desc_t) + 62)) u_lookup (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (lookup_load),
+      .d       ({queue_omm[queue_divide], div_u[30:0], div_v[30:0]}),
+      .q       ({omm_lookup_desc, omm_lookup_u[30:0], omm_lookup_v[30:0]})
+  );
+
+  assign omm_lookup_u[31] = 1'b0;
+  assign omm_lookup_v[31] = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lookup_pending <= '0;
     end else begin
-      lookup_pending <= {lookup_pending[1:0], omm_lookup_valid};
+      lookup_pending <= {lookup_pending[LOOKUP_STAGES-2:0], lookup_load};
     end
   end
 
   always_ff @(posedge clk) begin
     lookup_index[0] <= queue_divide;
-    lookup_index[1] <= lookup_index[0];
-    lookup_index[2] <= lookup_index[1];
+    for (int k = 1; k < LOOKUP_STAGES; k++) begin
+      lookup_index[k] <= lookup_index[k-1];
+    end
   end
+
+  assign lookup_arrives = lookup_pending[LOOKUP_STAGES-1];
+  assign lookup_arrive_index = lookup_index[LOOKUP_STAGES-1];
 
   // queue entries
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : queue
@@ -243,8 +320,8 @@ module hit_commit
 
     assign push_select = cand_valid && queue_write == 2'(i);
     assign divide_select = div_done && queue_divide == 2'(i);
-    assign lookup_select = lookup_pending[2] && lookup_index[2] == 2'(i);
-    assign forward_select = fwd_valid && queue_live[i] && info.ray == fwd_ray;
+    assign lookup_select = lookup_arrives && lookup_arrive_index == 2'(i);
+    assign forward_select = fwd_valid_int && queue_live[i] && info.ray == fwd_ray_int;
 
     // mark the entry's progress
     always_ff @(posedge clk) begin
@@ -337,7 +414,7 @@ module hit_commit
       if (push_select) begin
         closest <= candidate_closest;
       end else begin
-        closest <= fwd_t[30:0];
+        closest <= fwd_t_int;
       end
     end
 
@@ -345,83 +422,189 @@ module hit_commit
 
     always_ff @(posedge clk) begin
       if (!rst) begin
-        queue_forward_lowers: assert (!forward_select || fwd_t[30:0] < closest);
+        queue_forward_lowers: assert (!forward_select || fwd_t_int < closest);
       end
     end
   end
 
-  // Keep a copy of the head's ray in its own register, because the park's
-  // fill position count starts from it and the queue read mux is too slow.
-  assign next_read = queue_read + 2'(exit);
+  // Keep a copy of the head entry. Each cycle it takes either the head's own next
+  // value or, when the head leaves, the next value of the entry behind it. Both
+  // include the writes of this cycle: a push, a division, a micromap state and a
+  // forward.
+  assign queue_behind = queue_read + 2'd1;
 
-  assign next_info = queue_info[next_read];
+  assign head_push = cand_valid && queue_write == queue_read;
+  assign head_divide = div_done && queue_divide == queue_read;
+  assign head_forward = fwd_valid_int && head.live && head.info.ray == fwd_ray_int;
+
+  always_comb begin
+    behind.info = queue_info[queue_behind];
+    behind.prim = queue_prim[queue_behind];
+    behind.opaque = queue_opaque[queue_behind];
+    behind.lookup = queue_lookup[queue_behind];
+    behind.t = queue_t[queue_behind];
+    behind.u = queue_u[queue_behind];
+    behind.v = queue_v[queue_behind];
+    behind.state = queue_state[queue_behind];
+    behind.closest = queue_closest[queue_behind];
+    behind.live = queue_live[queue_behind];
+    behind.divided = queue_divided[queue_behind];
+    behind.looked = queue_looked[queue_behind];
+  end
+
+  assign behind_push = cand_valid && queue_write == queue_behind;
+  assign behind_divide = div_done && queue_divide == queue_behind;
+  assign behind_look = lookup_arrives && lookup_arrive_index == queue_behind;
+  assign behind_forward = fwd_valid_int && behind.live && behind.info.ray == fwd_ray_int;
+
+  always_comb begin
+    head_stay = head;
+    if (head_push) begin
+      head_stay.info = cand.info;
+      head_stay.prim = cand.prim_id;
+      head_stay.opaque = cand.opaque;
+      head_stay.lookup = candidate_lookup;
+      head_stay.closest = candidate_closest;
+      head_stay.live = 1'b1;
+      head_stay.divided = 1'b0;
+      head_stay.looked = 1'b0;
+    end else begin
+      if (head_forward) begin
+        head_stay.closest = fwd_t_int;
+      end
+      if (head_divide) begin
+        head_stay.divided = 1'b1;
+      end
+      if (head_lookup_now) begin
+        head_stay.looked = 1'b1;
+      end
+    end
+    if (head_divide) begin
+      head_stay.t = div_t[30:0];
+      head_stay.u = div_u[30:0];
+      head_stay.v = div_v[30:0];
+    end
+    if (head_lookup_now) begin
+      head_stay.state = omm_lookup_state;
+    end
+  end
+
+  always_comb begin
+    head_move = behind;
+    if (behind_push) begin
+      head_move.info = cand.info;
+      head_move.prim = cand.prim_id;
+      head_move.opaque = cand.opaque;
+      head_move.lookup = candidate_lookup;
+      head_move.closest = candidate_closest;
+      head_move.live = 1'b1;
+      head_move.divided = 1'b0;
+      head_move.looked = 1'b0;
+    end else begin
+      if (behind_forward) begin
+        head_move.closest = fwd_t_int;
+      end
+      if (behind_divide) begin
+        head_move.divided = 1'b1;
+      end
+      if (behind_look) begin
+        head_move.looked = 1'b1;
+      end
+    end
+    if (behind_divide) begin
+      head_move.t = div_t[30:0];
+      head_move.u = div_u[30:0];
+      head_move.v = div_v[30:0];
+    end
+    if (behind_look) begin
+      head_move.state = omm_lookup_state;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (cand_valid && queue_write == next_read) begin
-      head_ray <= cand.info.ray;
+    if (rst) begin
+      head.live <= 1'b0;
+      head.divided <= 1'b0;
+      head.looked <= 1'b0;
     end else begin
-      head_ray <= next_info.ray;
+      head.live <= exit ? head_move.live : head_stay.live;
+      head.divided <= exit ? head_move.divided : head_stay.divided;
+      head.looked <= exit ? head_move.looked : head_stay.looked;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    head.info <= exit ? head_move.info : head_stay.info;
+    head.prim <= exit ? head_move.prim : head_stay.prim;
+    head.opaque <= exit ? head_move.opaque : head_stay.opaque;
+    head.lookup <= exit ? head_move.lookup : head_stay.lookup;
+    head.t <= exit ? head_move.t : head_stay.t;
+    head.u <= exit ? head_move.u : head_stay.u;
+    head.v <= exit ? head_move.v : head_stay.v;
+    head.state <= exit ? head_move.state : head_stay.state;
+    head.closest <= exit ? head_move.closest : head_stay.closest;
   end
 
   // route the head candidate
-  assign head_info = queue_info[queue_read];
-  assign head_lookup_now = lookup_pending[2] && lookup_index[2] == queue_read;
-  assign head_ready = queue_live[queue_read] && queue_divided[queue_read]
-      && (!queue_lookup[queue_read] || queue_looked[queue_read] || head_lookup_now);
-  assign head_state = queue_looked[queue_read] ? queue_state[queue_read] : omm_lookup_state;
+  assign head_info = head.info;
+  assign head_ray = head.info.ray;
+  assign head_lookup_now = lookup_arrives && lookup_arrive_index == queue_read;
+  assign head_ready = head.live && head.divided && (!head.lookup || head.looked || head_lookup_now);
+  assign head_state = head.looked ? head.state : omm_lookup_state;
 
-  always_comb begin
-    route_commit = 1'b0;
-    route_anyhit = 1'b0;
-    route_transparent = 1'b0;
-    route_unknown = 1'b0;
-    if (head_info.flags.force_opaque) begin
-      route_commit = 1'b1;
-    end else if (queue_lookup[queue_read]) begin
-      if (head_state == OMM_TRANSPARENT) begin
-        route_transparent = 1'b1;
-      end else if (head_state == OMM_OPAQUE) begin
-        route_commit = !head_info.flags.force_non_opaque;
-        route_anyhit = head_info.flags.force_non_opaque;
-      end else begin
-        route_anyhit = 1'b1;
-        route_unknown = 1'b1;
-      end
-    end else if (queue_opaque[queue_read] && !head_info.flags.force_non_opaque) begin
-      route_commit = 1'b1;
-    end else begin
-      route_anyhit = 1'b1;
-    end
-  end
-
+  // Route the head for each of the four micromap states, from registers alone, so
+  // that the decoder's answer, which arrives in the cycle it is used, only picks
+  // among finished routes and exits.
   assign commit_free = !commit_valid || commit_slot;
   assign result_space = result_count <= 4'(RESULT_SHARED_LIMIT);
 
   always_comb begin
-    exit = head_ready;
-    if (route_commit && !commit_free) begin
-      exit = 1'b0;
-    end
-    if (route_transparent && !result_space) begin
-      exit = 1'b0;
+    for (int state = 0; state < 4; state++) begin
+      route_commit_by[state] = 1'b0;
+      route_anyhit_by[state] = 1'b0;
+      route_transparent_by[state] = 1'b0;
+      route_unknown_by[state] = 1'b0;
+      if (head_info.flags.force_opaque) begin
+        route_commit_by[state] = 1'b1;
+      end else if (head.lookup) begin
+        if (2'(state) == OMM_TRANSPARENT) begin
+          route_transparent_by[state] = 1'b1;
+        end else if (2'(state) == OMM_OPAQUE) begin
+          route_commit_by[state] = !head_info.flags.force_non_opaque;
+          route_anyhit_by[state] = head_info.flags.force_non_opaque;
+        end else begin
+          route_anyhit_by[state] = 1'b1;
+          route_unknown_by[state] = 1'b1;
+        end
+      end else if (head.opaque && !head_info.flags.force_non_opaque) begin
+        route_commit_by[state] = 1'b1;
+      end else begin
+        route_anyhit_by[state] = 1'b1;
+      end
+      exit_by[state] = head_ready && !(route_commit_by[state] && !commit_free)
+          && !(route_transparent_by[state] && !result_space);
+      exit_commit_by[state] = exit_by[state] && route_commit_by[state];
+      exit_anyhit_by[state] = exit_by[state] && route_anyhit_by[state];
+      exit_transparent_by[state] = exit_by[state] && route_transparent_by[state];
     end
   end
 
-  assign exit_commit = exit && route_commit;
-  assign exit_anyhit = exit && route_anyhit;
-  assign exit_transparent = exit && route_transparent;
+  assign route_unknown = route_unknown_by[head_state];
+  assign exit = exit_by[head_state];
+  assign exit_commit = exit_commit_by[head_state];
+  assign exit_anyhit = exit_anyhit_by[head_state];
+  assign exit_transparent = exit_transparent_by[head_state];
 
   // compare against the closest t, bypassing this cycle's commit
-  assign head_closest = (fwd_valid && fwd_ray == head_ray) ? fwd_t[30:0] : queue_closest[queue_read];
-  assign head_closer = queue_t[queue_read] < head_closest;
-  assign accept_closest_current = (fwd_valid && fwd_ray == accept_ray) ? fwd_t[30:0] : accept_closest;
+  assign head_closest = (fwd_valid_int && fwd_ray_int == head_ray) ? fwd_t_int : head.closest;
+  assign head_closer = head.t < head_closest;
+  assign accept_closest_current = (fwd_valid_int && fwd_ray_int == accept_ray) ? fwd_t_int : accept_closest;
   assign accept_closer = accept_t < accept_closest_current;
 
   // Hold accepted candidates back for a cycle when the head will be ready
   // next cycle, so that an opaque candidate never waits two slots.
-  assign head_ready_soon = (div_done && queue_divide == queue_read && !queue_lookup[queue_read])
-      || (lookup_pending[1] && lookup_index[1] == queue_read);
+  assign head_ready_soon = (head_divide && !head.lookup)
+      || (lookup_pending[LOOKUP_STAGES-2] && lookup_index[LOOKUP_STAGES-2] == queue_read);
 
   // load the commit register, opaque candidates first
   assign accept_take = !head_ready && !head_ready_soon && commit_free;
@@ -434,14 +617,16 @@ module hit_commit
       .gated_clk  (commit_clock)
   );
 
+  assign commit_closer_in = exit_commit ? head_closer : accept_closer;
+
   always_ff @(posedge commit_clock) begin
     if (exit_commit) begin
       commit_closer <= head_closer;
       commit_ray <= head_ray;
-      commit_t <= queue_t[queue_read];
-      commit_u <= queue_u[queue_read];
-      commit_v <= queue_v[queue_read];
-      commit_prim <= queue_prim[queue_read];
+      commit_t <= head.t;
+      commit_u <= head.u;
+      commit_v <= head.v;
+      commit_prim <= head.prim;
       commit_cookie <= head_info.cookie;
       commit_anyhit <= 1'b0;
       commit_end <= 1'b0;
@@ -470,22 +655,52 @@ module hit_commit
     end
   end
 
-  // write the record and forward in the commit slot
+  // Write the record and forward in the commit slot. The write and the forward
+  // leave registers of their own, which take the commit register's ray and t as it
+  // loads, and the write flag one cycle ahead from the next cycle's slot.
   assign commit_now = commit_valid && commit_slot;
-  assign commit_write = commit_now && commit_closer;
-  assign rec_write = commit_write;
+  assign write_next = commit_slot_next && (commit_load ? commit_closer_in : (commit_valid && !commit_slot && commit_closer));
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_write <= 1'b0;
+      fwd_valid <= 1'b0;
+      fwd_valid_int <= 1'b0;
+    end else begin
+      rec_write <= write_next;
+      fwd_valid <= write_next;
+      fwd_valid_int <= write_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge commit_clock) begin
+    if (exit_commit) begin
+      fwd_ray <= head_ray;
+      fwd_t_port <= head.t;
+      fwd_ray_int <= head_ray;
+      fwd_t_int <= head.t;
+    end else begin
+      fwd_ray <= accept_ray;
+      fwd_t_port <= accept_t;
+      fwd_ray_int <= accept_ray;
+      fwd_t_int <= accept_t;
+    end
+  end
+
+  assign commit_write = fwd_valid_int;
   assign rec_write_ray = commit_ray;
   assign rec_write_data = {1'b0, commit_v, 1'b0, commit_u, commit_prim, 1'b0, commit_t};
-  assign fwd_valid = commit_write;
-  assign fwd_ray = commit_ray;
-  assign fwd_t = {1'b0, commit_t};
+  assign fwd_t = {1'b0, fwd_t_port};
 
   // any-hit park
   assign park_result_take = !head_ready && result_space;
 
   anyhit_park u_park (
       .clk              (clk),
-      .rst              (rst),
+      .rst              (rst_park),
+      .rst_port         (rst_port),
       .scan_en          (scan_en),
       .epoch            (epoch),
       .park_free        (park_free),
@@ -500,15 +715,15 @@ module hit_commit
       .fill_valid       (exit_anyhit),
       .fill_index       (head_info.park_index),
       .fill_ray         (head_ray),
-      .fill_t           (queue_t[queue_read]),
-      .fill_u           (queue_u[queue_read]),
-      .fill_v           (queue_v[queue_read]),
-      .fill_prim        (queue_prim[queue_read]),
+      .fill_t           (head.t),
+      .fill_u           (head.u),
+      .fill_v           (head.v),
+      .fill_prim        (head.prim),
       .fill_closest     (head_closest),
       .fill_cookie      (head_info.cookie),
-      .fwd_valid        (fwd_valid),
-      .fwd_ray          (fwd_ray),
-      .fwd_t            (fwd_t[30:0]),
+      .fwd_valid        (fwd_valid_int),
+      .fwd_ray          (fwd_ray_int),
+      .fwd_t            (fwd_t_int),
       .hold             (head_ready),
       .accept_valid     (accept_valid),
       .accept_take      (accept_take),
@@ -691,17 +906,28 @@ module hit_commit
     end
   end
 
-  // check ordering and capacity
+  // check ordering and capacity, the forward registers and the head copy
   always_ff @(posedge clk) begin
     if (!rst) begin
       closer_than_last_slot: assert (!(commit_write && last_slot_write && commit_ray == last_slot_ray) || commit_t < last_slot_t);
-      candidate_forward_lowers: assert (!(cand_valid && fwd_valid && fwd_ray == cand.info.ray) || fwd_t[30:0] < cand.closest_t[30:0]);
+      candidate_forward_lowers: assert (!(cand_valid && fwd_valid_int && fwd_ray_int == cand.info.ray) || fwd_t_int < cand.closest_t[30:0]);
       queue_not_full: assert (!cand_valid || !queue_live[queue_write]);
       division_expected: assert (!div_done || (queue_live[queue_divide] && !queue_divided[queue_divide]));
-      lookup_on_time: assert (omm_lookup_done == lookup_pending[2]);
+      lookup_on_time: assert (omm_lookup_done == lookup_arrives);
       anyhit_reserved: assert (!exit_anyhit || head_info.park_reserved);
-      head_ray_copy: assert (!queue_live[queue_read] || head_ray == head_info.ray);
       result_not_full: assert (result_count_next <= 4'(RESULT_DEPTH));
+      write_registered: assert (fwd_valid == (commit_valid && commit_slot && commit_closer) && rec_write == fwd_valid
+          && fwd_valid_int == fwd_valid);
+      forward_registered: assert (fwd_ray == commit_ray && fwd_t_port == commit_t && fwd_ray_int == commit_ray
+          && fwd_t_int == commit_t);
+      head_live_copy: assert (head.live == queue_live[queue_read]);
+      head_copy: assert (!head.live || (head.info == queue_info[queue_read] && head.prim == queue_prim[queue_read]
+          && head.opaque == queue_opaque[queue_read] && head.lookup == queue_lookup[queue_read]
+          && head.closest == queue_closest[queue_read] && head.divided == queue_divided[queue_read]
+          && head.looked == queue_looked[queue_read]));
+      head_division_copy: assert (!head.live || !head.divided || (head.t == queue_t[queue_read]
+          && head.u == queue_u[queue_read] && head.v == queue_v[queue_read]));
+      head_state_copy: assert (!head.live || !head.looked || head.state == queue_state[queue_read]);
     end
   end
 

@@ -69,6 +69,7 @@ module ray_loader
 
   // port
   logic         ready_reg;
+  logic         ready_next;
   logic         transfer;
   logic [3:0]   spacing;
   logic         fill_entry;
@@ -91,15 +92,8 @@ module ray_loader
   logic [1:0]   issue_axis;
   ray_t         head;
   logic         check;
-  logic [2:0]   check_reason;
-  logic [1:0]   check_kz;
-  logic         check_swap;
-  logic [5:0]   component_bad;
-  logic [2:0]   direction_zero;
-  logic         tmin_nan;
-  logic         tmin_negative;
-  logic         tmax_nan;
-  logic         tmin_above_tmax;
+  logic         check_bad;
+  logic [ENTRIES-1:0] entry_bad;
   logic         issue;
   logic         issue_last;
   logic [1:0]   head_kx;
@@ -128,8 +122,7 @@ module ray_loader
   endfunction
 
   // Take a ray at most once every 15 cycles, into the next entry once it is free
-  assign shd_ray_ready = ready_reg & ~rst;
-  assign transfer      = shd_ray_valid & shd_ray_ready;
+  assign transfer = shd_ray_valid & ready_reg;
 
   assign fill_free_next = (state[fill_entry] == ENTRY_EMPTY) | (retire & (retire_entry == fill_entry));
 
@@ -144,10 +137,22 @@ module ray_loader
       end else if (spacing != 4'd0) begin
         spacing <= spacing - 4'd1;
       end
-      ready_reg <= ~transfer & (spacing <= 4'd1) & fill_free_next;
+      ready_reg <= ready_next;
       if (transfer) begin
         fill_entry <= ~fill_entry;
       end
+    end
+  end
+
+  assign ready_next = ~transfer & (spacing <= 4'd1) & fill_free_next;
+
+  // The port's ready is a copy that drives nothing else, so it can sit by its pin
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shd_ray_ready <= 1'b0;
+    end else begin
+      shd_ray_ready <= ready_next;
     end
   end
 
@@ -181,45 +186,59 @@ module ray_loader
   assign check          = result_waiting & (result_free != '0);
   assign result_reserve = check;
 
-  always_comb begin
-    for (int a = 0; a < 3; a++) begin
-      component_bad[a]     = head.origin[a][30:23] >= 8'd191;
-      component_bad[a + 3] = head.direction[a][30:23] >= 8'd191;
-      direction_zero[a]    = head.direction[a][30:0] == 31'd0;
-    end
-    tmin_nan        = (head.tmin[30:23] == 8'hFF) & (head.tmin[22:0] != 23'd0);
-    tmax_nan        = (head.tmax[30:23] == 8'hFF) & (head.tmax[22:0] != 23'd0);
-    tmin_negative   = head.tmin[31] & (head.tmin[30:0] != 31'd0);
-    tmin_above_tmax = head.tmax[31] ? (head.tmax[30:0] != 31'd0) | (head.tmin[30:0] != 31'd0)
-                                    : (head.tmin[30:0] > head.tmax[30:0]);
-  end
-
-  // Pick the lowest failing reason
-  always_comb begin
-    if (component_bad != 6'd0) begin
-      check_reason = 3'd1;
-    end else if (direction_zero == 3'b111) begin
-      check_reason = 3'd2;
-    end else if (tmin_nan || tmin_negative || tmax_nan || tmin_above_tmax) begin
-      check_reason = 3'd3;
-    end else if (head.reserved_set) begin
-      check_reason = 3'd4;
-    end else begin
-      check_reason = 3'd0;
-    end
-  end
-
-  // Choose the major axis, the lowest one on a tie
-  always_comb begin
-    if (head.direction[1][30:0] > head.direction[0][30:0]) begin
-      check_kz = (head.direction[2][30:0] > head.direction[1][30:0]) ? 2'd2 : 2'd1;
-    end else begin
-      check_kz = (head.direction[2][30:0] > head.direction[0][30:0]) ? 2'd2 : 2'd0;
-    end
-    check_swap = head.direction[check_kz][31];
-  end
-
+  // Check both entries at once, each from its own register, so that the entry pick
+  // comes after the compares rather than before them
   for (genvar e = 0; e < ENTRIES; e++) begin : g_check
+    logic [5:0] component_bad;
+    logic [2:0] direction_zero;
+    logic       tmin_nan;
+    logic       tmin_negative;
+    logic       tmax_nan;
+    logic       tmin_above_tmax;
+    logic [2:0] check_reason;
+    logic [1:0] check_kz;
+    logic       check_swap;
+
+    always_comb begin
+      for (int a = 0; a < 3; a++) begin
+        component_bad[a]     = ray[e].origin[a][30:23] >= 8'd191;
+        component_bad[a + 3] = ray[e].direction[a][30:23] >= 8'd191;
+        direction_zero[a]    = ray[e].direction[a][30:0] == 31'd0;
+      end
+      tmin_nan        = (ray[e].tmin[30:23] == 8'hFF) & (ray[e].tmin[22:0] != 23'd0);
+      tmax_nan        = (ray[e].tmax[30:23] == 8'hFF) & (ray[e].tmax[22:0] != 23'd0);
+      tmin_negative   = ray[e].tmin[31] & (ray[e].tmin[30:0] != 31'd0);
+      tmin_above_tmax = ray[e].tmax[31] ? (ray[e].tmax[30:0] != 31'd0) | (ray[e].tmin[30:0] != 31'd0)
+                                        : (ray[e].tmin[30:0] > ray[e].tmax[30:0]);
+    end
+
+    // Pick the lowest failing reason
+    always_comb begin
+      if (component_bad != 6'd0) begin
+        check_reason = 3'd1;
+      end else if (direction_zero == 3'b111) begin
+        check_reason = 3'd2;
+      end else if (tmin_nan || tmin_negative || tmax_nan || tmin_above_tmax) begin
+        check_reason = 3'd3;
+      end else if (ray[e].reserved_set) begin
+        check_reason = 3'd4;
+      end else begin
+        check_reason = 3'd0;
+      end
+    end
+
+    // Choose the major axis, the lowest one on a tie
+    always_comb begin
+      if (ray[e].direction[1][30:0] > ray[e].direction[0][30:0]) begin
+        check_kz = (ray[e].direction[2][30:0] > ray[e].direction[1][30:0]) ? 2'd2 : 2'd1;
+      end else begin
+        check_kz = (ray[e].direction[2][30:0] > ray[e].direction[0][30:0]) ? 2'd2 : 2'd0;
+      end
+      check_swap = ray[e].direction[check_kz][31];
+    end
+
+    assign entry_bad[e] = check_reason != 3'd0;
+
     gated_register #(.WIDTH(6)) u_check (
         .clk     (clk),
         .scan_en (scan_en),
@@ -228,6 +247,8 @@ module ray_loader
         .q       ({reason[e], kz[e], swap[e]})
     );
   end
+
+  assign check_bad = entry_bad[issue_entry];
 
   // Issue the three divider operations of the checked ray, axis by axis
   assign load_valid = state[issue_entry] == ENTRY_ISSUE;
@@ -242,7 +263,7 @@ module ray_loader
       if (issue) begin
         issue_axis <= issue_last ? 2'd0 : issue_axis + 2'd1;
       end
-      if (issue_last || (check && check_reason != 3'd0)) begin
+      if (issue_last || (check && check_bad)) begin
         issue_entry <= ~issue_entry;
       end
     end
@@ -302,7 +323,7 @@ module ray_loader
           ENTRY_FILLED: begin
             done_count[e] <= 2'd0;
             if (check && issue_entry == 1'(e)) begin
-              state[e] <= (check_reason != 3'd0) ? ENTRY_REPORT : ENTRY_ISSUE;
+              state[e] <= entry_bad[e] ? ENTRY_REPORT : ENTRY_ISSUE;
             end
           end
           ENTRY_ISSUE: begin

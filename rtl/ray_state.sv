@@ -7,6 +7,7 @@ module ray_state (
 
     output logic         odd_cycle,
     output logic         commit_slot,
+    output logic         commit_slot_next,
 
     input  logic         node_read,
     input  logic [7:0]   node_read_ray,
@@ -71,7 +72,20 @@ module ray_state (
     end
   end
 
-  assign commit_slot = odd_cycle & ~(triangle_turn & triangle_read);
+  // Give the commit unit its slot from a register, with the next cycle's slot a cycle
+  // ahead. A turn is set only while a triangle read waits on an odd cycle, and that read
+  // can neither be taken nor replaced before an odd cycle grants it, so the triangle
+  // read is still waiting on the next odd cycle whenever the turn is set. The slot of
+  // that cycle is therefore known from the turn alone.
+  assign commit_slot_next = ~odd_cycle & ~triangle_turn;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_slot <= 1'b0;
+    end else begin
+      commit_slot <= commit_slot_next;
+    end
+  end
 
   // Grant odd slots by priority: commit, triangle, readout, load
   assign node_grant          = ~odd_cycle & node_read;
@@ -148,7 +162,8 @@ module ray_state (
       .rdata   (rec_rdata)
   );
 
-  // Check the slot rules
+  // Check the slot rules, and that the registered slot is the one the rule gives
+  assert property (@(posedge clk) disable iff (rst) commit_slot == (odd_cycle & ~(triangle_turn & triangle_read)));
   assert property (@(posedge clk) disable iff (rst) !(rec_write && !commit_slot));
   assert property (@(posedge clk) disable iff (rst) !(node_read && odd_cycle));
 

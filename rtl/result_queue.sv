@@ -8,6 +8,7 @@ module result_queue
 ) (
     input  logic         clk,
     input  logic         rst,
+    input  logic         rst_port,
     input  logic         scan_en,
 
     input  logic         reserve_command,
@@ -69,9 +70,11 @@ module result_queue
   pointer_t     lane_pointer [3];
   result_t      head;
   result_t      port_result;
-  logic [FREE_WIDTH-1:0] free_left;
+  logic [FREE_WIDTH-1:0] free_base;
+  logic [FREE_WIDTH-1:0] free_left [2];
+  logic [FREE_WIDTH-1:0] free_next [2];
+  logic         park_slot_next [2];
   logic         slot_keep;
-  logic         slot_take;
   logic         slot_give;
 
   // Drop the payload bits that no queued result uses
@@ -90,7 +93,7 @@ module result_queue
   endfunction
 
   // Hold a loader result until the shared lane is idle
-  assign loader_ready = ~hold_valid & ~rst;
+  assign loader_ready = ~hold_valid;
   assign hold_write   = hold_valid & ~local_valid;
 
   always_ff @(posedge clk) begin
@@ -153,7 +156,7 @@ module result_queue
   // Start a readout when the queue is empty, then send its four words back to back
   assign queue_valid   = count != '0;
   assign readout_send  = readout_valid & (~queue_valid | (readout_result.payload[33:32] != 2'd0));
-  assign readout_ready = output_ready & readout_send & ~rst;
+  assign readout_ready = output_ready & readout_send;
   assign pop           = queue_valid & output_ready & ~readout_send;
   assign count_next    = count + FREE_WIDTH'(write_count) - FREE_WIDTH'(pop);
 
@@ -175,37 +178,47 @@ module result_queue
   assign head.payload = {(43 - STORED_PAYLOAD)'(0), entry[read_pointer][STORED_PAYLOAD-1:0]};
   assign port_result  = readout_send ? readout_result : head;
 
-  skid_buffer #(.WIDTH(64)) u_port (
-      .clk       (clk),
-      .rst       (rst),
-      .scan_en   (scan_en),
-      .in_valid  (queue_valid | readout_send),
-      .in_ready  (output_ready),
-      .in_data   (port_result),
-      .hold      (1'b0),
-      .out_valid (trv_res_valid),
-      .out_ready (trv_res_ready),
-      .out_data  (trv_res_data)
+  skid_buffer #(.WIDTH(64), .PORT_OUT(1'b1)) u_port (
+      .clk            (clk),
+      .rst            (rst),
+      .rst_port       (rst_port),
+      .scan_en        (scan_en),
+      .in_valid       (queue_valid | readout_send),
+      .in_ready       (output_ready),
+      .in_ready_port  (),
+      .in_data        (port_result),
+      .hold           (1'b0),
+      .out_valid      (),
+      .out_valid_port (trv_res_valid),
+      .out_ready      (trv_res_ready),
+      .out_data       (trv_res_data)
   );
 
   // Free a reserved slot as its result leaves the queue or its candidate parks
-  assign free_left = free - FREE_WIDTH'(reserve_command) - FREE_WIDTH'(reserve_loader) + FREE_WIDTH'(pop)
-                   + FREE_WIDTH'(park_slot_return);
+  assign free_base = free - FREE_WIDTH'(reserve_loader) + FREE_WIDTH'(pop) + FREE_WIDTH'(park_slot_return);
 
   // Keep one slot for the any-hit park while it asks for one. The slot is taken
   // from what is left after this cycle's reservations, so the park gets a freed
-  // slot ahead of new commands and rays.
+  // slot ahead of new commands and rays. The command port's reservation comes
+  // late in the cycle, so both outcomes are formed and it picks one.
   assign slot_keep = park_slot & ~park_slot_use;
-  assign slot_take = park_slot_request & ~slot_keep & (free_left != '0);
   assign slot_give = slot_keep & ~park_slot_request;
+
+  for (genvar r = 0; r < 2; r++) begin : g_reserve
+    logic slot_take;
+    assign free_left[r]      = free_base - FREE_WIDTH'(r);
+    assign slot_take         = park_slot_request & ~slot_keep & (free_left[r] != '0);
+    assign free_next[r]      = free_left[r] - FREE_WIDTH'(slot_take) + FREE_WIDTH'(slot_give);
+    assign park_slot_next[r] = (slot_keep & park_slot_request) | slot_take;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       free      <= FREE_WIDTH'(DEPTH);
       park_slot <= 1'b0;
     end else begin
-      free      <= free_left - FREE_WIDTH'(slot_take) + FREE_WIDTH'(slot_give);
-      park_slot <= (slot_keep & park_slot_request) | slot_take;
+      free      <= free_next[reserve_command];
+      park_slot <= park_slot_next[reserve_command];
     end
   end
 

@@ -63,6 +63,24 @@ module salon_itu
   logic         prst;
   logic         rst_previous;
   logic [2:0]   epoch;
+  logic         rst_cmd;
+  logic         rst_dispatch;
+  logic         rst_ray_state;
+  logic         rst_loader;
+  logic         rst_divider;
+  logic         rst_box;
+  logic         rst_tri;
+  logic         rst_commit;
+  logic         rst_park;
+  logic         rst_omm;
+  logic         rst_result;
+  logic         rst_apb;
+
+  // readies of the ports, each from a register of its own
+  logic         cmd_ready;
+  logic         ray_ready;
+  logic         rsp_ready;
+  logic         ahres_ready;
 
   // registers
   logic         omm_enable;
@@ -103,6 +121,7 @@ module salon_itu
   // ray state
   logic         odd_cycle;
   logic         commit_slot;
+  logic         commit_slot_next;
   logic         node_read;
   logic [7:0]   node_read_ray;
   logic         triangle_read;
@@ -172,8 +191,6 @@ module salon_itu
   logic [31:0]  fwd_t;
   logic         commit_valid;
   result_t      commit_result;
-  logic         commit_ahit_valid;
-  logic         commit_ahres_ready;
   logic         park_slot_return;
   logic         park_slot_request;
   logic         park_slot_use;
@@ -212,8 +229,27 @@ module salon_itu
   assign rst  = ~rst_n_sync;
   assign prst = ~presetn_sync;
 
+  // Distribute the clk reset through registered copies, one for each unit and
+  // one more for the any-hit park, so that no reset register drives more than a
+  // unit's loads. Every copy is one register away from the synchronizer, so all
+  // units enter and leave reset on the same edges, one cycle after rst. The
+  // copies are kept apart in synthesis.
+  (* keep *) always_ff @(posedge clk) rst_cmd       <= rst;
+  (* keep *) always_ff @(posedge clk) rst_dispatch  <= rst;
+  (* keep *) always_ff @(posedge clk) rst_ray_state <= rst;
+  (* keep *) always_ff @(posedge clk) rst_loader    <= rst;
+  (* keep *) always_ff @(posedge clk) rst_divider   <= rst;
+  (* keep *) always_ff @(posedge clk) rst_box       <= rst;
+  (* keep *) always_ff @(posedge clk) rst_tri       <= rst;
+  (* keep *) always_ff @(posedge clk) rst_commit    <= rst;
+  (* keep *) always_ff @(posedge clk) rst_park      <= rst;
+  (* keep *) always_ff @(posedge clk) rst_omm       <= rst;
+  (* keep *) always_ff @(posedge clk) rst_result    <= rst;
+  (* keep *) always_ff @(posedge clk) rst_apb       <= rst;
+
   // Step the epoch as each clk reset ends. It has no reset of its own, so it starts
-  // unknown in simulation and feeds only tags and their compares.
+  // unknown in simulation and feeds only tags and their compares. It steps at the
+  // edge after rst falls, while the units are still in reset for that edge.
   always_ff @(posedge clk) begin
     rst_previous <= rst;
     if (rst_previous && !rst) begin
@@ -221,22 +257,31 @@ module salon_itu
     end
   end
 
+  // Each ready leaves its own register, which its unit clears from its reset copy.
+  // The reset asserts between edges, and the copies follow it at the next edge, so
+  // the synchronized reset itself holds every ready low from the moment it asserts.
+  assign trv_cmd_ready   = cmd_ready & rst_n_sync;
+  assign shd_ray_ready   = ray_ready & rst_n_sync;
+  assign l1_rsp_ready    = rsp_ready & rst_n_sync;
+  assign shd_ahres_ready = ahres_ready & rst_n_sync;
+
   // Scan chains are stitched after placement
   assign scan_out = '0;
 
   cmd_if #(.FREE_WIDTH(RESULT_FREE_WIDTH)) u_cmd_if (
       .clk                  (clk),
-      .rst                  (rst),
+      .rst                  (rst_cmd),
+      .rst_port             (rst),
       .scan_en              (scan_en),
       .epoch                (epoch),
       .trv_cmd_valid        (trv_cmd_valid),
-      .trv_cmd_ready        (trv_cmd_ready),
+      .trv_cmd_ready        (cmd_ready),
       .trv_cmd_data         (trv_cmd_data),
       .l1_req_valid         (l1_req_valid),
       .l1_req_ready         (l1_req_ready),
       .l1_req_data          (l1_req_data),
       .l1_rsp_valid         (l1_rsp_valid),
-      .l1_rsp_ready         (l1_rsp_ready),
+      .l1_rsp_ready         (rsp_ready),
       .l1_rsp_tag           (l1_rsp_tag),
       .l1_rsp_data          (l1_rsp_data),
       .result_free          (result_free),
@@ -275,7 +320,7 @@ module salon_itu
 
   dispatch u_dispatch (
       .clk                  (clk),
-      .rst                  (rst),
+      .rst                  (rst_dispatch),
       .scan_en              (scan_en),
       .node_push            (node_push),
       .node_push_line       (node_push_line),
@@ -312,10 +357,11 @@ module salon_itu
 
   ray_state u_ray_state (
       .clk                 (clk),
-      .rst                 (rst),
+      .rst                 (rst_ray_state),
       .scan_en             (scan_en),
       .odd_cycle           (odd_cycle),
       .commit_slot         (commit_slot),
+      .commit_slot_next    (commit_slot_next),
       .node_read           (node_read),
       .node_read_ray       (node_read_ray),
       .rec_write           (rec_write),
@@ -342,10 +388,10 @@ module salon_itu
 
   ray_loader #(.FREE_WIDTH(RESULT_FREE_WIDTH)) u_ray_loader (
       .clk              (clk),
-      .rst              (rst),
+      .rst              (rst_loader),
       .scan_en          (scan_en),
       .shd_ray_valid    (shd_ray_valid),
-      .shd_ray_ready    (shd_ray_ready),
+      .shd_ray_ready    (ray_ready),
       .shd_ray_data     (shd_ray_data),
       .result_free      (result_free),
       .result_reserve   (reserve_loader),
@@ -377,7 +423,7 @@ module salon_itu
 
   fp_divider #(.TAG_WIDTH(3)) u_fp_divider (
       .clk            (clk),
-      .rst            (rst),
+      .rst            (rst_divider),
       .scan_en        (scan_en),
       .hit_valid      (cand_valid),
       .hit_det        (cand.det),
@@ -404,7 +450,7 @@ module salon_itu
 
   box_node #(.BOX_LANES(BOX_LANES)) u_box_node (
       .clk        (clk),
-      .rst        (rst),
+      .rst        (rst_box),
       .scan_en    (scan_en),
       .node_valid (node_valid),
       .node_ready (node_ready),
@@ -417,7 +463,7 @@ module salon_itu
 
   tri_isect u_tri_isect (
       .clk        (clk),
-      .rst        (rst),
+      .rst        (rst_tri),
       .scan_en    (scan_en),
       .tri_valid  (tri_valid),
       .tri_ready  (tri_ready),
@@ -433,7 +479,9 @@ module salon_itu
 
   hit_commit u_hit_commit (
       .clk                (clk),
-      .rst                (rst),
+      .rst                (rst_commit),
+      .rst_park           (rst_park),
+      .rst_port           (rst),
       .scan_en            (scan_en),
       .epoch              (epoch),
       .omm_enable         (omm_enable),
@@ -452,6 +500,7 @@ module salon_itu
       .omm_lookup_done    (omm_lookup_done),
       .omm_lookup_state   (omm_lookup_state),
       .commit_slot        (commit_slot),
+      .commit_slot_next   (commit_slot_next),
       .rec_write          (rec_write),
       .rec_write_ray      (rec_write_ray),
       .rec_write_data     (rec_write_data),
@@ -463,11 +512,11 @@ module salon_itu
       .park_reserve       (park_reserve),
       .release_ray        (release_ray),
       .release_busy       (release_busy),
-      .shd_ahit_valid     (commit_ahit_valid),
+      .shd_ahit_valid     (shd_ahit_valid),
       .shd_ahit_ready     (shd_ahit_ready),
       .shd_ahit_data      (shd_ahit_data),
       .shd_ahres_valid    (shd_ahres_valid),
-      .shd_ahres_ready    (commit_ahres_ready),
+      .shd_ahres_ready    (ahres_ready),
       .shd_ahres_data     (shd_ahres_data),
       .res_valid          (commit_valid),
       .res                (commit_result),
@@ -481,13 +530,9 @@ module salon_itu
       .count_omm_unknown  (count_omm_unknown)
   );
 
-  // Keep the any-hit handshakes low in reset, which asserts between edges
-  assign shd_ahit_valid  = commit_ahit_valid & rst_n_sync;
-  assign shd_ahres_ready = commit_ahres_ready & rst_n_sync;
-
   omm_decode u_omm_decode (
       .clk              (clk),
-      .rst              (rst),
+      .rst              (rst_omm),
       .scan_en          (scan_en),
       .enable           (omm_enable),
       .prefetch_valid   (prefetch_valid),
@@ -516,7 +561,8 @@ module salon_itu
 
   result_queue #(.DEPTH(RESULT_DEPTH)) u_result_queue (
       .clk               (clk),
-      .rst               (rst),
+      .rst               (rst_result),
+      .rst_port          (rst),
       .scan_en           (scan_en),
       .reserve_command   (reserve_command),
       .reserve_loader    (reserve_loader),
@@ -546,7 +592,7 @@ module salon_itu
       .pclk               (pclk),
       .prst               (prst),
       .clk                (clk),
-      .rst                (rst),
+      .rst                (rst_apb),
       .scan_en            (scan_en),
       .apb_psel           (apb_psel),
       .apb_penable        (apb_penable),

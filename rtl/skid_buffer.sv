@@ -1,19 +1,25 @@
 // Two-entry skid buffer
 
 module skid_buffer #(
-    parameter int WIDTH = 64
+    parameter int WIDTH = 64,
+    // Give in_ready_port, or out_valid_port, a register of its own for a block port
+    parameter bit PORT_IN = 1'b0,
+    parameter bit PORT_OUT = 1'b0
 ) (
     input  logic             clk,
     input  logic             rst,
+    input  logic             rst_port,
     input  logic             scan_en,
 
     input  logic             in_valid,
     output logic             in_ready,
+    output logic             in_ready_port,
     input  logic [WIDTH-1:0] in_data,
 
     input  logic             hold,
 
     output logic             out_valid,
+    output logic             out_valid_port,
     input  logic             out_ready,
     output logic [WIDTH-1:0] out_data
 );
@@ -30,14 +36,16 @@ module skid_buffer #(
   logic             spare_load;
   logic             main_valid_next;
   logic             spare_valid_next;
+  logic             ready_next;
   logic [WIDTH-1:0] main_data_next;
 
-  // Gate the handshakes with the reset, which asserts between edges.
-  assign in_ready  = ready_reg & ~rst;
-  assign out_valid = main_valid & ~rst;
+  // Both sides of the buffer reset on the same edge as the logic around it, so the
+  // handshakes need no gate. A block port takes its own copy below.
+  assign in_ready  = ready_reg;
+  assign out_valid = main_valid;
   assign out_data  = main_data;
 
-  assign push = in_valid & in_ready;
+  assign push = in_valid & ready_reg;
   assign pop  = main_valid & out_ready;
 
   // Refill the output entry from the spare entry first
@@ -64,6 +72,8 @@ module skid_buffer #(
     end
   end
 
+  assign ready_next = ~spare_valid_next & ~hold;
+
   // Track valid entries and the registered ready
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -73,8 +83,41 @@ module skid_buffer #(
     end else begin
       main_valid  <= main_valid_next;
       spare_valid <= spare_valid_next;
-      ready_reg   <= ~spare_valid_next & ~hold;
+      ready_reg   <= ready_next;
     end
+  end
+
+  // A port's ready leaves a copy of ready_reg that drives nothing else, so it can sit
+  // by its pin. The top level also holds it low with the synchronizer's reset, which
+  // asserts between edges, ahead of the unit's registered copy.
+  if (PORT_IN) begin : g_port_in
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        in_ready_port <= 1'b0;
+      end else begin
+        in_ready_port <= ready_next;
+      end
+    end
+  end else begin : g_no_port_in
+    assign in_ready_port = 1'b0;
+  end
+
+  // A port's valid leaves a copy of main_valid that drives nothing else. It also
+  // clears from rst_port, the synchronizer's reset, at the first edge of a reset,
+  // one edge before the logic behind it, so the port offers nothing while the
+  // reset is asserted.
+  if (PORT_OUT) begin : g_port_out
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst || rst_port) begin
+        out_valid_port <= 1'b0;
+      end else begin
+        out_valid_port <= main_valid_next;
+      end
+    end
+  end else begin : g_no_port_out
+    assign out_valid_port = 1'b0;
   end
 
   // Store entry data

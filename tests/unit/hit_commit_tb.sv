@@ -13,6 +13,8 @@ module hit_commit_tb;
   // ports
   logic         clk = 1'b0;
   logic         rst = 1'b1;
+  logic         rst_park;
+  logic         rst_port;
   logic         scan_en = 1'b0;
   logic [2:0]   epoch = 3'd1;
   logic         omm_enable = 1'b1;
@@ -31,6 +33,7 @@ module hit_commit_tb;
   logic         omm_lookup_done = 1'b0;
   logic [1:0]   omm_lookup_state = '0;
   logic         commit_slot = 1'b0;
+  logic         commit_slot_next = 1'b1;
   logic         rec_write;
   logic [7:0]   rec_write_ray;
   logic [127:0] rec_write_data;
@@ -58,6 +61,10 @@ module hit_commit_tb;
   logic         count_ahit_request;
   logic         count_ahit_drop;
   logic         count_omm_unknown;
+
+  // the park's copy of the reset and the port reset assert together here
+  assign rst_park = rst;
+  assign rst_port = rst;
 
   hit_commit dut (.*);
 
@@ -146,7 +153,8 @@ module hit_commit_tb;
     end
   end
 
-  // micromap decoder model, answering 3 cycles after the request
+  // micromap decoder model, answering 3 cycles after it sees the request, which
+  // leaves a register of the commit unit a cycle after the division
   typedef struct {
     logic [1:0]  state;
     logic [31:0] u;
@@ -165,6 +173,9 @@ module hit_commit_tb;
   always @(negedge clk) begin
     if (!rst && omm_lookup_valid) begin
       lookup_count = lookup_count + 1;
+      if (division_cycle[int'(omm_lookup_desc.address)] != cycle - 1) begin
+        fail("micromap lookup not asked in the cycle after its division");
+      end
       if (lookup_plans.size() == 0) begin
         fail("micromap lookup not expected");
       end else begin
@@ -187,10 +198,11 @@ module hit_commit_tb;
     end
   end
 
-  // commit slots on odd cycles
+  // commit slots on odd cycles, with the next cycle's slot a cycle ahead
   always begin
     step();
     commit_slot = cycle[0];
+    commit_slot_next = !cycle[0];
   end
 
   // hit record model
@@ -708,19 +720,27 @@ module hit_commit_tb;
     expect_result(63, 73, OUT_NOT_CLOSER, 0, 1);
     expect_result(64, 74, OUT_COMMITTED, 0, 1);
     expect_result(65, 75, OUT_COMMITTED, 0, 0);
+    // One candidate every 6 cycles, the intersector's rate: a candidate that waits
+    // for its micromap state stays in the 4-entry queue for its division and the
+    // four cycles of the lookup.
     candidate(60, 70, 4, NO_FLAGS, 0, 1, OMM_TRANSPARENT, 3);
+    steps(4);
     candidate(61, 71, 4, NO_FLAGS, 0, 1, OMM_OPAQUE, 3);
+    steps(4);
     candidate(62, 72, 4, FORCE_NON_OPAQUE, 1, 1, OMM_OPAQUE, 3);
+    steps(4);
     candidate(63, 73, 4, NO_FLAGS, 1, 1, OMM_UNKNOWN_TRANSPARENT, 3);
+    steps(4);
     candidate(64, 74, 4, NO_FLAGS, 0, 1, OMM_UNKNOWN_OPAQUE, 3);
+    steps(4);
     candidate(65, 75, 4, FORCE_OPAQUE, 0, 1, OMM_TRANSPARENT, 3);
     steps(30);
     respond(72, 1, 0, epoch);
     respond(73, 0, 0, epoch);
     respond(74, 1, 0, epoch);
     wait_results("micromap states");
-    if (write_cycle[61] - division_cycle[61] > 5) begin
-      fail("micromap opaque commit more than 2 cycles after its lookup");
+    if (write_cycle[61] - division_cycle[61] > 6) begin
+      fail("micromap opaque commit more than 2 cycles after its lookup state");
     end
     omm_enable = 1'b0;
     expect_result(66, 76, OUT_COMMITTED, 0, 0);
