@@ -27,13 +27,13 @@ Runs
    * - ``+test=box``
      - The conservative off-face case and its mirror, a ray lying on a box face with a zero direction component, axis-aligned rays from inside and outside a node, extreme node origins and exponents, random boxes checked bit-exactly and as a superset of the exact test
    * - ``+test=triangle``
-     - Shared edges and vertices, det zero, cull flags, NaN and infinite vertices, zero times infinity in the shear and in T, T exactly at the interval bounds, a zero tmin or closest t against an infinite det, subnormal coordinates, the closest-hit update with its bypass, random traffic with several tests of one ray in flight
+     - Shared edges and vertices, det zero, cull flags, NaN and infinite vertices, zero times infinity in the shear and in T, T exactly at the interval bounds, a zero tmin or closest t against an infinite det, subnormal coordinates, an exactly zero edge function against a huge opposite z, edge sums whose rounding carries into the exponent, random tmin significands with candidates a few percent either side of tmin, the closest-hit update with its bypass, random traffic with several tests of one ray in flight
    * - ``+test=anyhit``
      - Two and three candidates of one ray answered out of order across rays, younger candidates in park entries past the tenth, end of search, a late response for a cancelled entry that must not touch the ray's next candidate, a release that must complete while another ray's response is held
    * - ``+test=park``
      - 32 rays parked behind a shader that holds every response until 64 other rays have finished their node, opaque triangle, readout and release commands. The shader then accepts half of the parked candidates and ignores the rest, and a triangle command waits for a free entry.
    * - ``+test=micromap``
-     - Both formats at levels 0 to 4, every subtriangle of run-length micromaps whose states change within a cache word, codes that run past bit 511, a cold cache with a long L1 latency, invalidation after a micromap is rewritten, micromaps disabled
+     - Both formats at levels 0 to 4, every subtriangle of run-length micromaps whose states change within a cache word and of a plain level-4 micromap, codes that run past bit 511, a cold cache with a long L1 latency, invalidation after a micromap is rewritten, micromaps disabled
    * - ``+test=burst``
      - Back-to-back opaque triangle lines, with the latency asserted on every hit
    * - ``+test=backpressure``

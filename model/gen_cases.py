@@ -516,6 +516,43 @@ def case_triangle():
             command = spare_test([0.0, 0.0, 0.0], [0.0, 0.0, 1.0], line, 0.0, tmax)
             assert command.candidate and not command.pass_high, "NaN interval bound case"
 
+    # an exactly zero edge function times a huge opposite z
+    # The other vertices lie at or near the origin's plane, so T is zero or tiny.
+    for far_z in (f(2.0 ** 126), f(3e37), f(1e30), f(64.0)):
+        for near_z in (f(0.0), f(-0.0), f(2.0 ** -30)):
+            for rotation in range(3):
+                corners = [[f(0.0), f(-1.0), far_z], [f(-1.0), f(0.0), near_z], [f(1.0), f(0.0), near_z]]
+                if rotation % 2:
+                    corners[1], corners[2] = corners[2], corners[1]
+                corners = corners[rotation:] + corners[:rotation]
+                line = case.line(m.make_triangle(corners, 270 + rotation))
+                command = spare_test([0.0, 0.0, 0.0], [0.0, 0.0, 1.0], line)
+                assert command.candidate, "zero edge function case"
+
+    # edge sums whose rounding carries into the exponent
+    # U + V is 1 - 2^-26 before rounding and det is 2 - 2^-24, both rounding up to a power of two.
+    below_one = m.f32_value(f(1.0) - 1)
+    for scale in (1.0, 2.0 ** -40, 2.0 ** -60, 2.0 ** 50):
+        for z in (4.0, 0.75, 33.0):
+            for rotation in range(3):
+                corners = [[-scale, 0.0, z], [0.0, below_one * scale, z], [scale, -3.0 * 2.0 ** -26 * scale, z]]
+                corners = corners[rotation:] + corners[:rotation]
+                line = case.line(m.make_triangle([[f(x) for x in corner] for corner in corners], 280 + rotation))
+                command = spare_test([0.0, 0.0, 0.0], [0.0, 0.0, 1.0], line)
+                assert command.candidate, "rounding carry case"
+
+    # random tmin against candidates a few percent either side of it
+    # The significands are random, so every Booth digit of tmin * det takes each of its values.
+    for number in range(96):
+        fraction = rng.getrandbits(23)
+        tmin = m.f32_value(rng.randrange(124, 132) << 23 | fraction)
+        origin = [m.f32_value(f(rng.uniform(-3, 3))) for _ in range(3)]
+        direction = random_direction(rng)
+        step = rng.choice([0.002, 0.01, 0.03, 0.06, 0.1, 0.15]) * rng.uniform(0.5, 1.0)
+        t = tmin * (1.0 + rng.choice([step, -step]))
+        line = hit_line(case, 290 + number, origin, direction, t, size=rng.uniform(0.5, 2.0))
+        spare_test(origin, direction, line, tmin)
+
     # closest-hit update with bypass: t = 5 commits, t = 6 must not
     for order in ((5.0, 6.0), (9.0, 7.0, 5.0), (5.0, 6.0, 4.0, 7.0, 3.0)):
         origin = [0.0, 0.0, 0.0]
@@ -819,7 +856,8 @@ def case_micromap():
     case.apb_write(REG_CTRL, 1)
     case.sim.omm_enable = True
 
-    # every subtriangle of run-length micromaps whose state changes every few states
+    # every subtriangle of run-length micromaps whose state changes every few states,
+    # and of a plain level-4 map
     # The variant differs only in the last run of each word, so a run that spills over
     # earlier states is seen in one of the two.
     case.quiet()
@@ -832,18 +870,29 @@ def case_micromap():
             first -= 1
         variant[first:last + 1] = [2] * (last + 1 - first)
     small = changing_runs(rng, 3)
-    sweeps = [(states, 4), (variant, 4), (small, 3)]
+    sweeps = [(states, 4, 1), (variant, 4, 1), (small, 3, 1)]
+
+    # The last states of the plain map are 0 or 1, so a stuck high bit there
+    # sends a hit or a miss to the any-hit port instead.
+    plain = micromap_states(rng, 4, "plain")
+    plain[232:256] = [rng.randrange(2) for _ in range(24)]
+    plain[248] = 0
+    sweeps.append((plain, 4, 0))
     sweep_slots = list(range(100, 164))
     routes = (m.ROUTE_TRANSPARENT, m.ROUTE_COMMIT, m.ROUTE_ANYHIT, m.ROUTE_ANYHIT)
-    for number, (sweep_states, level) in enumerate(sweeps):
-        address = case.omm_line(m.omm_encode_runs(sweep_states))
-        assert m.omm_decode(case.memory[address], level, 1) == sweep_states
-        omm_triangle(address, level, 1)
+    for number, (sweep_states, level, omm_format) in enumerate(sweeps):
+        if omm_format:
+            address = case.omm_line(m.omm_encode_runs(sweep_states))
+        else:
+            address = case.omm_line(m.omm_encode_plain(sweep_states))
+        assert m.omm_decode(case.memory[address], level, omm_format) == sweep_states
+        omm_triangle(address, level, omm_format)
         case.quiet()
         case.wait(400)
         for first in range(0, 4 ** level, len(sweep_slots)):
             for ray_slot, index in zip(sweep_slots, range(first, first + len(sweep_slots))):
-                command = subtriangle_test(case, ray_slot, 30000 + 256 * number + index, address, level, index)
+                command = subtriangle_test(case, ray_slot, 30000 + 256 * number + index, address, level, index,
+                                           omm_format)
                 assert command.route == routes[sweep_states[index]]
             for ray_slot in sweep_slots:
                 case.release(ray_slot)
@@ -880,7 +929,7 @@ def subtriangle_center(index, level):
     raise ValueError("no subtriangle %d at level %d" % (index, level))
 
 
-def subtriangle_test(case, slot, prim, omm_address, level, index):
+def subtriangle_test(case, slot, prim, omm_address, level, index, omm_format=1):
     """A micromap triangle that a fresh ray hits at the center of subtriangle index."""
     rng = case.rng
     u, v = subtriangle_center(index, level)
@@ -890,7 +939,7 @@ def subtriangle_test(case, slot, prim, omm_address, level, index):
     mirror = rng.choice((1.0, -1.0))
     corners = [(1 - u, -v), (-u, 1 - v), (-u, -v)]
     vertices = [[f(origin[0] + mirror * size * x), f(origin[1] + size * y), f(depth)] for x, y in corners]
-    line = case.line(m.make_triangle(vertices, prim, rng.randrange(2), has_omm=1, level=level, omm_format=1,
+    line = case.line(m.make_triangle(vertices, prim, rng.randrange(2), has_omm=1, level=level, omm_format=omm_format,
                                      omm_address=omm_address))
     case.load(slot, origin, [0.0, 0.0, 1.0])
     command = case.triangle(slot, line, condition=LOADED, omm_strict=True, delay=rng.randrange(2, 20))

@@ -39,3 +39,13 @@ synthesized or placed standard-cell area plus 7,174 um2 of macros.
      -
      - 29,386
      - ``synthesis.rst``
+   * - place-1
+     - 767233d (flow), de5daf1 (RTL)
+     - placement with repair, 138,000 cells
+     - -388
+     - -363,536
+     - +4.9
+     - 0
+     -
+     - 29,337
+     - ``place-1.rst``

@@ -73,3 +73,9 @@ The fix is in the RTL, unit by unit: replicated select and reset registers,
 registered unit outputs where they crossed into another unit's logic, and
 split stages where one was simply too deep. Timing repair was left running on
 this database only to see how far it would go, and its result is not used.
+
+Timing repair on this database, setup on the worst fifth of the violating
+endpoints and hold at FF, ended at a worst setup slack of -388 ps (TNS
+-363.5 ns), hold +4.9 ps with 1,029 hold buffers, 1.5% SLVT cells and no
+global-route overflow (M2 and M3 at 43% usage). The worst endpoint after
+repair was ``u_hit_commit.commit_closer_reg``, from the park's send pointer.
