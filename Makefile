@@ -24,7 +24,7 @@ SDC_MODES ?= func shift
 
 export THREADS PLACE_TIMING_DRIVEN PLACE_REPAIR FLOW_DIR PLATFORM_DIR DESIGN_TOP RTL_FILES RTL_INCLUDES SDC_FILE
 
-.PHONY: all synth floorplan pdn place ci-flow clean-flow cases model-test unit bench ci FORCE
+.PHONY: all synth floorplan pdn place ci-flow clean-flow cases model-test unit bench ci signoff own-checks FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -94,6 +94,9 @@ ci-flow: $(FLOW_DIR)/place.odb
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
+# Stages after placement
+include flow/backend.mk
+
 # ---------------------------------------------------------------------------
 # Checks. The sign-off command judges; each --out folder is emptied by its run.
 
@@ -121,3 +124,21 @@ ci:
 	$(MAKE) ci-flow FLOW_DIR=$(CI_FLOW_DIR) PLACE_TIMING_DRIVEN=0 PLACE_REPAIR=0
 	$(SIGNOFF) --early $(CI_FLOW_DIR)/place.odb --out build/signoff/ci_early
 	scripts/four_state_reset.sh
+
+# The whole flow to GDS and views, the sign-off command on every group, then
+# the project's own checks of what the command does not measure. Each own
+# check runs even when an earlier one fails, and the target fails if any did.
+signoff: views
+	$(SIGNOFF) --out build/signoff/salon_itu
+	$(MAKE) own-checks
+
+own-checks:
+	@failed=0; \
+	for script in check_floorplan stage_report fanout_report vt_share clock_report; do \
+	  echo "own check $$script"; \
+	  CHECK_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/$$script.tcl > $(FLOW_DIR)/$$script.log 2>&1 || failed=1; \
+	  tail -1 $(FLOW_DIR)/$$script.log; \
+	done; \
+	scripts/scan_shift.sh $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.txt || failed=1; \
+	scripts/four_state_reset.sh $(FLOW_DIR)/final.v || failed=1; \
+	exit $$failed

@@ -1,0 +1,54 @@
+# Salon-ITU stages after placement: scan, clock tree, routing, finishing and views
+
+SCAN_INPUTS := flow/scan.tcl flow/corners.tcl $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/place.odb
+CTS_INPUTS := flow/cts.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/scan.odb
+ROUTE_INPUTS := flow/route.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/cts.odb
+FINISH_INPUTS := flow/finish.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/route.odb
+VIEWS_INPUTS := flow/views.tcl $(sort $(wildcard flow/sdc/*.sdc)) $(FLOW_DIR)/final.odb
+
+# Four threads outside detailed routing, which pins its own eight
+BACKEND_THREADS ?= 4
+ROUTE_SLACK_LIMIT_PS ?= 50
+export ROUTE_SLACK_LIMIT_PS
+
+.PHONY: scan cts route finish views
+
+$(FLOW_DIR)/scan.hash: $(FLOW_DIR)/place.odb FORCE
+	$(call hash_inputs,$(SCAN_INPUTS))
+$(FLOW_DIR)/cts.hash: $(FLOW_DIR)/scan.odb FORCE
+	$(call hash_inputs,$(CTS_INPUTS))
+$(FLOW_DIR)/route.hash: $(FLOW_DIR)/cts.odb FORCE
+	$(call hash_inputs,$(ROUTE_INPUTS),slack_limit=$(ROUTE_SLACK_LIMIT_PS))
+$(FLOW_DIR)/finish.hash: $(FLOW_DIR)/route.odb FORCE
+	$(call hash_inputs,$(FINISH_INPUTS))
+$(FLOW_DIR)/views.hash: $(FLOW_DIR)/final.odb FORCE
+	$(call hash_inputs,$(VIEWS_INPUTS))
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.hash
+	$(call run_stage,THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/scan.tcl,scan)
+	@tail -2 $(FLOW_DIR)/scan.rpt
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
+	$(call run_stage,THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/cts.tcl,cts)
+	@grep -E "_ps " $(FLOW_DIR)/cts_summary.rpt
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
+	$(call run_stage,THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/route.tcl,route)
+	@cat $(FLOW_DIR)/route_summary.rpt
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.hash
+	$(call run_stage,THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/finish.tcl,finish)
+	@cat $(FLOW_DIR)/final_summary.rpt
+
+# One session for each corner's timing model; the slow one also writes the
+# abstract and the constraint copies
+$(FLOW_DIR)/$(DESIGN_TOP)_ss.lib: $(FLOW_DIR)/views.hash
+	$(call run_stage,THREADS=$(BACKEND_THREADS) VIEW_CORNER=ss $(OPENROAD) flow/views.tcl,views_ss)
+$(FLOW_DIR)/$(DESIGN_TOP)_ff.lib: $(FLOW_DIR)/views.hash
+	$(call run_stage,THREADS=$(BACKEND_THREADS) VIEW_CORNER=ff $(OPENROAD) flow/views.tcl,views_ff)
+
+scan: $(FLOW_DIR)/scan.odb
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+finish: $(FLOW_DIR)/final.odb
+views: $(FLOW_DIR)/$(DESIGN_TOP)_ss.lib $(FLOW_DIR)/$(DESIGN_TOP)_ff.lib

@@ -1,0 +1,157 @@
+# Salon-ITU clock tree
+set platform $::env(PLATFORM_DIR)
+set out_dir $::env(FLOW_DIR)
+read_db $out_dir/scan.odb
+source flow/corners.tcl
+set block [ord::get_db_block]
+
+# Read the functional constraints with ideal clocks, and the kit's wire models
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Estimate tree wires as M5, the layer the router gives them. The platform's
+# clock figure (51 ohm/um) is more than twice M5's and inflates insertion delay.
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off the clock net. The tree builder would put them
+# on a tree of their own, clocked well before the flops.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend sram_pins $iterm
+  $iterm disconnect
+}
+
+# Build the tree from one LVT buffer size, so that every level has about the
+# same delay. The builder balances the branches behind clock gates against
+# the free ones with delay buffers. Its dummy loads are left out, because it
+# cannot find their masters with two corners loaded (CTS-0118).
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list BUFx12f_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# List the buffers of the free clk tree, which the clock gates do not stop
+set free_buffers {}
+set pending [list [$block findNet clk]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+    if {[$iterm isInputSignal] && $cell ne "NULL" && [$cell is_buffer]} {
+      lappend free_buffers $inst
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+
+# Hang each SRAM on the register tree. A new buffer, a copy of the leaf
+# buffer nearest the pin, is driven from that leaf's own input, so the SRAM
+# is clocked at the same depth as the flops beside it.
+set sram_count 0
+foreach iterm $sram_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  set nearest_distance 0
+  foreach inst $free_buffers {
+    set output [[$inst findITerm Y] getNet]
+    set drives_flops 0
+    foreach load [$output getITerms] {
+      if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
+        set drives_flops 1
+        break
+      }
+    }
+    if {!$drives_flops} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf buffer of the register tree for [[$iterm getInst] getName]"
+  }
+  set sram_name [[$iterm getInst] getName]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_sram_$sram_count"]
+  set net [odb::dbNet_create $block "clknet_sram_$sram_count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {$pin_x + [ord::microns_to_dbu 3.0]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "Clocked %s from a copy of %s, %.1f um from its pin" $sram_name [$nearest getName] \
+    [ord::dbu_to_microns $nearest_distance]]
+  incr sram_count
+}
+global_connect
+detailed_placement
+
+# Time the built tree: budgets at the ports now follow the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Report the tree before repair
+set tree_report $out_dir/cts_clock.rpt
+file delete $tree_report
+foreach scene {ss ff} {
+  report_clock_latency -scenes $scene -digits 1 >> $tree_report
+  report_clock_skew -setup -scenes $scene -digits 1 >> $tree_report
+  report_clock_skew -hold -scenes $scene -digits 1 >> $tree_report
+}
+
+# Release scan_en for repair, so that the shift paths into SI get hold
+# repair too. Shift mode holds scan_en at 1, and its hold checks are
+# independent of the slower shift clock.
+unset_case_analysis [get_ports scan_en]
+
+# Repair setup at SS and hold at FF with both corners loaded. Setup repair
+# covers the worst fifth of the violating endpoints, to bound its run time.
+repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 5
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+write_db $out_dir/cts.odb
+
+# Report timing
+estimate_parasitics -placement
+set timing_report $out_dir/cts_timing.rpt
+report_checks -scenes ss -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -format end > $timing_report
+report_checks -scenes ss -path_delay max -fields {slew cap fanout} -digits 1 >> $timing_report
+report_checks -scenes ff -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  -format end >> $timing_report
+report_checks -scenes ff -path_delay min -digits 1 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+
+set summary [open $out_dir/cts_summary.rpt w]
+foreach {scene side label} {ss max setup ff min hold} {
+  set scene_object [sta::find_scene $scene]
+  set worst [sta::time_sta_ui [sta::worst_slack_scene $scene_object $side]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene_object $side]]
+  puts $summary [format "%s_wns_%s_ps %.1f" $label $scene $worst]
+  puts $summary [format "%s_tns_%s_ps %.1f" $label $scene $total]
+}
+close $summary
+foreach scene {ss ff} {
+  report_clock_latency -scenes $scene -digits 1 >> $out_dir/cts_summary.rpt
+  report_clock_skew -setup -scenes $scene -digits 1 >> $out_dir/cts_summary.rpt
+}
+report_design_area
+puts [exec cat $out_dir/cts_summary.rpt]

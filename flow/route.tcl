@@ -1,0 +1,110 @@
+# Salon-ITU routing
+set platform $::env(PLATFORM_DIR)
+set out_dir $::env(FLOW_DIR)
+read_db $out_dir/cts.odb
+source flow/corners.tcl
+
+# Time the built tree with the functional constraints
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+set_wire_rc -clock -layer M5
+
+# Route signals on M2 to M7 and the tree on M4 to M7. M1 holds the cells'
+# pins and rails, so it is left to pin access.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Derate the lower layers' capacity most. M2 and M3 carry the pin escapes
+# of every cell and fill first, while M4 to M7 take the long nets. M6 is
+# derated least, because it is the only horizontal layer left over the
+# SRAM row (the macros block M1 to M4), and routes across the row overflowed
+# it first.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.2
+set_global_routing_layer_adjustment M6 0.1
+
+# Route globally; an overflow stops the stage here
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $out_dir/route_congestion.rpt
+
+# Report slack at SS and FF from the global routes
+proc report_slack {label} {
+  global out_dir
+  set summary [open $out_dir/route_summary.rpt a]
+  foreach {scene side name} {ss max setup ff min hold} {
+    set scene_object [sta::find_scene $scene]
+    set worst [sta::time_sta_ui [sta::worst_slack_scene $scene_object $side]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene_object $side]]
+    puts $summary [format "%s %s_wns_%s_ps %.1f" $label $name $scene $worst]
+    puts $summary [format "%s %s_tns_%s_ps %.1f" $label $name $scene $total]
+  }
+  close $summary
+}
+file delete $out_dir/route_summary.rpt
+estimate_parasitics -global_routing
+report_slack global_route
+
+# Repair what the routed wires broke, with scan_en free so that shift hold
+# is repaired too, then legalize and reroute the moved nets
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 5
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_slack repaired
+
+# Stop before detailed routing unless setup and hold are nearly met, by
+# default within 5% of the clk period. Setup on ASAP7 blocks has come out 20
+# to 45 ps better after detailed routing than at global route, so a larger
+# miss is not closed by routing.
+set slack_limit [expr {[info exists ::env(ROUTE_SLACK_LIMIT_PS)] ? $::env(ROUTE_SLACK_LIMIT_PS) : 50}]
+foreach {scene side} {ss max ff min} {
+  set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+  if {$worst < -$slack_limit} {
+    write_db $out_dir/route_global.odb
+    error [format "%s slack at %s is %.1f ps, below -%s ps: detailed routing not started" \
+      $side $scene $worst $slack_limit]
+  }
+}
+
+# Repair antennas where the technology gives rules. The kit's LEF has none
+# and no diode cell, and the checker spends minutes on the global routes to
+# find nothing.
+set antenna_rules 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    set antenna_rules 1
+  }
+}
+if {$antenna_rules && [check_antennas] > 0} {
+  repair_antennas -jumper_only -iterations 3
+}
+
+# Route in detail on eight threads. The iteration limit stops a run that
+# does not converge; its markers are then left in the report.
+set_thread_count 8
+detailed_route \
+  -output_drc $out_dir/route_drc.rpt \
+  -droute_end_iter 30 \
+  -verbose 1
+set_thread_count $::env(THREADS)
+if {$antenna_rules} {
+  check_antennas -report_file $out_dir/route_antenna.rpt
+}
+write_db $out_dir/route.odb
+
+# Report
+set violations [llength [lsearch -all -regexp [split [exec cat $out_dir/route_drc.rpt] "\n"] {^violation type}]]
+set summary [open $out_dir/route_summary.rpt a]
+puts $summary "drc_markers $violations"
+close $summary
+report_design_area
+puts [exec cat $out_dir/route_summary.rpt]
