@@ -90,6 +90,7 @@ ci-flow: $(FLOW_DIR)/place.odb
 	  SDC_MODE=$$mode $(OPENROAD) scripts/check_constraints.tcl 2>&1 | tee $(FLOW_DIR)/check_constraints_$$mode.log; \
 	done
 	CHECK_DB=$(FLOW_DIR)/place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan.log
+	CHECK_DB=$(FLOW_DIR)/place.odb $(OPENROAD) scripts/region_utilization.tcl 2>&1 | tee $(FLOW_DIR)/region_utilization.log
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -134,7 +135,7 @@ signoff: views
 
 own-checks:
 	@failed=0; \
-	for script in check_floorplan stage_report fanout_report vt_share clock_report; do \
+	for script in check_floorplan region_utilization stage_report fanout_report vt_share clock_report; do \
 	  echo "own check $$script"; \
 	  CHECK_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/$$script.tcl > $(FLOW_DIR)/$$script.log 2>&1 || failed=1; \
 	  tail -1 $(FLOW_DIR)/$$script.log; \

@@ -69,7 +69,7 @@ column names the run or report that covers it.
      - The region under the notch was planned at 96% local density.
      - serious
      - Only the intersector, the commit and the APB logic stay under the notch. The cache and the decoder moved to the south centre and the north band.
-     - The per-region utilization from ``scripts/check_floorplan.tcl`` on the placed design
+     - ``scripts/region_utilization.tcl`` on the first placement: under the notch 54.8%, north band 55.3%, south centre 53.3%
    * - R12
      - The locked cell limit of 104,000 would pass a netlist three times the planned size.
      - serious as raised
@@ -79,7 +79,7 @@ column names the run or report that covers it.
      - One Booth select register per digit drove a 25-bit row plus its sign bits, 25 to 27 sinks against 24.
      - moderate
      - Two select registers per digit and multiplier, each driving half a row.
-     - The fanout report on the placed netlist
+     - ``scripts/fanout_report.tcl``: no Booth select register over 20 sinks on the synthesized netlist
    * - S1
      - After end of search discarded candidate B, B's late response was matched to a new candidate C of the same slot.
      - serious

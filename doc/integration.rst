@@ -80,7 +80,8 @@ Test
 ----
 
 In scan shift, drive ``scan_en`` and ``test_mode`` high and run both clocks at
-up to 100 MHz. Chains 0 to 15 are on ``clk`` and chain 16 is on ``pclk``.
-ASAP7's scan flip-flop gives an inverted output, so data leaves a chain
-inverted once for each flip-flop with an odd position count: the chain table
-delivered with the netlist gives each chain's length and inversion.
+up to 100 MHz. Chains 0 to 15 are on ``clk`` and chain 16 is on ``pclk``. The
+ASAP7 scan flip-flop has only an inverted output, so each flip-flop inverts
+the data it shifts, and a chain of odd length delivers its pattern inverted.
+``build/flow/scan_chains.txt``, written by the scan stage, lists every chain's
+flip-flops in shift order.
