@@ -11,6 +11,11 @@ flat block, `salon_itu`, with five SRAM macros, closed on ASAP7 at 1.0 GHz
 
 ![Placement of salon_itu](doc/salon_itu_place.png)
 
+The picture is the placement of run place-1, drawn by
+`scripts/layout_picture.tcl`: the four ray-state macros in a row at the
+south-west, the micromap cache south of centre, and the notch blocked at the
+northeast.
+
 The block is **not signed off**. It has been placed, and its scan chains and
 clock tree built once, but it has not been routed, and the sign-off command
 has run only its bench, coverage, mutation and early checks. Placed timing is
