@@ -243,8 +243,10 @@ Inside the block every unit runs on ``clk`` and resets synchronously on
   every 6 cycles, and issues one vertex every two cycles. Every job gives
   exactly one ``cand_valid`` or one ``miss_valid``, in job order, at most 26
   cycles after the job is taken. Its outputs never wait.
-- A candidate goes to ``fp_divider`` (``hit_*``) and to ``hit_commit``
-  (``cand_*``) in the same cycle. The divider finishes hit operations in order,
+- The intersector's outputs are registered once at the unit boundary, with
+  forwarding applied to the captured closest t. A candidate then goes to
+  ``fp_divider`` (``hit_*``) and to ``hit_commit`` (``cand_*``) in the same
+  cycle. The divider finishes hit operations in order,
   at most 16 cycles after they arrive. A hit operation waits at most 4 cycles
   for a load operation in progress, and a load operation starts only when no
   hit operation waits. Each operation occupies the divider for at most 5
@@ -321,16 +323,16 @@ can absorb extra stages, because the traversal unit's scheduling fixes them.
      - 5
    * - Last two edge functions on one shared unit
      - 7
-   * - det, T and the interval test
-     - 8
+   * - det, T and the interval test, and the boundary register
+     - 9
    * - Divider wait, reciprocal and products
      - 4 + 8 + 4
    * - Commit on an odd slot
      - 2
    * - Total
-     - 54
+     - 55
 
-The 10 spare cycles pay for stages that timing needs. Each intersector stage's
+The 9 spare cycles pay for stages that timing needs. Each intersector stage's
 worst path must still use at least 70% of the period less the setup
 uncertainty, which is 0.7 x (1000 - 30) = 679 ps at SS.
 

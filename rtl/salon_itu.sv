@@ -179,6 +179,11 @@ module salon_itu
   candidate_t   cand;
   logic         miss_valid;
   test_info_t   miss_info;
+  candidate_t   cand_forwarded;
+  logic         boundary_cand_valid;
+  candidate_t   boundary_cand;
+  logic         boundary_miss_valid;
+  test_info_t   boundary_miss_info;
   logic         divided_valid;
   logic [31:0]  divided_t;
   logic [31:0]  divided_u;
@@ -425,11 +430,11 @@ module salon_itu
       .clk            (clk),
       .rst            (rst_divider),
       .scan_en        (scan_en),
-      .hit_valid      (cand_valid),
-      .hit_det        (cand.det),
-      .hit_t_num      (cand.t_num),
-      .hit_u_num      (cand.u_num),
-      .hit_v_num      (cand.v_num),
+      .hit_valid      (boundary_cand_valid),
+      .hit_det        (boundary_cand.det),
+      .hit_t_num      (boundary_cand.t_num),
+      .hit_u_num      (boundary_cand.u_num),
+      .hit_v_num      (boundary_cand.v_num),
       .hit_done       (divided_valid),
       .hit_t          (divided_t),
       .hit_u          (divided_u),
@@ -477,6 +482,42 @@ module salon_itu
       .miss_info  (miss_info)
   );
 
+  // Register the intersector's outputs at the unit boundary, so that its last
+  // stage drives these flip-flops alone and not the consumers' wide logic.
+  // The captured closest t takes a forward of the same edge, as every holder must.
+  always_comb begin
+    cand_forwarded = cand;
+    if (fwd_valid && fwd_ray == cand.info.ray && fwd_t[30:0] < cand.closest_t[30:0]) begin
+      cand_forwarded.closest_t = fwd_t;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_tri) begin
+      boundary_cand_valid <= 1'b0;
+      boundary_miss_valid <= 1'b0;
+    end else begin
+      boundary_cand_valid <= cand_valid;
+      boundary_miss_valid <= miss_valid;
+    end
+  end
+
+  gated_register #(.WIDTH($bits(candidate_t))) u_boundary_cand (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (cand_valid),
+      .d       (cand_forwarded),
+      .q       (boundary_cand)
+  );
+
+  gated_register #(.WIDTH($bits(test_info_t))) u_boundary_miss (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (miss_valid),
+      .d       (miss_info),
+      .q       (boundary_miss_info)
+  );
+
   hit_commit u_hit_commit (
       .clk                (clk),
       .rst                (rst_commit),
@@ -485,14 +526,14 @@ module salon_itu
       .scan_en            (scan_en),
       .epoch              (epoch),
       .omm_enable         (omm_enable),
-      .cand_valid         (cand_valid),
-      .cand               (cand),
+      .cand_valid         (boundary_cand_valid),
+      .cand               (boundary_cand),
       .div_done           (divided_valid),
       .div_t              (divided_t),
       .div_u              (divided_u),
       .div_v              (divided_v),
-      .miss_valid         (miss_valid),
-      .miss_info          (miss_info),
+      .miss_valid         (boundary_miss_valid),
+      .miss_info          (boundary_miss_info),
       .omm_lookup_valid   (omm_lookup_valid),
       .omm_lookup_desc    (omm_lookup_desc),
       .omm_lookup_u       (omm_lookup_u),
