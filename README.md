@@ -30,12 +30,12 @@ latest measured result and the commit and run behind it.
 | Hold | met at SS and FF, uncertainty 8 ps | +4.9 ps at FF, ideal clocks | de5daf1, place-1 |
 | Triangle rate | at most 6.0 cycles a triangle | 6.000 | fb0aaab, bench `+test=workload` |
 | Box rate | at most 1.0 cycle a box per lane | 1.000 | fb0aaab, bench `+test=workload` |
-| Opaque-hit latency | at most 64 cycles | 60 (worst run) | fb0aaab, bench, all runs |
+| Opaque-hit latency | at most 64 cycles | 61 (worst run) | 0224a36, bench, all runs |
 | Closest-hit update | one cycle, with bypass to the next test | asserted in `hit_commit`, checked at the ports | fb0aaab, bench `+test=triangle` |
 | Starting utilization | 54% | 53.8% over the L-shaped core | a76ea6d, floorplan of flow2 |
 | SLVT share | at most 32% of cells | 1.5% | de5daf1, place-1 |
 | Stage balance | every intersector stage at least 679 ps | smallest 827 ps (synthesized, ideal wires) | a76ea6d, `scripts/stage_report.tcl` |
-| Register fanout | no intersector register over 24 sinks | 1 register at 120 sinks (not met) | a76ea6d, `scripts/fanout_report.tcl` |
+| Register fanout | no intersector register over 24 sinks | worst 20 sinks (synthesized netlist) | 0224a36, `scripts/fanout_report.tcl` |
 | Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,725 to 1,726 flops (0.1%), 58 on `pclk`; shift passes | de5daf1, backend-1 |
 | Static IR drop | 3% per rail | 2.0% by calculation, not analysed | specification, Power grid |
 | Signal layers | M1 to M7 | routed on M2 to M7 by setting; not routed yet | |
