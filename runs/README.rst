@@ -49,3 +49,23 @@ synthesized or placed standard-cell area plus 7,174 um2 of macros.
      -
      - 29,337
      - ``place-1.rst``
+   * - place-2
+     - a76ea6d
+     - placement with repair, 140,169 cells
+     - -245
+     - -165,920
+     - +4.6
+     - 0
+     -
+     - 29,787
+     - ``place-2.rst``
+   * - backend-1
+     - de5daf1 (RTL), 1f8da83 (flow)
+     - scan and clock tree on place-1, repair stopped
+     - -512
+     - -632,000
+     -
+     -
+     -
+     -
+     - ``backend-1.rst``

@@ -11,7 +11,7 @@ flat block, `salon_itu`, with five SRAM macros, closed on ASAP7 at 1.0 GHz
 
 ![Placement of salon_itu](doc/salon_itu_place.png)
 
-The picture is the placement of run place-1, drawn by
+The picture is the placement of run place-2, drawn by
 `scripts/layout_picture.tcl`: the four ray-state macros in a row at the
 south-west, the micromap cache south of centre, and the notch blocked at the
 northeast.
@@ -26,22 +26,22 @@ latest measured result and the commit and run behind it.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | placed WNS -388 ps, TNS -363.5 ns (not met) | de5daf1 RTL, run place-1 |
-| Hold | met at SS and FF, uncertainty 8 ps | +4.9 ps at FF, ideal clocks | de5daf1, place-1 |
+| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | placed WNS -245 ps, TNS -165.9 ns (not met) | a76ea6d, run place-2 |
+| Hold | met at SS and FF, uncertainty 8 ps | +4.6 ps at FF, ideal clocks | a76ea6d, place-2 |
 | Triangle rate | at most 6.0 cycles a triangle | 6.000 | fb0aaab, bench `+test=workload` |
 | Box rate | at most 1.0 cycle a box per lane | 1.000 | fb0aaab, bench `+test=workload` |
 | Opaque-hit latency | at most 64 cycles | 61 (worst run) | 0224a36, bench, all runs |
 | Closest-hit update | one cycle, with bypass to the next test | asserted in `hit_commit`, checked at the ports | fb0aaab, bench `+test=triangle` |
-| Starting utilization | 54% | 53.8% over the L-shaped core | a76ea6d, floorplan of flow2 |
-| SLVT share | at most 32% of cells | 1.5% | de5daf1, place-1 |
-| Stage balance | every intersector stage at least 679 ps | smallest 827 ps (synthesized, ideal wires) | a76ea6d, `scripts/stage_report.tcl` |
+| Starting utilization | 54% | 53.8% over the L-shaped core, regions 27% to 56% | a76ea6d, place-2 |
+| SLVT share | at most 32% of cells | 1.4% | a76ea6d, place-2 |
+| Stage balance | every intersector stage at least 679 ps | smallest 813 ps (synthesized, ideal wires) | 0224a36, `scripts/stage_report.tcl` |
 | Register fanout | no intersector register over 24 sinks | worst 20 sinks (synthesized netlist) | 0224a36, `scripts/fanout_report.tcl` |
 | Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,725 to 1,726 flops (0.1%), 58 on `pclk`; shift passes | de5daf1, backend-1 |
 | Static IR drop | 3% per rail | 2.0% by calculation, not analysed | specification, Power grid |
 | Signal layers | M1 to M7 | routed on M2 to M7 by setting; not routed yet | |
-| Cells | about 52,000 (estimate) | 140,135 synthesized | a76ea6d, flow2 synthesis |
-| Coverage | 90% of lines and branches | 97.7% lines, 95.8% branches | a76ea6d, CI |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | fb0aaab, runs/mutants.rst |
+| Cells | about 52,000 (estimate) | 140,951 synthesized | 0224a36, synthesis |
+| Coverage | 90% of lines and branches | 97.7% lines, 95.8% branches | 0224a36, CI |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 0224a36, runs/mutants.rst |
 
 ## Using the repository
 
