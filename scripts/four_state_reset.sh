@@ -27,20 +27,8 @@ mkdir -p "$out_dir" "$cell_dir" || fail "cannot create $out_dir"
 models=(tb/models/*.sv)
 [ -f "${models[0]}" ] || fail "no macro models in tb/models"
 
-# Build LVT and SLVT cell models from the kit's RVT ones.
-# The kit ships behavioural Verilog for RVT (_R) cells only, while the netlist uses _L and _SL cells
-# with the same function, so the module suffixes are renamed into the build folder.
-make_cell_models() {
-  local suffix file
-  [ -d "$stdcell_dir" ] || return 1
-  for suffix in L SL; do
-    : > "$cell_dir/asap7_$suffix.v" || return 1
-    for file in "$stdcell_dir"/asap7sc7p5t_*_RVT_*.v "$stdcell_dir/empty.v"; do
-      [ -f "$file" ] || return 1
-      sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$suffix/g" "$file" >> "$cell_dir/asap7_$suffix.v" || return 1
-    done
-  done
-}
+# LVT and SLVT cell models from the kit's RVT ones, for a netlist
+source scripts/cell_models.sh || fail "cannot read scripts/cell_models.sh"
 
 if [ -z "$netlist" ]; then
   mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
@@ -76,7 +64,7 @@ else
 
   # Compile the netlist with the cell and macro models
   echo "four-state: building cell models in $cell_dir"
-  make_cell_models || fail "cannot build cell models from $stdcell_dir"
+  make_cell_models "$cell_dir" "$stdcell_dir" || fail "cannot build cell models from $stdcell_dir"
   echo "four-state: compiling $netlist with Icarus"
   iverilog -g2012 -o "$out_dir/netlist.vvp" -s four_state_tb \
       "$cell_dir/asap7_L.v" "$cell_dir/asap7_SL.v" "${models[@]}" "$netlist" tb/four_state_tb.sv \

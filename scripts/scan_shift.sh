@@ -101,18 +101,10 @@ awk -v chains="$chains" -v plusargs="$out_dir/plusargs.txt" '
     if (missing + unscanned + bad > 0) exit 1
   }' "$out_dir/instances.txt" "$chain_file" || fail "chain list does not match the netlist"
 
-# Build LVT and SLVT cell models from the kit's RVT ones.
-# The kit ships behavioural Verilog for RVT (_R) cells only, while the netlist uses _L and _SL cells
-# with the same function, so the module suffixes are renamed into the build folder.
+# Build LVT and SLVT cell models from the kit's RVT ones
 echo "scan: building cell models in $cell_dir"
-[ -d "$stdcell_dir" ] || fail "no cell models in $stdcell_dir"
-for suffix in L SL; do
-  : > "$cell_dir/asap7_$suffix.v"
-  for file in "$stdcell_dir"/asap7sc7p5t_*_RVT_*.v "$stdcell_dir/empty.v"; do
-    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$suffix/g" "$file" >> "$cell_dir/asap7_$suffix.v" \
-      || fail "cannot build cell models from $file"
-  done
-done
+source scripts/cell_models.sh || fail "cannot read scripts/cell_models.sh"
+make_cell_models "$cell_dir" "$stdcell_dir" || fail "cannot build cell models from $stdcell_dir"
 
 # Compile and shift
 echo "scan: compiling $netlist with Icarus"
