@@ -1,9 +1,11 @@
-# Salon-ITU stages after placement: scan, clock tree, routing, finishing and views
+# Salon-ITU stages after placement: setup repair, scan, clock tree, routing,
+# finishing and views
 
-SCAN_INPUTS := flow/scan.tcl flow/corners.tcl $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/place.odb
+PLACE_REPAIR_INPUTS := flow/place_repair.tcl flow/stage_report.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/place.odb
+SCAN_INPUTS := flow/scan.tcl flow/scan_out_gate.tcl flow/corners.tcl $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/place_repair.odb
 CTS_INPUTS := flow/cts.tcl flow/clock_balance.tcl flow/port_window.tcl flow/vt_swap.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/scan.odb
 ROUTE_INPUTS := flow/route.tcl flow/vt_swap.tcl flow/scan_order.tcl flow/hold_pad.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/cts.odb
-ECO_INPUTS := flow/eco.tcl flow/vt_swap.tcl flow/hold_pad.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/route.odb
+ECO_INPUTS := flow/eco.tcl flow/scan_out_gate.tcl flow/vt_swap.tcl flow/hold_pad.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/route.odb
 FINISH_INPUTS := flow/finish.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/eco.odb
 VIEWS_INPUTS := flow/views.tcl $(sort $(wildcard flow/sdc/*.sdc)) $(FLOW_DIR)/final.odb
 
@@ -11,22 +13,31 @@ VIEWS_INPUTS := flow/views.tcl $(sort $(wildcard flow/sdc/*.sdc)) $(FLOW_DIR)/fi
 BACKEND_THREADS ?= 4
 ROUTE_SLACK_LIMIT_PS ?= 50
 ECO ?= 1
-export ROUTE_SLACK_LIMIT_PS
+# Iteration limits of the resizer's setup repair, worst endpoint first
+PLACE_REPAIR_ITERATIONS ?= 300
+ROUTE_REPAIR_ITERATIONS ?= 150
+ECO_REPAIR_ITERATIONS ?= 100
+export ROUTE_SLACK_LIMIT_PS PLACE_REPAIR_ITERATIONS ROUTE_REPAIR_ITERATIONS ECO_REPAIR_ITERATIONS
 
-.PHONY: scan cts route eco finish views
+.PHONY: place_repair scan cts route eco finish views
 
-$(FLOW_DIR)/scan.hash: $(FLOW_DIR)/place.odb FORCE
+$(FLOW_DIR)/place_repair.hash: $(FLOW_DIR)/place.odb FORCE
+	$(call hash_inputs,$(PLACE_REPAIR_INPUTS),iterations=$(PLACE_REPAIR_ITERATIONS))
+$(FLOW_DIR)/scan.hash: $(FLOW_DIR)/place_repair.odb FORCE
 	$(call hash_inputs,$(SCAN_INPUTS))
 $(FLOW_DIR)/cts.hash: $(FLOW_DIR)/scan.odb FORCE
 	$(call hash_inputs,$(CTS_INPUTS))
 $(FLOW_DIR)/route.hash: $(FLOW_DIR)/cts.odb FORCE
-	$(call hash_inputs,$(ROUTE_INPUTS),slack_limit=$(ROUTE_SLACK_LIMIT_PS))
+	$(call hash_inputs,$(ROUTE_INPUTS),slack_limit=$(ROUTE_SLACK_LIMIT_PS) iterations=$(ROUTE_REPAIR_ITERATIONS))
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.odb FORCE
-	$(call hash_inputs,$(ECO_INPUTS),eco=$(ECO))
+	$(call hash_inputs,$(ECO_INPUTS),eco=$(ECO) iterations=$(ECO_REPAIR_ITERATIONS))
 $(FLOW_DIR)/finish.hash: $(FLOW_DIR)/eco.odb FORCE
 	$(call hash_inputs,$(FINISH_INPUTS))
 $(FLOW_DIR)/views.hash: $(FLOW_DIR)/final.odb FORCE
 	$(call hash_inputs,$(VIEWS_INPUTS))
+
+$(FLOW_DIR)/place_repair.odb: $(FLOW_DIR)/place_repair.hash
+	$(call run_stage,THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/place_repair.tcl,place_repair)
 
 $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.hash
 	$(call run_stage,THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/scan.tcl,scan)
@@ -62,6 +73,7 @@ $(FLOW_DIR)/$(DESIGN_TOP)_ss.lib: $(FLOW_DIR)/views.hash
 $(FLOW_DIR)/$(DESIGN_TOP)_ff.lib: $(FLOW_DIR)/views.hash
 	$(call run_stage,THREADS=$(BACKEND_THREADS) VIEW_CORNER=ff $(OPENROAD) flow/views.tcl,views_ff)
 
+place_repair: $(FLOW_DIR)/place_repair.odb
 scan: $(FLOW_DIR)/scan.odb
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb

@@ -1,6 +1,6 @@
 # Salon-ITU scan stitching
 set out_dir $::env(FLOW_DIR)
-read_db $out_dir/place.odb
+read_db $out_dir/place_repair.odb
 source flow/corners.tcl
 source $out_dir/outline.tcl
 set block [ord::get_db_block]
@@ -299,7 +299,9 @@ puts $report "buffers removed $removed_buffers"
 close $report
 puts [exec cat $out_dir/scan.rpt]
 
-# Legalize the port buffers
+# Gate scan_out with the scan enable, then legalize the port cells
+source flow/scan_out_gate.tcl
+puts "Gated [gate_scan_outputs [llength $chains]] scan outputs"
 detailed_placement
 check_placement -verbose
 write_db $out_dir/scan.odb
