@@ -43,18 +43,18 @@ reason = "asynchronous resets, each released through a two-stage synchronizer in
 # APB handshake between pclk and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.request"]
+from = ["u_apb_regs.request_reg"]
 reason = "request level from pclk, two-stage synchronizer u_request_sync in clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.acknowledge"]
+from = ["u_apb_regs.acknowledge_reg"]
 reason = "acknowledge level from clk, two-stage synchronizer u_acknowledge_sync in pclk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clk_reset.stage2"]
-reason = "clk reset state, two-stage synchronizer u_reset_sync in pclk, so an APB access is abandoned while clk is in reset"
+from = ["rst_apb_reg"]
+reason = "clk reset state as the APB unit's own reset copy gives it, a level brought into pclk by the two-stage synchronizer u_reset_sync, so an APB access is abandoned while clk is in reset"
 
 [[crossing]]
 scheme = "qualified"
