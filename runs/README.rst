@@ -119,6 +119,16 @@ synthesized or placed standard-cell area plus 7,174 um2 of macros.
      -
      - 31,155
      - ``place-7.rst``
+   * - place-8
+     - a5b29d0 (RTL), 398e651 (flow)
+     - setup repair after placement on place-7's database, 147,558 cells
+     - -22.5
+     - -145
+     - +5.1
+     -
+     -
+     - 31,160
+     - ``place-8.rst``
    * - backend-2
      - 247bbce (RTL), c70d0f9 (tree), 9f1bb1c (routing)
      - scan, tree with leaf balancing, hold padding, global routing

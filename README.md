@@ -17,8 +17,8 @@ south-west, the micromap cache south of centre, and the notch blocked at the
 northeast.
 
 The block is **not signed off**. The RTL is frozen at a5b29d0. Its placement
-(run place-7) misses the 1.0 GHz target by 294 ps at SS on one path group,
-with 203 failing endpoints. The stages after placement have run on an
+with the setup repair stage (run place-8) is 22.5 ps short of 1.0 GHz at SS,
+with 28 failing endpoints, within the placed target of -50 ps. The stages after placement have run on an
 earlier placement of the design (run backend-2) through scan, the clock
 tree, leaf balancing, hold padding and global routing; detailed routing,
 the GDS and the whole sign-off run have not completed, so the sign-off
@@ -30,16 +30,16 @@ commit and run behind it.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | placed WNS -294 ps, TNS -17.1 ns, 203 failing endpoints (not met); -354 ps at global route after the tree | a5b29d0, place-7; 247bbce, backend-2 |
-| Hold | met at SS and FF, uncertainty 8 ps | +4.7 ps at FF, ideal clocks; 0.0 ps after the tree and padding, -27.6 ps at global route | a5b29d0, place-7; 247bbce, backend-2 |
+| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | placed WNS -22.5 ps, TNS -0.14 ns, 28 failing endpoints, after the setup repair stage (within the placed target of -50 ps); -354 ps at global route after the tree on an earlier placement | a5b29d0, 398e651, place-8; 247bbce, backend-2 |
+| Hold | met at SS and FF, uncertainty 8 ps | +5.1 ps at FF, ideal clocks (place-8); 0.0 ps after the tree and padding, -27.6 ps at global route | a5b29d0, place-8; 247bbce, backend-2 |
 | Triangle rate | at most 6.0 cycles a triangle | 6.000 | a5b29d0, bench `+test=workload` |
 | Box rate | at most 1.0 cycle a box per lane | 0.999 | a5b29d0, bench `+test=workload` |
 | Opaque-hit latency | at most 64 cycles | 59 (sign-off figure) | a5b29d0, bench |
 | Closest-hit update | one cycle, with bypass to the next test | asserted in `hit_commit`, checked at the ports | a5b29d0, bench `+test=triangle` |
 | Starting utilization | 54% | 53.8% over the L-shaped core, regions 29.5% to 56.0% | a5b29d0, place-7 |
-| SLVT share | at most 32% of cells | 6.1% placed; 16.2% after the swaps at global route | a5b29d0, place-7; 247bbce, backend-2 |
-| Stage balance | every intersector stage at least 679 ps | shortest 865 ps (placed, estimated wires) | a5b29d0, place-7, `scripts/stage_report.tcl` |
-| Register fanout | no intersector register over 24 sinks | 10 registers drive 25 to 27 sinks (not met) | a5b29d0, place-7, `scripts/fanout_report.tcl` |
+| SLVT share | at most 32% of cells | 6.4% placed (place-8); 16.2% after the swaps at global route | a5b29d0, place-7; 247bbce, backend-2 |
+| Stage balance | every intersector stage at least 679 ps | shortest 865 ps (placed, estimated wires) | a5b29d0, place-8, `scripts/stage_report.tcl` |
+| Register fanout | no intersector register over 24 sinks | 10 registers drive 25 to 27 sinks (not met) | a5b29d0, place-8, `scripts/fanout_report.tcl` |
 | Clock skew and port window | port registers near the mean arrival | skew 192 ps as built, 122 ps after leaf balancing, 133 ps after the SLVT swap, at SS; all 1,969 `clk` and 53 `pclk` port registers within 20 ps of the mean at SS and FF | 247bbce, backend-2 |
 | Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,820 to 1,821 flops (0.1%), 58 on `pclk` | 247bbce, backend-2 |
 | Static IR drop | 3% per rail | 2.0% by calculation, not analysed | specification, Power grid |
