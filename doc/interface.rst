@@ -97,7 +97,7 @@ Ports
      - in, out
      - 17, 17
      -
-     - Scan chains, 16 on ``clk`` and chain 16 on ``pclk``
+     - Scan chains, 16 on ``clk`` and chain 16 on ``pclk``; ``scan_out`` is low while ``scan_en`` is low
 
 Floating-point fields are IEEE 754 binary32. Addresses are 64-byte line
 numbers, so a 40-bit line address covers a 46-bit byte address space. Bit

@@ -368,7 +368,9 @@ Every register bank with an enable is clocked through an integrated clock gate
 (``clock_gate``) whose test enable is ``scan_en``. There are 16 scan chains on
 ``clk`` and one on ``pclk``, with the ``clk`` chains within 10% of each other
 in length. The chains are stitched by location after placement, and no chain
-ends on a synchronizer's first stage. The SRAM wrappers hold the macros idle
+ends on a synchronizer's first stage. Each ``scan_out`` is the AND of its
+chain's last flop and ``scan_en``, so the outputs are low in ``func`` mode from
+reset on, although the last flops hold data without a reset. The SRAM wrappers hold the macros idle
 while ``scan_en`` is high.
 
 The SRAM macros have typical views only, so timing through them carries a 10%
