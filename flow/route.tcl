@@ -67,13 +67,15 @@ report_slack global_route
 
 # Repair what the routed wires broke: setup by the SLVT swap as after the
 # clock tree, then by the resizer on the worst endpoint first, as after
-# placement (flow/place_repair.tcl), then legalize and reroute the moved
-# nets. Hold is left as the pads made it.
+# placement (flow/place_repair.tcl). Pad hold again from the global routes,
+# which left about 25 ps of hold misses at FF after the first padding
+# (backend-2). Then legalize and reroute the moved nets.
 repair_design
 source flow/vt_swap.tcl
 swap_failing_paths_to_slvt 5 24 global_routing
 repair_timing -setup -repair_tns 0 -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -skip_last_gasp \
   -verbose
+pad_hold_violations [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L] 15 5 2
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt
