@@ -9,15 +9,17 @@ ECO_INPUTS := flow/eco.tcl flow/scan_out_gate.tcl flow/vt_swap.tcl flow/hold_pad
 FINISH_INPUTS := flow/finish.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/eco.odb
 VIEWS_INPUTS := flow/views.tcl $(sort $(wildcard flow/sdc/*.sdc)) $(FLOW_DIR)/final.odb
 
-# Four threads outside detailed routing, which pins its own eight
+# Four threads outside detailed routing, which takes ROUTE_THREADS and about
+# 32 GB, so two detailed routes do not fit side by side on a 48 GB machine
 BACKEND_THREADS ?= 4
+ROUTE_THREADS ?= 8
 ROUTE_SLACK_LIMIT_PS ?= 50
 ECO ?= 1
 # Iteration limits of the resizer's setup repair, worst endpoint first
 PLACE_REPAIR_ITERATIONS ?= 300
 ROUTE_REPAIR_ITERATIONS ?= 150
 ECO_REPAIR_ITERATIONS ?= 100
-export ROUTE_SLACK_LIMIT_PS PLACE_REPAIR_ITERATIONS ROUTE_REPAIR_ITERATIONS ECO_REPAIR_ITERATIONS
+export ROUTE_SLACK_LIMIT_PS ROUTE_THREADS PLACE_REPAIR_ITERATIONS ROUTE_REPAIR_ITERATIONS ECO_REPAIR_ITERATIONS
 
 .PHONY: place_repair scan cts route eco finish views
 
@@ -28,9 +30,9 @@ $(FLOW_DIR)/scan.hash: $(FLOW_DIR)/place_repair.odb FORCE
 $(FLOW_DIR)/cts.hash: $(FLOW_DIR)/scan.odb FORCE
 	$(call hash_inputs,$(CTS_INPUTS))
 $(FLOW_DIR)/route.hash: $(FLOW_DIR)/cts.odb FORCE
-	$(call hash_inputs,$(ROUTE_INPUTS),slack_limit=$(ROUTE_SLACK_LIMIT_PS) iterations=$(ROUTE_REPAIR_ITERATIONS))
+	$(call hash_inputs,$(ROUTE_INPUTS),slack_limit=$(ROUTE_SLACK_LIMIT_PS) iterations=$(ROUTE_REPAIR_ITERATIONS) threads=$(ROUTE_THREADS))
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.odb FORCE
-	$(call hash_inputs,$(ECO_INPUTS),eco=$(ECO) iterations=$(ECO_REPAIR_ITERATIONS))
+	$(call hash_inputs,$(ECO_INPUTS),eco=$(ECO) iterations=$(ECO_REPAIR_ITERATIONS) threads=$(ROUTE_THREADS))
 $(FLOW_DIR)/finish.hash: $(FLOW_DIR)/eco.odb FORCE
 	$(call hash_inputs,$(FINISH_INPUTS))
 $(FLOW_DIR)/views.hash: $(FLOW_DIR)/final.odb FORCE

@@ -91,7 +91,7 @@ foreach net [$block getNets] {
 puts "Rerouting $rerouted nets"
 global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
 global_connect
-set_thread_count 8
+set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 30 -verbose 1
 set_thread_count $::env(THREADS)
 write_db $out_dir/eco.odb

@@ -110,9 +110,9 @@ if {$antenna_rules && [check_antennas] > 0} {
   repair_antennas -jumper_only -iterations 3
 }
 
-# Route in detail on eight threads. The iteration limit stops a run that
+# Route in detail on ROUTE_THREADS threads. The iteration limit stops a run that
 # does not converge; its markers are then left in the report.
-set_thread_count 8
+set_thread_count $::env(ROUTE_THREADS)
 detailed_route \
   -output_drc $out_dir/route_drc.rpt \
   -droute_end_iter 30 \
