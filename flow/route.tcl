@@ -67,16 +67,21 @@ report_slack global_route
 
 # Repair what the routed wires broke: setup by the SLVT swap as after the
 # clock tree, then by the resizer on the worst endpoint first, as after
-# placement (flow/place_repair.tcl). Pad hold again from the global routes,
-# which left about 25 ps of hold misses at FF after the first padding
-# (backend-2). Then legalize and reroute the moved nets.
+# placement (flow/place_repair.tcl). Each swap round re-estimates the
+# global routes' parasitics (about five minutes), and rounds after the second
+# gained under 3 ps. The resizer needs its parasitics estimated again after
+# the swap, which it did not make, or it stops with EST-0104. Pad hold
+# again from the global routes, which left about 25 ps of hold misses at FF
+# after the first padding (backend-2), inside the incremental window so that
+# the pads' nets get routes. Then legalize and reroute the moved nets.
 repair_design
 source flow/vt_swap.tcl
-swap_failing_paths_to_slvt 5 24 global_routing
+swap_failing_paths_to_slvt 2 24 global_routing
+estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 0 -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -skip_last_gasp \
   -verbose
-pad_hold_violations [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L] 15 5 2
 global_route -start_incremental
+pad_hold_violations [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L] 15 5 2
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt
 check_placement -verbose
