@@ -26,7 +26,7 @@ SDC_MODES ?= func shift
 
 export THREADS PLACE_TIMING_DRIVEN PLACE_REPAIR FLOW_DIR PLATFORM_DIR DESIGN_TOP RTL_FILES RTL_INCLUDES SDC_FILE
 
-.PHONY: all synth floorplan pdn place ci-flow clean-flow cases model-test unit bench ci signoff own-checks FORCE
+.PHONY: all synth floorplan pdn place ci-flow clean-flow cases model-test unit bench ci signoff own-checks own-checks-bad FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -134,6 +134,11 @@ ci:
 signoff: views
 	$(SIGNOFF) -D flow=$(FLOW_DIR) --out build/signoff/salon_itu
 	$(MAKE) own-checks
+
+# Each own check on a broken copy of a good input from the flow folder; every
+# one must fail
+own-checks-bad:
+	FLOW_DIR=$(FLOW_DIR) tests/own_checks/run_bad_inputs.sh
 
 own-checks:
 	@failed=0; \

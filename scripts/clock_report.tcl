@@ -117,8 +117,9 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     }
   }
 } else {
-  puts "clock: estimating parasitics from placement"
+  puts "clock: estimating parasitics from placement, tree wires as M5 as in flow/cts.tcl"
   source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
@@ -176,5 +177,29 @@ puts "clock: setup skew at SS and hold skew at FF, as the timer reports them"
 report_clock_skew -setup -scenes ss
 report_clock_skew -hold -scenes ff
 
+# Hold every port register within 30 ps of its clock's mean arrival, at SS
+# and FF. Port budgets count from that mean, and sign-off allows 30 ps.
+source flow/port_window.tcl
+file mkdir build/checks
+set window_file build/checks/clock_port_window.rpt
+report_port_window $window_file 30.0
+set window [open $window_file r]
+set rows 0
+set outside 0
+foreach line [split [read $window] "\n"] {
+  if {[regexp {^(clk|pclk)\s+(\S+)\s+(\d+)\s+\S+\s+\S+\s+\S+\s+(\d+)$} $line -> clock corner ports count]} {
+    puts "clock: $line"
+    incr rows
+    incr outside $count
+  }
+}
+close $window
+if {$rows != 4} {
+  fail "the port window report has $rows rows instead of 4 (clk and pclk at SS and FF)"
+}
+puts "clock: rule: every port register within 30 ps of its clock's mean arrival at SS and FF"
+if {$outside > 0} {
+  fail "$outside port registers lie outside the window"
+}
 puts "CLOCK PASS"
 exit 0
