@@ -68,16 +68,17 @@ report_slack global_route
 # Repair what the routed wires broke: setup by the SLVT swap as after the
 # clock tree, then by the resizer on the worst endpoint first, as after
 # placement (flow/place_repair.tcl). Each swap round re-estimates the
-# global routes' parasitics (about five minutes), and rounds after the second
-# gained under 3 ps. The resizer needs its parasitics estimated again after
-# the swap, which it did not make, or it stops with EST-0104. Pad hold
+# global routes' parasitics (about five minutes), and the second gained 8 ps
+# after the first's 47. The resizer stopped with EST-0104 on parasitics from
+# the global routes, even estimated again after the swap, so it works on
+# placement estimates here, as after placement. Pad hold
 # again from the global routes, which left about 25 ps of hold misses at FF
 # after the first padding (backend-2), inside the incremental window so that
 # the pads' nets get routes. Then legalize and reroute the moved nets.
 repair_design
 source flow/vt_swap.tcl
-swap_failing_paths_to_slvt 2 24 global_routing
-estimate_parasitics -global_routing
+swap_failing_paths_to_slvt 1 24 global_routing
+estimate_parasitics -placement
 repair_timing -setup -repair_tns 0 -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -skip_last_gasp \
   -verbose
 global_route -start_incremental
