@@ -81,6 +81,7 @@ swap_failing_paths_to_slvt 1 24 global_routing
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 0 -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -skip_last_gasp \
   -verbose
+estimate_parasitics -global_routing
 global_route -start_incremental
 pad_hold_violations [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L] 15 5 2
 detailed_placement
