@@ -144,7 +144,8 @@ own-checks:
 	@failed=0; \
 	for script in check_floorplan region_utilization stage_report fanout_report vt_share clock_report; do \
 	  echo "own check $$script"; \
-	  CHECK_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/$$script.tcl > $(FLOW_DIR)/$$script.log 2>&1 || failed=1; \
+	  CHECK_DB=$(FLOW_DIR)/final.odb CHECK_SPEF=$(FLOW_DIR)/final_ss.spef \
+	    $(OPENROAD) scripts/$$script.tcl > $(FLOW_DIR)/$$script.log 2>&1 || failed=1; \
 	  tail -1 $(FLOW_DIR)/$$script.log; \
 	done; \
 	scripts/scan_shift.sh $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.txt || failed=1; \
