@@ -40,8 +40,16 @@ read_verilog -overwrite flow/clock_gate.v
 setattr -unset init
 hierarchy -check -top $top
 
-# Elaborate and flatten; adders go to Kogge-Stone, multipliers to Booth
-synth -top $top -flatten -booth -noabc \
+# Map register arrays to flip-flops one word at a time. The memory pass in synth
+# packs words into wide ports (entry_state became 8 words of 12 bits), so the rtl
+# check could not pair those flip-flops with the elements of the RTL array.
+memory_collect
+memory_map
+
+# Elaborate and flatten; adders go to Kogge-Stone, multipliers to Booth. State
+# machines keep their RTL encoding, because fsm also takes plain pipeline
+# registers such as s5_high_class and recodes them one-hot.
+synth -top $top -flatten -booth -noabc -nofsm \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # Name every register after the RTL bit it holds, before purging the aliases

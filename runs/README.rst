@@ -129,6 +129,16 @@ synthesized or placed standard-cell area plus 7,174 um2 of macros.
      -
      - 31,160
      - ``place-8.rst``
+   * - rtl-check
+     - a5b29d0 (RTL), synthesis as in flow/synth.tcl after e99e89c
+     - synthesis, 147,531 cells, and the sign-off rtl check (pass)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rtl-check.rst``
    * - backend-2
      - 247bbce (RTL), c70d0f9 (tree), 9f1bb1c (routing)
      - scan, tree with leaf balancing, hold padding, global routing

@@ -121,3 +121,8 @@ input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3.0
+
+# Constant registers
+[[retimed]]
+registers = ["u_box_node.interval_delay.hop[81]", "u_box_node.interval_delay.hop[122]", "u_box_node.interval_delay.hop[163]", "u_box_node.interval_delay.hop[204]", "u_box_node.interval[40]", "u_result_queue.hold_result[63]"]
+reason = "synthesis ties these registers to 1 and removes them, because their input is constant and they have no reset: the top bit of the tmin order key is 1 since dispatch clears the sign of tmin, and bit 2 of a loader result's kind is 1 since it is either LOADED or REJECTED"
