@@ -130,7 +130,7 @@ synthesized or placed standard-cell area plus 7,174 um2 of macros.
      - 31,160
      - ``place-8.rst``
    * - rtl-check
-     - a5b29d0 (RTL), synthesis as in flow/synth.tcl after e99e89c
+     - a5b29d0 (RTL), b298224 (synthesis)
      - synthesis, 147,531 cells, and the sign-off rtl check (pass)
      -
      -
