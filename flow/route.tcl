@@ -71,19 +71,16 @@ report_slack global_route
 # global routes' parasitics (about five minutes), and the second gained 8 ps
 # after the first's 47. The resizer stopped with EST-0104 on parasitics from
 # the global routes, even estimated again after the swap, so it works on
-# placement estimates here, as after placement. Pad hold
-# again from the global routes, which left about 25 ps of hold misses at FF
-# after the first padding (backend-2), inside the incremental window so that
-# the pads' nets get routes. Then legalize and reroute the moved nets.
+# placement estimates here, as after placement. Then legalize and reroute
+# the moved nets. Hold is left as the pads made it; a second padding here
+# stopped inside pad_hold_violations ("invalid command name NULL").
 repair_design
 source flow/vt_swap.tcl
 swap_failing_paths_to_slvt 1 24 global_routing
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 0 -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -skip_last_gasp \
   -verbose
-estimate_parasitics -global_routing
 global_route -start_incremental
-pad_hold_violations [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L] 15 5 2
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt
 check_placement -verbose
