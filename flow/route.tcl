@@ -66,20 +66,16 @@ estimate_parasitics -global_routing
 report_slack global_route
 
 # Repair what the routed wires broke: setup by the SLVT swap as after the
-# clock tree, then by the resizer on the worst endpoint first, as after
-# placement (flow/place_repair.tcl). Each swap round re-estimates the
-# global routes' parasitics (about five minutes), and the second gained 8 ps
-# after the first's 47. The resizer stopped with EST-0104 on parasitics from
-# the global routes, even estimated again after the swap, so it works on
-# placement estimates here, as after placement. Then legalize and reroute
-# the moved nets. Hold is left as the pads made it; a second padding here
-# stopped inside pad_hold_violations ("invalid command name NULL").
+# clock tree, then legalize and reroute the moved nets. Each swap round
+# re-estimates the global routes' parasitics (about five minutes); the first
+# took the worst slack from -169 to -122 ps and the second gained 8 ps more.
+# The resizer's setup repair is left out here: on the global routes'
+# parasitics it stopped with EST-0104, and on placement estimates its changes
+# went unseen by the global router, which crashed in addDirtyNet during the
+# legalization that follows. Hold is left as the pads made it.
 repair_design
 source flow/vt_swap.tcl
 swap_failing_paths_to_slvt 1 24 global_routing
-estimate_parasitics -placement
-repair_timing -setup -repair_tns 0 -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -skip_last_gasp \
-  -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt
