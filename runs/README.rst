@@ -139,6 +139,16 @@ synthesized or placed standard-cell area plus 7,174 um2 of macros.
      -
      -
      - ``rtl-check.rst``
+   * - backend-3
+     - a5b29d0 (RTL), 398e651 (scan, tree), 1af20ce (routing)
+     - scan, tree, hold padding, global routing with one SLVT swap round, into detailed routing
+     - -122
+     - -23,797
+     - -24.9
+     - 0
+     -
+     -
+     - ``backend-3.rst``
    * - backend-2
      - 247bbce (RTL), c70d0f9 (tree), 9f1bb1c (routing)
      - scan, tree with leaf balancing, hold padding, global routing

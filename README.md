@@ -18,11 +18,10 @@ northeast.
 
 The block is **not signed off**. The RTL is frozen at a5b29d0. Its placement
 with the setup repair stage (run place-8) is 22.5 ps short of 1.0 GHz at SS,
-with 28 failing endpoints, within the placed target of -50 ps. The stages after placement have run on an
-earlier placement of the design (run backend-2) through scan, the clock
-tree, leaf balancing, hold padding and global routing; detailed routing,
-the GDS and the whole sign-off run have not completed, so the sign-off
-command has judged only the bench, coverage, mutation and early groups.
+with 28 failing endpoints, within the placed target of -50 ps. On that
+placement, run backend-3 took the design through scan, the clock tree and
+global routing (-122 ps at SS, hold -24.9 ps at FF, no overflow) into
+detailed routing; the sign-off command has not yet judged a routed layout.
 The table gives each target against the latest measured result and the
 commit and run behind it.
 
@@ -30,20 +29,20 @@ commit and run behind it.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | placed WNS -22.5 ps, TNS -0.14 ns, 28 failing endpoints, after the setup repair stage (within the placed target of -50 ps); -354 ps at global route after the tree on an earlier placement | a5b29d0, 398e651, place-8; 247bbce, backend-2 |
-| Hold | met at SS and FF, uncertainty 8 ps | +5.1 ps at FF, ideal clocks (place-8); 0.0 ps after the tree and padding, -27.6 ps at global route | a5b29d0, place-8; 247bbce, backend-2 |
+| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | placed WNS -22.5 ps, TNS -0.14 ns, 28 failing endpoints, after the setup repair stage (within the placed target of -50 ps); -362 ps after the tree (one unbuffered scan input wire); -122 ps, TNS -23.8 ns at global route | a5b29d0, 398e651, place-8; 1af20ce, backend-3 |
+| Hold | met at SS and FF, uncertainty 8 ps | +5.1 ps at FF, ideal clocks; 0.0 ps after the tree and padding, -24.9 ps at global route | a5b29d0, place-8; 1af20ce, backend-3 |
 | Triangle rate | at most 6.0 cycles a triangle | 6.000 | a5b29d0, bench `+test=workload` |
 | Box rate | at most 1.0 cycle a box per lane | 0.999 | a5b29d0, bench `+test=workload` |
 | Opaque-hit latency | at most 64 cycles | 59 (sign-off figure) | a5b29d0, bench |
 | Closest-hit update | one cycle, with bypass to the next test | asserted in `hit_commit`, checked at the ports | a5b29d0, bench `+test=triangle` |
 | Starting utilization | 54% | 53.8% over the L-shaped core, regions 29.5% to 56.0% | a5b29d0, place-7 |
-| SLVT share | at most 32% of cells | 6.4% placed (place-8); 16.2% after the swaps at global route | a5b29d0, place-7; 247bbce, backend-2 |
+| SLVT share | at most 32% of cells | 6.4% placed; 9.2% at global route (15,178 of 164,416) | a5b29d0, place-8; 1af20ce, backend-3 |
 | Stage balance | every intersector stage at least 679 ps | shortest 865 ps (placed, estimated wires) | a5b29d0, place-8, `scripts/stage_report.tcl` |
 | Register fanout | no intersector register over 24 sinks | 10 registers drive 25 to 27 sinks (not met) | a5b29d0, place-8, `scripts/fanout_report.tcl` |
-| Clock skew and port window | port registers near the mean arrival | skew 192 ps as built, 122 ps after leaf balancing, 133 ps after the SLVT swap, at SS; all 1,969 `clk` and 53 `pclk` port registers within 20 ps of the mean at SS and FF | 247bbce, backend-2 |
-| Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,820 to 1,821 flops (0.1%), 58 on `pclk` | 247bbce, backend-2 |
+| Clock skew and port window | port registers near the mean arrival | flop skew 137.8 ps at SS and 150.9 ps at FF after the tree and SLVT swap; all 1,969 `clk` and 53 `pclk` port registers within 30 ps of the mean at SS and FF (`scripts/clock_report.tcl`: -24.4 to +29.2 ps) | 398e651, backend-3 |
+| Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,926 to 1,927 flops (0.1%), 58 on `pclk`; `scan_out` gated by `scan_en`; the shift simulation (all 17 chains) and the four-state check pass on a netlist of the scan stage on place-7's placement | 398e651, backend-3 |
 | Static IR drop | 3% per rail | 2.0% by calculation, not analysed | specification, Power grid |
-| Signal layers | M1 to M7 | global routes on M2 to M7, no overflow; not routed in detail | 247bbce, backend-2 |
+| Signal layers | M1 to M7 | global routes on M2 to M7, no overflow; detailed routing in progress | 1af20ce, backend-3 |
 | Cells | about 52,000 (estimate) | 147,959 synthesized | a5b29d0, place-7 |
 | Coverage | 90% of lines and branches | 97.8% lines, 95.9% branches | a5b29d0, sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | a5b29d0, runs/mutants.rst |
@@ -83,8 +82,9 @@ database, and the four-state reset check.
 | `make unit` | Runs the unit testbenches |
 | `make bench` | Runs the top-level testbench through the sign-off command |
 | `make synth`, `floorplan`, `pdn`, `place` | Flow stages, each from the previous checkpoint in `build/flow` |
-| `make scan`, `cts`, `route`, `eco`, `finish`, `views` | Stages after placement, to GDS, SPEF, LEF and Liberty (`ECO=0` skips the ECO stage) |
+| `make place_repair`, `scan`, `cts`, `route`, `eco`, `finish`, `views` | Stages after placement, to GDS, SPEF, LEF and Liberty (`ECO=0` skips the ECO stage) |
 | `make signoff` | The whole flow, the sign-off command on every group and the project's own checks |
+| `make own-checks-bad` | Each own check on a broken copy of a good input, which it must fail |
 
 A stage runs again only when the content of its inputs changes. Set
 `THREADS` to pin the thread count.
