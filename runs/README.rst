@@ -141,12 +141,12 @@ synthesized or placed standard-cell area plus 7,174 um2 of macros.
      - ``rtl-check.rst``
    * - backend-3
      - a5b29d0 (RTL), 398e651 (scan, tree), 1af20ce (routing)
-     - scan, tree, hold padding, global routing with one SLVT swap round, into detailed routing
+     - global routing; detailed routing left at 60% of its first iteration
      - -122
      - -23,797
      - -24.9
      - 0
-     -
+     - 25,045 (partial)
      -
      - ``backend-3.rst``
    * - backend-2

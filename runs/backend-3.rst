@@ -2,7 +2,8 @@ Back end of the frozen RTL
 ==========================
 
 Run backend-3 takes the frozen RTL (a5b29d0) from place-8's repaired
-placement (``build/flowR``) through scan, the clock tree and routing. Its
+placement (``build/flowR``) through scan, the clock tree and global routing
+into detailed routing, which did not finish. Its
 synthesis is that of place-7, before the change of b298224. The routing
 stage was run five times, each restart from the tree database after a fault
 of the stage that this section records.
@@ -73,3 +74,27 @@ Each SLVT swap round re-estimates the global routes' parasitics and takes
 about five minutes. Detailed routing of the first run on the frozen RTL
 (place-7's placement, flow 06759e2) held 32 GB at eight threads, so it was
 stopped to let this run route alone.
+
+Detailed routing
+----------------
+
+Detailed routing ran on 13 threads. Pin access took 11 minutes. The first
+iteration had not finished when the run was left, 35 minutes in::
+
+   Completing 20% with 0 violations.     elapsed time = 00:06:54, memory = 36511.36 (MB).
+   Completing 30% with 12292 violations. elapsed time = 00:10:28, memory = 41695.16 (MB).
+   Completing 60% with 25045 violations. elapsed time = 00:31:34, memory = 46111.28 (MB).
+
+The router held 46 GB of the machine's 47, so one more stage of growth would
+have ended it, and at that rate of markers the later iterations would have
+taken well over an hour. Not run: detailed routing to the end, finishing,
+the GDS, the views, the whole sign-off run and the own checks on the routed
+layout.
+
+The marker count points at crowding that the global routes did not show.
+The layer adjustments were lowered (M2 0.3, M3 0.25) to let the global
+routes converge with the 10,400 hold pads in, and the routed design has
+164,416 cells at about 58% of the core. The next run should route with
+eight threads to stay within memory, take the hold pads down by balancing
+the scan paths' clocks, and judge the adjustments against a detailed-route
+trial of one region before the whole design.

@@ -20,8 +20,10 @@ The block is **not signed off**. The RTL is frozen at a5b29d0. Its placement
 with the setup repair stage (run place-8) is 22.5 ps short of 1.0 GHz at SS,
 with 28 failing endpoints, within the placed target of -50 ps. On that
 placement, run backend-3 took the design through scan, the clock tree and
-global routing (-122 ps at SS, hold -24.9 ps at FF, no overflow) into
-detailed routing; the sign-off command has not yet judged a routed layout.
+global routing (-122 ps at SS, hold -24.9 ps at FF, no overflow).
+Detailed routing did not finish: 60% into its first iteration it had 25,045
+markers and held 46 GB. No GDS exists yet, so the sign-off command has judged
+the function, logic and early groups but not a routed layout.
 The table gives each target against the latest measured result and the
 commit and run behind it.
 
@@ -42,7 +44,7 @@ commit and run behind it.
 | Clock skew and port window | port registers near the mean arrival | flop skew 137.8 ps at SS and 150.9 ps at FF after the tree and SLVT swap; all 1,969 `clk` and 53 `pclk` port registers within 30 ps of the mean at SS and FF (`scripts/clock_report.tcl`: -24.4 to +29.2 ps) | 398e651, backend-3 |
 | Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,926 to 1,927 flops (0.1%), 58 on `pclk`; `scan_out` gated by `scan_en`; the shift simulation (all 17 chains) and the four-state check pass on a netlist of the scan stage on place-7's placement | 398e651, backend-3 |
 | Static IR drop | 3% per rail | 2.0% by calculation, not analysed | specification, Power grid |
-| Signal layers | M1 to M7 | global routes on M2 to M7, no overflow; detailed routing in progress | 1af20ce, backend-3 |
+| Signal layers | M1 to M7 | global routes on M2 to M7, no overflow; detailed routing not finished (25,045 markers 60% into the first iteration) | 1af20ce, backend-3 |
 | Cells | about 52,000 (estimate) | 147,959 synthesized | a5b29d0, place-7 |
 | Coverage | 90% of lines and branches | 97.8% lines, 95.9% branches | a5b29d0, sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | a5b29d0, runs/mutants.rst |
