@@ -79,7 +79,7 @@ Detailed routing
 ----------------
 
 Detailed routing ran on 13 threads. Pin access took 11 minutes. The first
-iteration had not finished when the run was left, 35 minutes in::
+iteration had not finished when the run was stopped, 32 minutes in::
 
    Completing 20% with 0 violations.     elapsed time = 00:06:54, memory = 36511.36 (MB).
    Completing 30% with 12292 violations. elapsed time = 00:10:28, memory = 41695.16 (MB).
@@ -93,8 +93,8 @@ layout.
 
 The marker count points at crowding that the global routes did not show.
 The layer adjustments were lowered (M2 0.3, M3 0.25) to let the global
-routes converge with the 10,400 hold pads in, and the routed design has
-164,416 cells at about 58% of the core. The next run should route with
+routes converge with the 10,400 hold pads in, and the design had grown to
+164,416 cells from 147,558 at placement. The next run should route with
 eight threads to stay within memory, take the hold pads down by balancing
 the scan paths' clocks, and judge the adjustments against a detailed-route
 trial of one region before the whole design.
