@@ -17,8 +17,7 @@ ROUTE_SLACK_LIMIT_PS ?= 50
 ECO ?= 1
 # Iteration limits of the resizer's setup repair, worst endpoint first
 PLACE_REPAIR_ITERATIONS ?= 300
-ECO_REPAIR_ITERATIONS ?= 100
-export ROUTE_SLACK_LIMIT_PS ROUTE_THREADS PLACE_REPAIR_ITERATIONS ECO_REPAIR_ITERATIONS
+export ROUTE_SLACK_LIMIT_PS ROUTE_THREADS PLACE_REPAIR_ITERATIONS
 
 .PHONY: place_repair scan cts route eco finish views
 
@@ -31,7 +30,7 @@ $(FLOW_DIR)/cts.hash: $(FLOW_DIR)/scan.odb FORCE
 $(FLOW_DIR)/route.hash: $(FLOW_DIR)/cts.odb FORCE
 	$(call hash_inputs,$(ROUTE_INPUTS),slack_limit=$(ROUTE_SLACK_LIMIT_PS) threads=$(ROUTE_THREADS))
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.odb FORCE
-	$(call hash_inputs,$(ECO_INPUTS),eco=$(ECO) iterations=$(ECO_REPAIR_ITERATIONS) threads=$(ROUTE_THREADS))
+	$(call hash_inputs,$(ECO_INPUTS),eco=$(ECO) threads=$(ROUTE_THREADS))
 $(FLOW_DIR)/finish.hash: $(FLOW_DIR)/eco.odb FORCE
 	$(call hash_inputs,$(FINISH_INPUTS))
 $(FLOW_DIR)/views.hash: $(FLOW_DIR)/final.odb FORCE

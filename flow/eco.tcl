@@ -57,17 +57,15 @@ foreach net [$block getNets] {
 }
 
 # Gate any scan output that its stitching left ungated
-# (flow/scan_out_gate.tcl), then repair setup at SS by the SLVT swap and the
-# resizer, worst endpoint first, and pad hold at FF, on the extracted wires,
-# as before routing
+# (flow/scan_out_gate.tcl), then repair setup at SS by the SLVT swap and pad
+# hold at FF, on the extracted wires, as before routing. The resizer's setup
+# repair is left out: after the swap it stopped with EST-0104 in routing.
 global_route -start_incremental
 source flow/scan_out_gate.tcl
 puts "Gated [gate_scan_outputs 17] scan outputs"
 repair_design
 source flow/vt_swap.tcl
 swap_failing_paths_to_slvt 5 24 ""
-repair_timing -setup -repair_tns 0 -max_iterations $::env(ECO_REPAIR_ITERATIONS) -skip_last_gasp \
-  -verbose
 source flow/hold_pad.tcl
 pad_hold_violations [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L] 15 5 3
 detailed_placement
