@@ -10,12 +10,12 @@ FINISH_INPUTS := flow/finish.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/eco.od
 VIEWS_INPUTS := flow/views.tcl $(sort $(wildcard flow/sdc/*.sdc)) $(FLOW_DIR)/final.odb
 
 # Four threads outside detailed routing, which takes ROUTE_THREADS and about
-# 32 GB, so two detailed routes do not fit side by side on a 48 GB machine
+# 32 to 46 GB, so two detailed routes do not fit side by side on a 48 GB machine
 BACKEND_THREADS ?= 4
 ROUTE_THREADS ?= 8
 ROUTE_SLACK_LIMIT_PS ?= 50
 ECO ?= 1
-# Iteration limits of the resizer's setup repair, worst endpoint first
+# Move limit of the setup repair after placement
 PLACE_REPAIR_ITERATIONS ?= 300
 export ROUTE_SLACK_LIMIT_PS ROUTE_THREADS PLACE_REPAIR_ITERATIONS
 
