@@ -22,8 +22,8 @@ with the scan enable. The tree stage gave, at SS with estimated wires::
 
 The worst setup path after the tree runs from ``scan_in[14]`` into the first
 flop of its chain, 554 ps of unbuffered wire away (1,682 ps slew). Routing
-restitches the chains by clock leaf and repairs slew before the global
-routes, so that path does not survive. TNS was -14.2 ns against -35.9 ns in
+restitches the chains by clock leaf and repairs slew after the global
+routes; whether this path is among the worst there was not looked at. TNS was -14.2 ns against -35.9 ns in
 the same stage without the setup repair after placement.
 
 Routing
