@@ -45,7 +45,7 @@ commit and run behind it.
 | Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,926 to 1,927 flops (0.1%), 58 on `pclk`; `scan_out` gated by `scan_en`; the shift simulation (all 17 chains) and the four-state check pass on a netlist of the scan stage on place-7's placement | 398e651, backend-3 |
 | Static IR drop | 3% per rail | 2.0% by calculation, not analysed | specification, Power grid |
 | Signal layers | M1 to M7 | global routes on M2 to M7, no overflow; detailed routing not finished (25,045 markers 60% into the first iteration) | 1af20ce, backend-3 |
-| Cells | about 52,000 (estimate) | 147,959 synthesized | a5b29d0, place-7 |
+| Cells | about 52,000 (estimate) | 147,959 synthesized for the routed runs; 147,531 with the synthesis of b298224 | a5b29d0, place-7; b298224, rtl-check |
 | Coverage | 90% of lines and branches | 97.8% lines, 95.9% branches | a5b29d0, sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | a5b29d0, runs/mutants.rst |
 
