@@ -4,7 +4,8 @@
 PLACE_REPAIR_INPUTS := flow/place_repair.tcl flow/stage_report.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/place.odb
 SCAN_INPUTS := flow/scan.tcl flow/scan_out_gate.tcl flow/corners.tcl $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/place_repair.odb
 CTS_INPUTS := flow/cts.tcl flow/clock_balance.tcl flow/port_window.tcl flow/vt_swap.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/scan.odb
-ROUTE_INPUTS := flow/route.tcl flow/vt_swap.tcl flow/scan_order.tcl flow/hold_pad.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/cts.odb
+ROUTE_GLOBAL_INPUTS := flow/route.tcl flow/vt_swap.tcl flow/scan_order.tcl flow/hold_pad.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/cts.odb
+ROUTE_INPUTS := flow/route_detail.tcl $(FLOW_DIR)/route_global.odb
 ECO_INPUTS := flow/eco.tcl flow/scan_out_gate.tcl flow/vt_swap.tcl flow/hold_pad.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/route.odb
 FINISH_INPUTS := flow/finish.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/eco.odb
 VIEWS_INPUTS := flow/views.tcl $(sort $(wildcard flow/sdc/*.sdc)) $(FLOW_DIR)/final.odb
@@ -14,12 +15,14 @@ VIEWS_INPUTS := flow/views.tcl $(sort $(wildcard flow/sdc/*.sdc)) $(FLOW_DIR)/fi
 BACKEND_THREADS ?= 4
 ROUTE_THREADS ?= 8
 ROUTE_SLACK_LIMIT_PS ?= 50
+# Iteration limit of detailed routing
+ROUTE_END_ITER ?= 30
 ECO ?= 1
 # Move limit of the setup repair after placement
 PLACE_REPAIR_ITERATIONS ?= 300
-export ROUTE_SLACK_LIMIT_PS ROUTE_THREADS PLACE_REPAIR_ITERATIONS
+export ROUTE_SLACK_LIMIT_PS ROUTE_THREADS ROUTE_END_ITER PLACE_REPAIR_ITERATIONS
 
-.PHONY: place_repair scan cts route eco finish views
+.PHONY: place_repair scan cts route_global route eco finish views
 
 $(FLOW_DIR)/place_repair.hash: $(FLOW_DIR)/place.odb FORCE
 	$(call hash_inputs,$(PLACE_REPAIR_INPUTS),iterations=$(PLACE_REPAIR_ITERATIONS))
@@ -27,8 +30,10 @@ $(FLOW_DIR)/scan.hash: $(FLOW_DIR)/place_repair.odb FORCE
 	$(call hash_inputs,$(SCAN_INPUTS))
 $(FLOW_DIR)/cts.hash: $(FLOW_DIR)/scan.odb FORCE
 	$(call hash_inputs,$(CTS_INPUTS))
-$(FLOW_DIR)/route.hash: $(FLOW_DIR)/cts.odb FORCE
-	$(call hash_inputs,$(ROUTE_INPUTS),slack_limit=$(ROUTE_SLACK_LIMIT_PS) threads=$(ROUTE_THREADS))
+$(FLOW_DIR)/route_global.hash: $(FLOW_DIR)/cts.odb FORCE
+	$(call hash_inputs,$(ROUTE_GLOBAL_INPUTS),slack_limit=$(ROUTE_SLACK_LIMIT_PS))
+$(FLOW_DIR)/route.hash: $(FLOW_DIR)/route_global.odb FORCE
+	$(call hash_inputs,$(ROUTE_INPUTS),threads=$(ROUTE_THREADS) end_iter=$(ROUTE_END_ITER))
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.odb FORCE
 	$(call hash_inputs,$(ECO_INPUTS),eco=$(ECO) threads=$(ROUTE_THREADS))
 $(FLOW_DIR)/finish.hash: $(FLOW_DIR)/eco.odb FORCE
@@ -47,9 +52,13 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
 	$(call run_stage,THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/cts.tcl,cts)
 	@grep -E "_ps " $(FLOW_DIR)/cts_summary.rpt
 
-$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
-	$(call run_stage,THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/route.tcl,route)
+$(FLOW_DIR)/route_global.odb: $(FLOW_DIR)/route_global.hash
+	$(call run_stage,THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/route.tcl,route_global)
 	@cat $(FLOW_DIR)/route_summary.rpt
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
+	$(call run_stage,$(OPENROAD) flow/route_detail.tcl,route)
+	@cat $(FLOW_DIR)/route_detail_summary.rpt
 
 # ECO=0 passes the routed database on unchanged, for a run that has to reach
 # the GDS first
@@ -76,6 +85,7 @@ $(FLOW_DIR)/$(DESIGN_TOP)_ff.lib: $(FLOW_DIR)/views.hash
 place_repair: $(FLOW_DIR)/place_repair.odb
 scan: $(FLOW_DIR)/scan.odb
 cts: $(FLOW_DIR)/cts.odb
+route_global: $(FLOW_DIR)/route_global.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.odb

@@ -86,47 +86,22 @@ report_slack repaired
 # Stop before detailed routing unless setup and hold are nearly met, by
 # default within 5% of the clk period. Setup on ASAP7 blocks has come out 20
 # to 45 ps better after detailed routing than at global route, so a larger
-# miss is not closed by routing.
+# miss is not closed by routing. A database that misses is kept under
+# another name for analysis, so that make does not take it for the stage's
+# result.
 set slack_limit [expr {[info exists ::env(ROUTE_SLACK_LIMIT_PS)] ? $::env(ROUTE_SLACK_LIMIT_PS) : 50}]
 foreach {scene side} {ss max ff min} {
   set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
   if {$worst < -$slack_limit} {
-    write_db $out_dir/route_global.odb
+    write_db $out_dir/route_global_missed.odb
     error [format "%s slack at %s is %.1f ps, below -%s ps: detailed routing not started" \
       $side $scene $worst $slack_limit]
   }
 }
 
-# Repair antennas where the technology gives rules. The kit's LEF has none
-# and no diode cell, and the checker spends minutes on the global routes to
-# find nothing.
-set antenna_rules 0
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer hasDefaultAntennaRule]} {
-    set antenna_rules 1
-  }
-}
-if {$antenna_rules && [check_antennas] > 0} {
-  repair_antennas -jumper_only -iterations 3
-}
-
-# Route in detail on ROUTE_THREADS threads. The iteration limit stops a run that
-# does not converge; its markers are then left in the report.
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route \
-  -output_drc $out_dir/route_drc.rpt \
-  -droute_end_iter 30 \
-  -verbose 1
-set_thread_count $::env(THREADS)
-if {$antenna_rules} {
-  check_antennas -report_file $out_dir/route_antenna.rpt
-}
-write_db $out_dir/route.odb
-
-# Report
-set violations [llength [lsearch -all -regexp [split [exec cat $out_dir/route_drc.rpt] "\n"] {^violation type}]]
-set summary [open $out_dir/route_summary.rpt a]
-puts $summary "drc_markers $violations"
-close $summary
+# The global routes are kept in the database, and detailed routing
+# (flow/route_detail.tcl) starts from it in a session of its own, without the
+# timing libraries and parasitics that this one holds.
+write_db $out_dir/route_global.odb
 report_design_area
 puts [exec cat $out_dir/route_summary.rpt]

@@ -1,0 +1,43 @@
+# Salon-ITU detailed routing, from the global routes of flow/route.tcl
+set out_dir $::env(FLOW_DIR)
+read_db $out_dir/route_global.odb
+if {![grt::have_routes]} {
+  error "route_global.odb holds no global routes"
+}
+
+# Repair antennas where the technology gives rules. The kit's LEF has none
+# and no diode cell, and the checker spends minutes on the global routes to
+# find nothing.
+set antenna_rules 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    set antenna_rules 1
+  }
+}
+if {$antenna_rules && [check_antennas] > 0} {
+  repair_antennas -jumper_only -iterations 3
+}
+
+# Route in detail on ROUTE_THREADS threads. The iteration limit
+# (ROUTE_END_ITER) stops a run that does not converge; its markers are then
+# left in the report. The router keeps every routed window of a quarter of
+# the die until that quarter is done, about 30 GB on this design whatever
+# the thread count, so this session loads nothing else.
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route \
+  -output_drc $out_dir/route_drc.rpt \
+  -droute_end_iter $::env(ROUTE_END_ITER) \
+  -drc_report_iter_step 5 \
+  -verbose 1
+if {$antenna_rules} {
+  check_antennas -report_file $out_dir/route_antenna.rpt
+}
+write_db $out_dir/route.odb
+
+# Report
+set violations [llength [lsearch -all -regexp [split [exec cat $out_dir/route_drc.rpt] "\n"] {^violation type}]]
+set summary [open $out_dir/route_detail_summary.rpt w]
+puts $summary "drc_markers $violations"
+close $summary
+report_design_area
+puts [exec cat $out_dir/route_detail_summary.rpt]
