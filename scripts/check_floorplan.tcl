@@ -28,6 +28,39 @@ proc um {dbu_value} {
   return [expr {double($dbu_value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# Whether any point of a routed wire lies in a box (dbu). dbWire's own
+# getBBox gives a std::optional that Tcl cannot open, so the wire's entries are
+# decoded: under the mask 0x1f, opcode 4 sets the current x and 5 the current y,
+# 0 (path) starts a path whose first point needs both, and 2 (junction) and 1
+# (short) restart from the point of the entry that their data names. A wire
+# enters the notch, a corner of the die, only by ending a segment inside it,
+# so the points decide; widths are left out.
+proc wire_enters {wire x1 y1 x2 y2} {
+  set count [$wire count]
+  set x ""
+  set y ""
+  set points {}
+  for {set i 0} {$i < $count} {incr i} {
+    set opcode [expr {[$wire getOpcode $i] & 0x1f}]
+    if {$opcode == 0} {
+      set x ""
+      set y ""
+    } elseif {$opcode == 1 || $opcode == 2} {
+      lassign [lindex $points [$wire getData $i]] x y
+    } elseif {$opcode == 4} {
+      set x [$wire getData $i]
+    } elseif {$opcode == 5} {
+      set y [$wire getData $i]
+    }
+    lappend points [list $x $y]
+    if {($opcode == 4 || $opcode == 5) && $x ne "" && $y ne ""
+        && $x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc overlaps {box x1 y1 x2 y2} {
   return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
 }
@@ -78,6 +111,10 @@ set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  # Filler cells of the finished layout only fill gaps and are left out
+  if {[$master isFiller]} {
+    continue
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
@@ -124,8 +161,7 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL" && $wire ne ""} {
-    set wire_box [$wire getBBox]
-    if {$wire_box ne "NULL" && [overlaps $wire_box $notch_x $notch_y $die_x $die_y]} {
+    if {[wire_enters $wire $notch_x $notch_y $die_x $die_y]} {
       lappend in_notch "wire [$net getName]"
     }
   }

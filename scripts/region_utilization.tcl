@@ -58,8 +58,14 @@ dict for {name box} $regions {
   dict set macro_area $name 0.0
 }
 set unplaced 0
+# Filler cells only fill the gaps that finishing leaves, so they are left out
+set fillers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isFiller]} {
+    incr fillers
+    continue
+  }
   if {![$inst isPlaced]} {
     incr unplaced
     continue

@@ -47,6 +47,27 @@ switch -- $break_kind {
     puts "break-db: [$inst getName] turned from $old to [$inst getOrient]"
   }
 
+  wire_in_notch {
+    # Route one signal net's wire on M3 from outside the notch into its middle
+    source [file dirname $source_db]/outline.tcl
+    set x [expr {int(($outline_notch_x + $outline_width) / 2.0 * $dbu)}]
+    set y [expr {int(($outline_notch_y + $outline_height) / 2.0 * $dbu)}]
+    set y_out [expr {int(($outline_notch_y - 5.0) * $dbu)}]
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"} {
+        break
+      }
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath [[$db getTech] findLayer M3] ROUTED
+    $encoder addPoint $x $y_out
+    $encoder addPoint $x $y
+    $encoder end
+    puts "break-db: net [$net getName] given an M3 wire from ([um $x], [um $y_out]) to ([um $x], [um $y]) um"
+  }
+
   cell_in_notch {
     # Move one logic cell into the middle of the notch
     source [file dirname $source_db]/outline.tcl

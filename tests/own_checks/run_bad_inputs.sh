@@ -188,6 +188,8 @@ bad_tcl_case check_floorplan macro_turned "u_hit_rec macro turned to R180" \
   "^floorplan check: [0-9]+ of" "^FAIL macro_orientation" "$build/good/place.odb"
 bad_tcl_case check_floorplan cell_in_notch "one logic cell moved into the notch" \
   "^floorplan check: [0-9]+ of" "^FAIL notch_empty +1 objects" "$build/good/place.odb"
+bad_tcl_case check_floorplan wire_in_notch "one net wired on M3 into the notch" \
+  "^floorplan check: [0-9]+ of" "^FAIL notch_empty +1 objects, first: [{]wire " "$build/good/place.odb"
 
 # Region utilization
 good_tcl_case region_utilization "^REGIONS PASS" "^REGIONS FAIL" "$build/good/place.odb"
