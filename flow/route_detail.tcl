@@ -20,9 +20,10 @@ if {$antenna_rules && [check_antennas] > 0} {
 
 # Route in detail on ROUTE_THREADS threads. The iteration limit
 # (ROUTE_END_ITER) stops a run that does not converge; its markers are then
-# left in the report. The router keeps every routed window of a quarter of
-# the die until that quarter is done, about 30 GB on this design whatever
-# the thread count, so this session loads nothing else.
+# left in the report. The router keeps the routed windows of a quarter of
+# the die until that quarter is done: on this design it held 36 GB a fifth
+# into its first iteration on 8 threads as on 13, and 47 GB at the end of it,
+# so this session loads nothing else, and the build machine needs swap.
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route \
   -output_drc $out_dir/route_drc.rpt \
@@ -34,10 +35,12 @@ if {$antenna_rules} {
 }
 write_db $out_dir/route.odb
 
-# Report
+# Report the markers that the DRC report lists. The router lists at most
+# 10,000 of each type there; its own total is the last "Number of
+# violations" line of the log.
 set violations [llength [lsearch -all -regexp [split [exec cat $out_dir/route_drc.rpt] "\n"] {^violation type}]]
 set summary [open $out_dir/route_detail_summary.rpt w]
-puts $summary "drc_markers $violations"
+puts $summary "drc_markers_listed $violations"
 close $summary
 report_design_area
 puts [exec cat $out_dir/route_detail_summary.rpt]
