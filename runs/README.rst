@@ -159,3 +159,23 @@ synthesized or placed standard-cell area plus 7,174 um2 of macros.
      -
      -
      - ``backend-2.rst``
+   * - backend-4
+     - a5b29d0 (RTL), 398e651 (scan, tree), 8891ba9 (routing, finishing)
+     - GDS after one detailed-routing iteration, views, whole sign-off run
+     - -130.4
+     - -18,344
+     - -30.3
+     - 0
+     - 57,455
+     - 33,723
+     - ``backend-4.rst``
+   * - place-9
+     - a5b29d0 (RTL), b298224 (synthesis), 8891ba9 (flow)
+     - placement with the setup repair stage, 147,043 cells, then scan and the clock tree
+     - -23.8
+     - -760
+     - +5.0
+     -
+     -
+     - 31,124
+     - ``backend-4.rst``

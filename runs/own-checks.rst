@@ -54,3 +54,24 @@ Not shown here: removing only a register's reset does not always make the
 four-state check fail, since with idle inputs many such registers are set
 from reset registers during the reset cycles; the check's rule covers the
 outputs, not every register.
+
+Finished layout (run backend-4)
+-------------------------------
+
+On backend-4's finished layout two checks stopped or misjudged, since they
+had only read placed databases: ``check_floorplan.tcl`` stopped on the first
+routed wire, whose ``dbWire getBBox`` gives a ``std::optional`` that Tcl
+cannot open, and both it and ``region_utilization.tcl`` counted the 617,419
+filler cells as logic (96.9% of the L-shaped core, regions up to 99.1%).
+Fillers are now left out, and the notch rule decodes each wire's points
+(3465178). Taking a wire's bounding box instead put 150 wires in the notch;
+their points all lie below it. On the finished layout the floorplan check
+now passes all 20 rules and the regions read 33.8% to 61.4%.
+
+A bad input for the wire part of the notch rule is in the harness
+(``wire_in_notch``: one unrouted net given an M3 wire into the notch with
+``dbWireEncoder``), and it is a listed miss: the broken copy's wire holds
+only its path entry, without the two points, so the check passes on it.
+The encoder's use from Tcl was not analysed further; the wire decoding has
+been read against three routed nets of backend-4 (their points match their
+pins) and not yet seen failing on a wire in the notch.
