@@ -55,7 +55,7 @@ with ``MALLOC_ARENA_MAX=4`` slowed pin access about threefold and was
 stopped.
 
 The run was started with ``ROUTE_END_ITER=20``. At the rate of the first
-iteration, 20 more would not have ended within the session, and the later
+iteration, 20 more would not have ended in the time left for the run, and the later
 iterations of this router reroute every window that holds a marker. The
 remaining iterations were therefore skipped in the running router (a
 debugger returned at once from each later call of
