@@ -36,7 +36,7 @@ proc um {dbu_value} {
 # enters the notch, a corner of the die, only by ending a segment inside it,
 # so the points decide; widths are left out.
 proc wire_enters {wire x1 y1 x2 y2} {
-  set count [$wire count]
+  set count [$wire length]
   set x ""
   set y ""
   set points {}
