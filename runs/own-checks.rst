@@ -15,8 +15,8 @@ took 30 minutes, 25 of them in the broken scan-shift simulation.
      - Broken input
      - Outcome
    * - ``check_floorplan.tcl``
-     - one SRAM turned from MY to R180 in place; one logic cell moved into the notch
-     - fails ``macro_orientation``; fails ``notch_empty`` (good input passes 20 rules)
+     - one SRAM turned from MY to R180 in place; one logic cell moved into the notch; one net wired on M3 into the notch
+     - fails ``macro_orientation``; fails ``notch_empty``; fails ``notch_empty`` (good input passes 20 rules)
    * - ``region_utilization.tcl``
      - 3,000 um2 of north-band cells moved into the south centre
      - fails at 88.2% (good input 56.0%)
@@ -70,8 +70,10 @@ now passes all 20 rules and the regions read 33.8% to 61.4%.
 
 A bad input for the wire part of the notch rule is in the harness
 (``wire_in_notch``: one unrouted net given an M3 wire into the notch with
-``dbWireEncoder``), and it is a listed miss: the broken copy's wire holds
-only its path entry, without the two points, so the check passes on it.
-The encoder's use from Tcl was not analysed further; the wire decoding has
-been read against three routed nets of backend-4 (their points match their
-pins) and not yet seen failing on a wire in the notch.
+``dbWireEncoder``). The check first passed on it, because it walked a
+wire's entries up to ``dbWire::count``, which is 1 for that wire, and so read
+only the path entry; ``dbWire::length`` gives all five entries (path, x, y,
+y, end). The check now walks ``length`` entries (67ef75a): on the broken
+copy it fails ``notch_empty`` with ``{wire _000000_}``, and on backend-4's
+finished layout it still passes all 20 rules, so no routed wire of that
+layout ends inside the notch.
