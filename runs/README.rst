@@ -179,3 +179,13 @@ synthesized or placed standard-cell area plus 7,174 um2 of macros.
      -
      - 31,124
      - ``backend-4.rst``
+   * - backend-5
+     - a5b29d0 (RTL), b298224 (synthesis), 8891ba9 (to global routing), 5223bc1 (detailed routing, finishing)
+     - GDS after two detailed-routing iterations, views, sign-off groups
+     - -131.6
+     - -26,106
+     - -25.0
+     - 0
+     - 8,323
+     - 33,624
+     - ``backend-5.rst``

@@ -11,25 +11,20 @@ flat block, `salon_itu`, with five SRAM macros, closed on ASAP7 at 1.0 GHz
 
 ![Layout of salon_itu](doc/salon_itu_final.png)
 
-The picture is the finished layout of run backend-4, drawn by
+The picture is the finished layout of run backend-5, drawn by
 `flow/finish.tcl` without the power grid: the four ray-state macros in a
 row at the south-west, the micromap cache south of centre, the notch empty
 at the northeast, and the densest wiring under the L1 response pins on the
 north edge. `doc/salon_itu_place.png` is the placement of run place-7.
 
 The block is **not signed off**. The RTL is frozen at a5b29d0. Run
-backend-4 took it to a first GDS from backend-3's clock tree: global routing
-without overflow (-122 ps at SS), then one iteration of detailed routing,
-which left 57,455 router markers, most of them end-of-line and short
-markers on M2. The extracted layout misses setup by 130.4 ps at SS (TNS
--18.3 ns) and hold by 30.3 ps at FF. The sign-off command's
-whole run on that layout had passed 14 checks (3 not applicable) and failed rtl, lvs (3,753
-shorts), electrical, slack and drc when this was written; every miss stands
-in `signoff/pending`, and runs/backend-4.rst says which checks the run had
-not reached.
-That layout's synthesis predates b298224, so the rtl check fails on it; the
-synthesis of b298224 has been placed and repaired (run place-9, -23.8 ps)
-and taken through the clock tree, not yet routed.
+backend-5 took the synthesis of b298224 (the one on which the rtl check
+passes) from its global routes (place-9: no overflow, -132.1 ps at SS)
+through two iterations of detailed routing, which left 8,323 router
+markers (58,721 after the first), to a GDS, SPEF and views. The extracted
+layout misses setup by 131.6 ps at SS (TNS -26.1 ns) and hold by 25.0 ps at
+FF; the ECO stage has not run on it. The sign-off command's groups were still running on this layout when this was written; of those that had ended, lock, design, size, bench, coverage, mutants, structure, equiv, crossings, placement and grid pass. Every miss stands in
+`signoff/pending`; runs/backend-5.rst gives each group's verdict.
 The table gives each target against the latest measured result and the
 commit and run behind it.
 
@@ -37,21 +32,21 @@ commit and run behind it.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | placed WNS -22.5 ps, TNS -0.14 ns, 28 failing endpoints, after the setup repair stage (within the placed target of -50 ps); -362 ps after the tree (one unbuffered scan input wire); -122 ps, TNS -23.8 ns at global route; -130.4 ps, TNS -18.3 ns on the extracted layout after one detailed-routing iteration (not met) | a5b29d0, 398e651, place-8; 1af20ce, backend-3; 8891ba9, backend-4 |
-| Hold | met at SS and FF, uncertainty 8 ps | +5.1 ps at FF, ideal clocks; 0.0 ps after the tree and padding, -24.9 ps at global route; -30.3 ps at FF on the extracted layout, no ECO (not met) | a5b29d0, place-8; 1af20ce, backend-3; 8891ba9, backend-4 |
+| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | placed WNS -22.5 ps, TNS -0.14 ns, 28 failing endpoints, after the setup repair stage (within the placed target of -50 ps); -362 ps after the tree (one unbuffered scan input wire); -122 ps, TNS -23.8 ns at global route; -130.4 ps, TNS -18.3 ns on the extracted layout after one detailed-routing iteration; with the synthesis of b298224, -132.1 ps at global route and -131.6 ps, TNS -26.1 ns on the extracted layout after two iterations, no ECO (not met) | a5b29d0, 398e651, place-8; 1af20ce, backend-3; 8891ba9, backend-4; 5223bc1, backend-5 |
+| Hold | met at SS and FF, uncertainty 8 ps | +5.1 ps at FF, ideal clocks; 0.0 ps after the tree and padding, -24.9 ps at global route; -30.3 ps at FF on the extracted layout, no ECO; -25.0 ps at FF on backend-5's extracted layout, no ECO (not met) | a5b29d0, place-8; 1af20ce, backend-3; 8891ba9, backend-4; 5223bc1, backend-5 |
 | Triangle rate | at most 6.0 cycles a triangle | 6.000 | a5b29d0, bench `+test=workload` |
 | Box rate | at most 1.0 cycle a box per lane | 0.999 | a5b29d0, bench `+test=workload` |
 | Opaque-hit latency | at most 64 cycles | 59 (sign-off figure) | a5b29d0, bench |
 | Closest-hit update | one cycle, with bypass to the next test | asserted in `hit_commit`, checked at the ports | a5b29d0, bench `+test=triangle` |
-| Starting utilization | 54% | 53.8% over the L-shaped core, regions 29.5% to 56.0%; 64.3% on the finished layout with the tree, repair and 10,407 hold pads, regions 33.8% to 61.4% (fill left out) | a5b29d0, place-7; 8891ba9, backend-4 |
-| SLVT share | at most 32% of cells | 6.4% placed; 9.23% on the finished layout (15,178 of 164,416) | a5b29d0, place-8; 8891ba9, backend-4 |
-| Stage balance | every intersector stage at least 679 ps | shortest 865 ps placed (estimated wires); 781.3 ps on the extracted layout (stage 2) | a5b29d0, place-8; 8891ba9, backend-4, `scripts/stage_report.tcl` |
-| Register fanout | no intersector register over 24 sinks | 10 registers drive 25 to 27 sinks, placed and on the finished layout (not met) | a5b29d0, place-8; 8891ba9, backend-4, `scripts/fanout_report.tcl` |
+| Starting utilization | 54% | 53.8% over the L-shaped core, regions 29.5% to 56.0%; 64.1% on the finished layout with the tree, repair and 10,168 hold pads, regions 34.0% to 62.1% (fill left out) | a5b29d0, place-7; 67ef75a, backend-5 |
+| SLVT share | at most 32% of cells | 6.4% placed; 10.52% on the finished layout | a5b29d0, place-8; 5223bc1, backend-5 |
+| Stage balance | every intersector stage at least 679 ps | shortest 865 ps placed (estimated wires); 781.3 ps on backend-4's extracted layout (stage 2), 798.1 ps on backend-5's (stage 7) | a5b29d0, place-8; 8891ba9, backend-4; 5223bc1, backend-5, `scripts/stage_report.tcl` |
+| Register fanout | no intersector register over 24 sinks | 10 registers drive 25 to 27 sinks, placed and on backend-4's layout; 11 drive 25 to 30 on backend-5's (not met) | a5b29d0, place-8; 8891ba9, backend-4; 5223bc1, backend-5, `scripts/fanout_report.tcl` |
 | Clock skew and port window | port registers near the mean arrival | flop skew 137.8 ps at SS and 150.9 ps at FF after the tree (estimated wires); on the extracted layout 81.8 ps at SS and 56.0 ps at FF, insertion 403 to 485 ps at SS, and 12 of 1,969 `clk` port registers outside 30 ps of the mean at SS (-37.3 to +14.6 ps; not met), all within at FF and all 53 `pclk` ones at both (`scripts/clock_report.tcl`) | 398e651, backend-3; 8891ba9, backend-4 |
 | Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,926 to 1,927 flops (0.1%), 58 on `pclk`; `scan_out` gated by `scan_en`; the shift simulation (64 bits through all 17 chains) and the four-state check pass on the finished layout's netlist | 398e651, backend-3; 8891ba9, backend-4 |
 | Static IR drop | 3% per rail | 2.0% by calculation, not analysed | specification, Power grid |
-| Signal layers | M1 to M7 | wires on M2 to M7, none above; global routes without overflow; 57,455 router markers after the one detailed-routing iteration that was run (not met) | 8891ba9, backend-4 |
-| Cells | about 52,000 (estimate) | 147,959 synthesized for the routed runs, 164,416 in the finished layout (fill and taps left out); 147,531 with the synthesis of b298224 | a5b29d0, place-7; 8891ba9, backend-4; b298224, rtl-check |
+| Signal layers | M1 to M7 | wires on M2 to M7, none above; global routes without overflow; 57,455 router markers after backend-4's one detailed-routing iteration, 8,323 after backend-5's two (not met) | 8891ba9, backend-4; 5223bc1, backend-5 |
+| Cells | about 52,000 (estimate) | 147,959 synthesized for backend-4, 164,416 in its finished layout; 147,531 with the synthesis of b298224, 163,302 in backend-5's finished layout (fill and taps left out) | a5b29d0, place-7; 8891ba9, backend-4; b298224, rtl-check; 5223bc1, backend-5 |
 | Coverage | 90% of lines and branches | 97.8% lines, 95.9% branches | a5b29d0, sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | a5b29d0, runs/mutants.rst |
 
