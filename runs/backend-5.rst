@@ -105,9 +105,14 @@ sign-off groups:
    * - ``vt_share.tcl``
      - pass, 10.52% SLVT
    * - ``clock_report.tcl``
-     - running when this was written
+     - pass: all 1,966 ``clk`` port registers within -25.9 to +22.1 ps of
+       the mean at SS and -15.6 to +13.3 ps at FF, all 52 ``pclk`` ones
+       within 5.5 ps; flop skew 87.9 ps at SS and 51.4 ps at FF, insertion
+       376.8 to 464.7 ps at SS; SRAM clock pins within 20.3 ps; clock gates
+       234.3 to 406.9 ps at SS
    * - ``scan_shift.sh``
-     - running when this was written
+     - pass, 64 bits through each of the 17 chains (1,925 to 1,926 flops
+       on ``clk``, 56 on ``pclk``)
    * - ``four_state_reset.sh``
      - pass, 251 ``clk`` and 50 ``pclk`` samples after reset, none unknown
 

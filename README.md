@@ -42,9 +42,9 @@ commit and run behind it.
 | SLVT share | at most 32% of cells | 6.4% placed; 10.52% on the finished layout | a5b29d0, place-8; 5223bc1, backend-5 |
 | Stage balance | every intersector stage at least 679 ps | shortest 865 ps placed (estimated wires); 781.3 ps on backend-4's extracted layout (stage 2), 798.1 ps on backend-5's (stage 7) | a5b29d0, place-8; 8891ba9, backend-4; 5223bc1, backend-5, `scripts/stage_report.tcl` |
 | Register fanout | no intersector register over 24 sinks | 10 registers drive 25 to 27 sinks, placed and on backend-4's layout; 11 drive 25 to 30 on backend-5's (not met) | a5b29d0, place-8; 8891ba9, backend-4; 5223bc1, backend-5, `scripts/fanout_report.tcl` |
-| Clock skew and port window | port registers near the mean arrival | flop skew 137.8 ps at SS and 150.9 ps at FF after the tree (estimated wires); on the extracted layout 81.8 ps at SS and 56.0 ps at FF, insertion 403 to 485 ps at SS, and 12 of 1,969 `clk` port registers outside 30 ps of the mean at SS (-37.3 to +14.6 ps; not met), all within at FF and all 53 `pclk` ones at both (`scripts/clock_report.tcl`) | 398e651, backend-3; 8891ba9, backend-4 |
-| Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,926 to 1,927 flops (0.1%), 58 on `pclk`; `scan_out` gated by `scan_en`; the shift simulation (64 bits through all 17 chains) and the four-state check pass on the finished layout's netlist | 398e651, backend-3; 8891ba9, backend-4 |
-| Static IR drop | 3% per rail | 2.0% by calculation, not analysed | specification, Power grid |
+| Clock skew and port window | port registers near the mean arrival | flop skew 137.8 ps at SS and 150.9 ps at FF after the tree (estimated wires); on the extracted layout 81.8 ps at SS and 56.0 ps at FF, insertion 403 to 485 ps at SS, and 12 of 1,969 `clk` port registers outside 30 ps of the mean at SS (-37.3 to +14.6 ps); on backend-5's extracted layout flop skew 87.9 ps at SS and 51.4 ps at FF, insertion 377 to 465 ps at SS, SRAM clock pins within 20.3 ps, and all 1,966 `clk` port registers within -25.9 to +22.1 ps of the mean at SS and -15.6 to +13.3 ps at FF, all 52 `pclk` ones within 5.5 ps (`scripts/clock_report.tcl` passes) | 398e651, backend-3; 8891ba9, backend-4; 5223bc1, backend-5 |
+| Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,926 to 1,927 flops (0.1%), 58 on `pclk` (backend-4); 1,925 to 1,926, 56 on `pclk` (backend-5); `scan_out` gated by `scan_en`; the shift simulation (64 bits through all 17 chains) and the four-state check pass on both finished layouts' netlists | 398e651, backend-3; 8891ba9, backend-4; 5223bc1, backend-5 |
+| Static IR drop | 3% per rail | 2.0% by calculation; 1.89% (11.9 mV) at the bench workload's 71.4 mW, sign-off ir check (static, supplies ideal at the M9 pins) | specification, Power grid; 5223bc1, backend-5 |
 | Signal layers | M1 to M7 | wires on M2 to M7, none above; global routes without overflow; 57,455 router markers after backend-4's one detailed-routing iteration, 8,323 after backend-5's two (not met) | 8891ba9, backend-4; 5223bc1, backend-5 |
 | Cells | about 52,000 (estimate) | 147,959 synthesized for backend-4, 164,416 in its finished layout; 147,531 with the synthesis of b298224, 163,302 in backend-5's finished layout (fill and taps left out) | a5b29d0, place-7; 8891ba9, backend-4; b298224, rtl-check; 5223bc1, backend-5 |
 | Coverage | 90% of lines and branches | 97.8% lines, 95.9% branches | a5b29d0, sign-off coverage check |
