@@ -5,7 +5,7 @@ Run backend-5 takes the global routes of place-9 (frozen RTL a5b29d0,
 synthesis of b298224, flow 8891ba9, ``build/flowN``) through two
 iterations of detailed routing, finishing, the views, the own checks and the
 sign-off command's groups (``build/flow5``). It is the first layout of the
-synthesis on which the rtl check passes.
+synthesis on whose own netlist the rtl check passed (run rtl-check).
 
 Global routes
 -------------

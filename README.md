@@ -18,8 +18,8 @@ at the northeast, and the densest wiring under the L1 response pins on the
 north edge. `doc/salon_itu_place.png` is the placement of run place-7.
 
 The block is **not signed off**. The RTL is frozen at a5b29d0. Run
-backend-5 took the synthesis of b298224 (the one on which the rtl check
-passes) from its global routes (place-9: no overflow, -132.1 ps at SS)
+backend-5 took the synthesis of b298224 (on whose own netlist the rtl check
+passed, run rtl-check) from its global routes (place-9: no overflow, -132.1 ps at SS)
 through two iterations of detailed routing, which left 8,323 router
 markers (58,721 after the first), to a GDS, SPEF and views. The extracted
 layout misses setup by 131.6 ps at SS (TNS -26.1 ns) and hold by 25.0 ps at
