@@ -127,7 +127,86 @@ same synthesis. Split this way, goals and record have no figures to judge
 (they read the bench's and the whole run's figures) and report an error, and
 no ``runs/signoff.csv`` is written.
 
-The groups had not all ended when this record was written. Ended by then:
-lock, design, size, bench, coverage, mutants (function group), structure,
-equiv, crossings, placement and grid PASS; frozen, antenna, rebuilt, levels
-and faults N/A.
+The checks' verdicts, with the seconds from the start of their group
+(OPEN: failed, with the miss on the pending list):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (``--only``)
+     - Check
+     - Verdict
+     - Items
+   * - function
+     - lock, design, size, bench, coverage, mutants
+     - PASS
+     - 2, 14, 2, 16, 3 and 2 of as many; mutants survivors 7 and 110 as before
+   * - logic
+     - structure, equiv, crossings, gatesim
+     - PASS
+     - 7, 6, 11 and 24 of as many (gatesim 1,584 s)
+   * - logic
+     - rtl
+     - OPEN
+     - 5 of 6: 37 of 31,209 registers' next states differ (1,976 s)
+   * - logic, layout, project
+     - frozen, antenna, rebuilt, levels, faults
+     - N/A
+     - nothing frozen, no antenna rules in the kit, no rebuilt view, no
+       hardened block, no fault listed
+   * - layout
+     - placement, grid, macros
+     - PASS
+     - 4, 7 and 11 of as many
+   * - power
+     - power, ir
+     - PASS
+     - 71.4 mW on the bench workload; static drop 1.89% (11.9 mV)
+   * - lvs
+     - lvs
+     - OPEN
+     - 6 of 7: 422 shorts (974 s)
+   * - drc
+     - drc
+     - OPEN
+     - 3 of 11: 8 rules beyond the stock ones on 130 of 648 windows;
+       53,616 markers in 17 stock rules not judged (3,444 s)
+   * - layout
+     - routing
+     - FAIL
+     - 3 of 32: 543 shorts and 28 rule groups where the router's markers
+       are (4,861 s); not on the pending list when the run ended, added
+       after it
+   * - timing
+     - corners, parasitics
+     - PASS
+     - 11 and 3 of as many
+   * - timing
+     - slack
+     - OPEN
+     - 31 of 42: func setup -140.5 ps at SS; hold -18.7, -9.2 and -25.0 ps
+       at SS, TT and FF; shift mode rst_n to the ready outputs -435 ps
+       (3,963 s)
+   * - timing
+     - electrical
+     - OPEN
+     - 1 of 13: 532 slew pins at SS, two at TT and FF (1.08 ns); three to
+       six outputs up to 25.1 fF
+   * - goals (with bench)
+     - goals
+     - PASS
+     - 3 of 3: triangle and box rates and opaque-hit latency
+   * - project
+     - goals, record
+     - ERROR
+     - no figures in a run without the bench and the other checks (see
+       above)
+
+CLOCKS_AUDITS_ROUTING
+
+The shift mode's scan_en misses of backend-4 are gone with the false paths
+through scan_en (184f810). In their place the shift mode shows the reset
+pin: with ``test_mode`` high, ``rst_n`` drives the ``clk`` domain's reset
+directly, and its paths to the ready outputs (``shd_ray_ready``,
+``l1_rsp_ready``) carry the 1 ns bound of ``shift.sdc`` together with the
+outputs' budgets; they miss by up to 435 ps at SS. They were not analysed.

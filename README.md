@@ -23,7 +23,12 @@ passed, run rtl-check) from its global routes (place-9: no overflow, -132.1 ps a
 through two iterations of detailed routing, which left 8,323 router
 markers (58,721 after the first), to a GDS, SPEF and views. The extracted
 layout misses setup by 131.6 ps at SS (TNS -26.1 ns) and hold by 25.0 ps at
-FF; the ECO stage has not run on it. The sign-off command's groups were still running on this layout when this was written; of those that had ended, lock, design, size, bench, coverage, mutants, structure, equiv, crossings, placement and grid pass. Every miss stands in
+FF; the ECO stage has not run on it. The sign-off command, run on this layout in groups side by side,
+passes lock, design, size, bench, coverage, mutants, structure, equiv,
+crossings, gatesim, placement, grid, macros, power, ir (1.89% drop),
+corners, parasitics and goals, and fails rtl (37 registers), routing (543 shorts and the router's
+markers), lvs (422 shorts), drc (8 rules beyond the stock ones), slack (setup -140.5 ps at SS,
+hold -25.0 ps at FF) and electrical (532 slew pins at SS). CLOCKS_AUDITS Every miss stands in
 `signoff/pending`; runs/backend-5.rst gives each group's verdict.
 The table gives each target against the latest measured result and the
 commit and run behind it.
@@ -32,7 +37,7 @@ commit and run behind it.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | placed WNS -22.5 ps, TNS -0.14 ns, 28 failing endpoints, after the setup repair stage (within the placed target of -50 ps); -362 ps after the tree (one unbuffered scan input wire); -122 ps, TNS -23.8 ns at global route; -130.4 ps, TNS -18.3 ns on the extracted layout after one detailed-routing iteration; with the synthesis of b298224, -132.1 ps at global route and -131.6 ps, TNS -26.1 ns on the extracted layout after two iterations, no ECO (not met) | a5b29d0, 398e651, place-8; 1af20ce, backend-3; 8891ba9, backend-4; 5223bc1, backend-5 |
+| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | placed WNS -22.5 ps, TNS -0.14 ns, 28 failing endpoints, after the setup repair stage (within the placed target of -50 ps); -362 ps after the tree (one unbuffered scan input wire); -122 ps, TNS -23.8 ns at global route; -130.4 ps, TNS -18.3 ns on the extracted layout after one detailed-routing iteration; with the synthesis of b298224, -132.1 ps at global route and -131.6 ps, TNS -26.1 ns on the extracted layout after two iterations, no ECO, and -140.5 ps in the sign-off slack check (not met) | a5b29d0, 398e651, place-8; 1af20ce, backend-3; 8891ba9, backend-4; 5223bc1, backend-5 |
 | Hold | met at SS and FF, uncertainty 8 ps | +5.1 ps at FF, ideal clocks; 0.0 ps after the tree and padding, -24.9 ps at global route; -30.3 ps at FF on the extracted layout, no ECO; -25.0 ps at FF on backend-5's extracted layout, no ECO (not met) | a5b29d0, place-8; 1af20ce, backend-3; 8891ba9, backend-4; 5223bc1, backend-5 |
 | Triangle rate | at most 6.0 cycles a triangle | 6.000 | a5b29d0, bench `+test=workload` |
 | Box rate | at most 1.0 cycle a box per lane | 0.999 | a5b29d0, bench `+test=workload` |
