@@ -202,7 +202,8 @@ The checks' verdicts, with the seconds from the start of their group
      - no figures in a run without the bench and the other checks (see
        above)
 
-CLOCKS_AUDITS_ROUTING
+The clocks group and the sdc, constrained and exceptions group had not
+ended when this record was written.
 
 The shift mode's scan_en misses of backend-4 are gone with the false paths
 through scan_en (184f810). In their place the shift mode shows the reset

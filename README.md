@@ -28,7 +28,7 @@ passes lock, design, size, bench, coverage, mutants, structure, equiv,
 crossings, gatesim, placement, grid, macros, power, ir (1.89% drop),
 corners, parasitics and goals, and fails rtl (37 registers), routing (543 shorts and the router's
 markers), lvs (422 shorts), drc (8 rules beyond the stock ones), slack (setup -140.5 ps at SS,
-hold -25.0 ps at FF) and electrical (532 slew pins at SS). CLOCKS_AUDITS Every miss stands in
+hold -25.0 ps at FF) and electrical (532 slew pins at SS). The clocks, sdc, constrained and exceptions checks had not ended when this was written. Every miss stands in
 `signoff/pending`; runs/backend-5.rst gives each group's verdict.
 The table gives each target against the latest measured result and the
 commit and run behind it.
