@@ -116,14 +116,3 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # No hold check between the unrelated clocks, pclk to clk
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-
-# The scan enable carries an input delay from each clock above, one for each
-# domain's registers and scan_out ports. Each is the same tester edge seen
-# from that domain, not a signal that crosses between the domains, so the
-# handshake bounds above must not bind it. Its clk budget is not applied to
-# pclk's endpoints, and its pclk budget not to clk's; each endpoint keeps the
-# setup and hold checks from its own clock's budget.
-# The clk budget of scan_en does not reach pclk endpoints
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-# The pclk budget of scan_en does not reach clk endpoints
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
