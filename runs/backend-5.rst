@@ -205,9 +205,16 @@ The checks' verdicts, with the seconds from the start of their group
 The clocks group and the sdc, constrained and exceptions group had not
 ended when this record was written.
 
-The shift mode's scan_en misses of backend-4 are gone with the false paths
-through scan_en (184f810). In their place the shift mode shows the reset
-pin: with ``test_mode`` high, ``rst_n`` drives the ``clk`` domain's reset
-directly, and its paths to the ready outputs (``shd_ray_ready``,
-``l1_rsp_ready``) carry the 1 ns bound of ``shift.sdc`` together with the
-outputs' budgets; they miss by up to 435 ps at SS. They were not analysed.
+The timing group read ``shift.sdc`` as at 184f810, with two false paths
+through ``scan_en`` that kept each clock's input budget of the enable off
+the other domain's endpoints; with them, backend-4's scan_en misses were
+gone. A sign-off early run on place-9's placed database then failed
+``exceptions`` (the two false paths match no path in any mode) and
+``constrained`` (the paths from ``scan_en`` between the clocks lose their
+bound), so 4f68b5a took them out again, and backend-4's scan_en misses
+stand for the committed constraints; they were not re-run on backend-5.
+In their place the run shows the reset pin: with ``test_mode`` high,
+``rst_n`` drives the ``clk`` domain's reset directly, and its paths to the
+ready outputs (``shd_ray_ready``, ``l1_rsp_ready``) carry the 1 ns bound of
+``shift.sdc`` together with the outputs' budgets; they miss by up to 435 ps
+at SS. They were not analysed.
