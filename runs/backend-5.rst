@@ -211,8 +211,9 @@ the other domain's endpoints; with them, backend-4's scan_en misses were
 gone. A sign-off early run on place-9's placed database then failed
 ``exceptions`` (the two false paths match no path in any mode) and
 ``constrained`` (the paths from ``scan_en`` between the clocks lose their
-bound), so 4f68b5a took them out again, and backend-4's scan_en misses
-stand for the committed constraints; they were not re-run on backend-5.
+bound), so 4f68b5a took them out again (an early run with the constraints as
+committed passes sdc, constrained and exceptions), and backend-4's scan_en
+misses stand for them; they were not re-run on backend-5.
 In their place the run shows the reset pin: with ``test_mode`` high,
 ``rst_n`` drives the ``clk`` domain's reset directly, and its paths to the
 ready outputs (``shd_ray_ready``, ``l1_rsp_ready``) carry the 1 ns bound of
