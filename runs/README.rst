@@ -249,3 +249,13 @@ synthesized or placed standard-cell area plus 7,174 um2 of macros.
      -
      - 33,646
      - ``route-global-7.rst``
+   * - backend-7
+     - 3f4ad13 (RTL), route-global-7 C's global routes, db866d1 (detailed routing, finishing)
+     - GDS after two detailed-routing iterations, no ECO stage, views, own checks, sign-off groups
+     - -42.8
+     - -630
+     - -32.1
+     - 0
+     - 6,336
+     - 33,456
+     - ``backend-7.rst``

@@ -11,51 +11,40 @@ flat block, `salon_itu`, with five SRAM macros, closed on ASAP7 at 1.0 GHz
 
 ![Layout of salon_itu](doc/salon_itu_final.png)
 
-The picture is the finished layout of run backend-5, drawn by
+The picture is the finished layout of run backend-7, drawn by
 `flow/finish.tcl` without the power grid: the four ray-state macros in a
 row at the south-west, the micromap cache south of centre, the notch empty
 at the northeast, and the densest wiring under the L1 response pins on the
-north edge. `doc/salon_itu_place.png` is the placement of run
-route-global-7 C at its global routes, the frozen RTL of 3f4ad13.
+north edge. `doc/salon_itu_place.png` is the same layout at its global
+routes (run route-global-7 C).
 
-The block is **not signed off**. The RTL is frozen at 3f4ad13, and no
-layout of it has been routed in detail yet. Run route-global-7 traced the
-loss of setup between placement (-23.8 ps at SS) and the global routes
-(-134.0 ps) to the clock-tree stage, which repaired setup only by the SLVT
-swap, and to wires that no stage repaired after the chains were stitched.
-With setup repair towards a margin after placement and after the tree, the
-resizer's repair on the global routes' parasitics and those wires repaired,
-the global routes of the frozen RTL miss setup by 27.7 ps at SS (TNS
--2.0 ns) and hold by 27.5 ps at FF, without overflow
-(runs/route-global-7.rst).
+The block is **not signed off**. The RTL is frozen at 3f4ad13. Run
+backend-7 took the global routes of that RTL (route-global-7 C: no
+overflow, setup -27.7 ps at SS, hold -27.5 ps at FF) through two
+iterations of detailed routing, which left 6,336 router markers (50,264
+after the first), to a GDS, SPEF and views, without the ECO stage. The
+extracted layout misses setup by 42.8 ps at SS (TNS -0.63 ns) and hold by
+32.1 ps at FF (TNS -1.82 ns). The sign-off command, run on this layout
+in groups side by side, passes lock, design, size, bench, coverage,
+mutants, goals, gatesim, structure, equiv, crossings, placement, grid,
+macros, power and ir (1.87% drop), and the rtl check's items (the final
+netlist matches the RTL, 47 compare points on random cycles); it fails lvs
+(254 shorts) and drc (8 rules beyond the stock ones, 139 markers on the
+windows it ran on) and routing (321 shorts and the router's markers, no
+open net). The timing, clocks and sdc groups had not ended when this was
+written; the extracted layout's timing above is the finishing stage's.
+Every miss stands in
+`signoff/pending`; runs/backend-7.rst gives each group's verdict and the
+own checks' figures.
 
-The latest layouts, of the first frozen RTL (a5b29d0), stand as follows. Run
-backend-5 took the synthesis of b298224 (on whose own netlist the rtl check
-passed, run rtl-check) from its global routes (place-9: no overflow, -132.1 ps at SS)
-through two iterations of detailed routing, which left 8,323 router
-markers (58,721 after the first), to a GDS, SPEF and views. The extracted
-layout misses setup by 131.6 ps at SS (TNS -26.1 ns) and hold by 25.0 ps at
-FF. The sign-off command, run on this layout in groups side by side,
-passes lock, design, size, bench, coverage, mutants, structure, equiv,
-crossings, gatesim, placement, grid, macros, power, ir (1.89% drop),
-corners, parasitics and goals, and fails rtl (37 registers), routing (543 shorts and the router's
-markers), lvs (422 shorts), drc (8 rules beyond the stock ones), slack (setup -140.5 ps at SS,
-hold -25.0 ps at FF) and electrical (532 slew pins at SS). Every miss stands in
-`signoff/pending`; runs/backend-5.rst gives each group's verdict.
-
-Run backend-6 ran the ECO stage's edits on backend-5's routed database:
-taking out the hold pads that endpoints near a setup miss had beyond their
-need, the SLVT swap and new pads took setup at SS from -131.6 to -100.1 ps
-(TNS -24.7 to -11.6 ns) and hold at FF from -25.2 to 0.0 ps on the
-extracted wires. Their detailed route did not complete: the router held the
-machine's memory and 22 GB of swap and counted 2.4 million markers at 30%
-of its first iteration, so the edits are not in a layout
-(runs/backend-6.rst). Run route-global-6 repeated the routing stage with
-half the hold pads and M2 and M3 derated further: no overflow, 15% less M2
-demand, setup -134.0 ps at global route (runs/route-global-6.rst). The shift
-constraints of c37d5e4 bound `scan_en` and `rst_n` within the shift period;
-the sign-off command's shift-mode timing on backend-5's layout then shows no
-setup miss.
+The layouts of the first frozen RTL (a5b29d0) are recorded in runs/: run
+backend-5 reached a GDS with setup -131.6 ps at SS and 8,323 router
+markers, and run backend-6 ran the ECO stage's edits on it, whose detailed
+route did not complete. Run route-global-7 traced most of that setup loss
+to the clock-tree stage and to unrepaired wires after the chains were
+stitched; the setup repair after placement, after the tree and on the
+global routes' parasitics took it back. The shift constraints of c37d5e4
+bound `scan_en` and `rst_n` within the shift period.
 
 The table gives each target against the latest measured result and the
 commit and run behind it.
@@ -64,23 +53,23 @@ commit and run behind it.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | placed WNS -22.5 ps, TNS -0.14 ns, 28 failing endpoints, after the setup repair stage (within the placed target of -50 ps); -362 ps after the tree (one unbuffered scan input wire); -122 ps, TNS -23.8 ns at global route; -130.4 ps, TNS -18.3 ns on the extracted layout after one detailed-routing iteration; with the synthesis of b298224, -132.1 ps at global route and -131.6 ps, TNS -26.1 ns on the extracted layout after two iterations, no ECO, and -140.5 ps in the sign-off slack check; -134.0 ps, TNS -20.5 ns at global route with half the hold pads; -100.1 ps, TNS -11.6 ns on backend-5's extracted wires after the ECO stage's edits, which are not routed; with the frozen RTL of 3f4ad13 and the setup repair after the tree and on the global routes, -2.8 ps after the tree and -27.7 ps, TNS -2.0 ns, at global route (not met) | a5b29d0, 398e651, place-8; 1af20ce, backend-3; 8891ba9, backend-4; 5223bc1, backend-5; 400bd93, route-global-6; 894e83b, backend-6; b83bacc, route-global-7 C |
-| Hold | met at SS and FF, uncertainty 8 ps | +5.1 ps at FF, ideal clocks; 0.0 ps after the tree and padding, -24.9 ps at global route; -30.3 ps at FF on the extracted layout, no ECO; -25.0 ps at FF on backend-5's extracted layout, no ECO; 0.0 ps at FF on the same wires after the ECO stage's pads, not routed; -27.5 ps at FF at global route of the frozen RTL, after the setup repair (not met) | a5b29d0, place-8; 1af20ce, backend-3; 8891ba9, backend-4; 5223bc1, backend-5; 894e83b, backend-6; b83bacc, route-global-7 C |
-| Triangle rate | at most 6.0 cycles a triangle | 6.000 on both | a5b29d0; 3f4ad13, bench `+test=workload` |
-| Box rate | at most 1.0 cycle a box per lane | 0.999 on both | a5b29d0; 3f4ad13, bench `+test=workload` |
-| Opaque-hit latency | at most 64 cycles | 59 (sign-off figure) on both | a5b29d0; 3f4ad13, bench |
+| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | frozen RTL of 3f4ad13: +4.2 ps after placement repair, -2.8 ps after the tree, -27.7 ps (TNS -2.0 ns) at global route; **-42.8 ps, TNS -0.63 ns on the extracted layout after two detailed-routing iterations, no ECO stage (not met)**. First frozen RTL (a5b29d0): -131.6 ps, TNS -26.1 ns on backend-5's extracted layout | b83bacc, route-global-7 C; db866d1, backend-7; 5223bc1, backend-5 |
+| Hold | met at SS and FF, uncertainty 8 ps | -27.5 ps at FF at global route; **-32.1 ps at FF (TNS -1.82 ns) on the extracted layout, no ECO stage (not met)**: the ray-origin SRAM's write data pins, whose hold time is 50 ps; -25.0 ps on backend-5's layout | b83bacc, route-global-7 C; db866d1, backend-7; 5223bc1, backend-5 |
+| Triangle rate | at most 6.0 cycles a triangle | 6.000 | 3f4ad13, bench `+test=workload`, sign-off goals (backend-7) |
+| Box rate | at most 1.0 cycle a box per lane | 0.999 | 3f4ad13, bench `+test=workload`, sign-off goals (backend-7) |
+| Opaque-hit latency | at most 64 cycles | 59 (sign-off figure) | 3f4ad13, bench, sign-off goals (backend-7) |
 | Closest-hit update | one cycle, with bypass to the next test | asserted in `hit_commit`, checked at the ports | a5b29d0, bench `+test=triangle` |
-| Starting utilization | 54% | 53.8% over the L-shaped core, regions 29.5% to 56.0%; 64.1% on the finished layout with the tree, repair and 10,168 hold pads, regions 34.0% to 62.1% (fill left out); 54.0% by the floorplan's count for the frozen RTL, 63.8% at its global routes, regions 33.5% to 61.1% | a5b29d0, place-7; 67ef75a, backend-5; 3f4ad13, route-global-7 B and C |
-| SLVT share | at most 32% of cells | 6.4% placed; 10.52% on the finished layout; 7.1% after placement repair of the frozen RTL, 8.43% at its global routes (`scripts/vt_share.tcl`) | a5b29d0, place-8; 5223bc1, backend-5; 214d35b, b83bacc, route-global-7 C |
-| Stage balance | every intersector stage at least 679 ps | shortest 865 ps placed (estimated wires); 781.3 ps on backend-4's extracted layout (stage 2), 798.1 ps on backend-5's (stage 7); 798.4 ps (stage 7) at the global routes of the frozen RTL (placement estimates) | a5b29d0, place-8; 8891ba9, backend-4; 5223bc1, backend-5, `scripts/stage_report.tcl`; b83bacc, route-global-7 C |
-| Register fanout | no intersector register over 24 sinks | 10 registers drive 25 to 27 sinks, placed and on backend-4's layout; 11 drive 25 to 30 on backend-5's (not met); with the register copies of b1381cb the worst drives 23 after placement repair and at global route (not yet measured on a routed layout) | a5b29d0, place-8; 8891ba9, backend-4; 5223bc1, backend-5; 3f4ad13, route-global-7 B and C, `scripts/fanout_report.tcl` |
-| Clock skew and port window | port registers near the mean arrival | flop skew 137.8 ps at SS and 150.9 ps at FF after the tree (estimated wires); on the extracted layout 81.8 ps at SS and 56.0 ps at FF, insertion 403 to 485 ps at SS, and 12 of 1,969 `clk` port registers outside 30 ps of the mean at SS (-37.3 to +14.6 ps); on backend-5's extracted layout flop skew 87.9 ps at SS and 51.4 ps at FF, insertion 377 to 465 ps at SS, SRAM clock pins within 20.3 ps, and all 1,966 `clk` port registers within -25.9 to +22.1 ps of the mean at SS and -15.6 to +13.3 ps at FF, all 52 `pclk` ones within 5.5 ps (`scripts/clock_report.tcl` passes); at the global routes of the frozen RTL (placement estimates) flop skew 59.6 ps at SS and 47.1 ps at FF, insertion 487.6 to 547.2 ps at SS, all 2,068 `clk` port registers within -13.4 to +21.3 ps of the mean at SS (`scripts/clock_report.tcl` passes) | 398e651, backend-3; 8891ba9, backend-4; 5223bc1, backend-5; b83bacc, route-global-7 C |
-| Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,926 to 1,927 flops (0.1%), 58 on `pclk` (backend-4); 1,925 to 1,926, 56 on `pclk` (backend-5); `scan_out` gated by `scan_en`; the shift simulation (64 bits through all 17 chains) and the four-state check pass on both finished layouts' netlists | 398e651, backend-3; 8891ba9, backend-4; 5223bc1, backend-5 |
-| Static IR drop | 3% per rail | 2.0% by calculation; 1.89% (11.9 mV) at the bench workload's 71.4 mW, sign-off ir check (static, supplies ideal at the M9 pins) | specification, Power grid; 5223bc1, backend-5 |
-| Signal layers | M1 to M7 | wires on M2 to M7, none above; global routes without overflow; 57,455 router markers after backend-4's one detailed-routing iteration, 8,323 after backend-5's two; the ECO stage's route of 5,408 changed nets stopped at 30% of its first iteration with 2,422,349 markers (not met) | 8891ba9, backend-4; 5223bc1, backend-5; 894e83b, backend-6 |
-| Cells | about 52,000 (estimate) | 147,959 synthesized for backend-4, 164,416 in its finished layout; 147,531 with the synthesis of b298224, 163,302 in backend-5's finished layout (fill and taps left out); 148,280 synthesized at 3f4ad13 | a5b29d0, place-7; 8891ba9, backend-4; b298224, rtl-check; 5223bc1, backend-5; 3f4ad13, route-global-7 B |
-| Coverage | 90% of lines and branches | 97.8% lines, 95.9% branches; 97.9% lines, 96.0% branches on the frozen RTL | a5b29d0; 3f4ad13, sign-off coverage check |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, on both | a5b29d0; 3f4ad13, runs/mutants.rst |
+| Starting utilization | 54% | 54.0% by the floorplan's count; 63.8% over the L-shaped core on the finished layout with the tree, repair and 6,639 hold pads (fill left out), regions 33.5% (macro row) to 61.1% (south centre) (`scripts/region_utilization.tcl`, `scripts/check_floorplan.tcl` pass) | 3f4ad13, route-global-7 C; db866d1, backend-7 |
+| SLVT share | at most 32% of cells | 8.43% on the finished layout (`scripts/vt_share.tcl` passes) | db866d1, backend-7 |
+| Stage balance | every intersector stage at least 679 ps | shortest 796.6 ps (stage 7), longest 975.7 ps (stage 11) on the extracted layout (`scripts/stage_report.tcl` passes) | db866d1, backend-7 |
+| Register fanout | no intersector register over 24 sinks | worst 23 sinks on the finished layout (`scripts/fanout_report.tcl` passes); 11 registers at 25 to 30 on backend-5's layout of the first frozen RTL | db866d1, backend-7; 5223bc1, backend-5 |
+| Clock skew and port window | port registers near the mean arrival | on the extracted layout flop skew 69.6 ps at SS and 46.3 ps at FF, insertion 441.2 to 510.8 ps at SS; SRAM clock pins within 23.6 ps at SS; clock gates 263.0 to 444.1 ps at SS; all 2,068 `clk` port registers within -18.8 to +24.8 ps of the mean arrival (440.2 ps) at SS and -14.3 to +22.8 ps at FF, all 52 `pclk` ones within -5.7 to +3.2 ps (`scripts/clock_report.tcl` passes) | db866d1, backend-7 |
+| Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,941 to 1,942 flops on `clk` (0.05%), 56 on `pclk`; `scan_out` gated by `scan_en`; the shift simulation (64 bits through all 17 chains) and the four-state check pass on the finished layout's netlist | b83bacc, route-global-7 C; db866d1, backend-7 |
+| Static IR drop | 3% per rail | 2.0% by calculation; 1.87% (11.8 mV) at the bench workload's 70.8 mW, sign-off ir check (static, supplies ideal at the M9 pins) | specification, Power grid; db866d1, backend-7 |
+| Signal layers | M1 to M7 | wires on M2 to M7, none on M1, M8 or M9; global routes without overflow; 6,336 router markers after two detailed-routing iterations (50,264 after the first; not met); 8,323 on backend-5's layout | b83bacc, route-global-7 C; db866d1, backend-7; 5223bc1, backend-5 |
+| Cells | about 52,000 (estimate) | 148,275 synthesized at 3f4ad13 (sign-off size check), 161,318 in backend-7's finished layout (fill and taps left out) | 3f4ad13, db866d1, backend-7 |
+| Coverage | 90% of lines and branches | 97.9% lines, 96.0% branches | 3f4ad13, sign-off coverage check (backend-7) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 3f4ad13, runs/mutants.rst; sign-off mutants check (backend-7) |
 
 Coverage and mutants run in CI on every commit.
 
