@@ -125,6 +125,15 @@ sign-off groups:
    * - ``four_state_reset.sh``
      - pass, 251 ``clk`` and 50 ``pclk`` samples after reset, none unknown
 
+``tests/own_checks/run_bad_inputs.sh --quick`` on this run's inputs
+(``FLOW_DIR=build/flow9``: its placed and clock-tree databases and its
+final netlist) passed: each check passed on the good input and failed on
+each broken copy (12 broken inputs, from a macro turned to R180 to a
+register left without reset). With ``--quick`` the good netlist's full
+shift and the shift of a chain broken in the middle were not simulated;
+the shift check failed on a chain that lists a flop missing from the
+netlist.
+
 Sign-off
 --------
 
@@ -200,7 +209,29 @@ The checks' verdicts, with the seconds from the start of their group
        its markers, among them end-of-line keep-out 1,824 on M2 and cut
        spacing 180 on V3, some against VDD straps (4,760 s; backend-5: 543
        shorts, 29 items)
+   * - timing
+     - corners, parasitics
+     - PASS
+     - 11 and 3 of as many
+   * - timing
+     - slack
+     - OPEN
+     - 35 of 42: func setup -42.8 ps at SS (96 of 63,465 endpoints, -0.88
+       ns in all); no shift-mode setup miss; hold -17.1, -24.9 and -32.1
+       ps at SS, TT and FF in both modes (48, 103 and 508 endpoints)
+       (5,311 s)
+   * - timing
+     - electrical
+     - OPEN
+     - 1 of 13: 374 slew pins at SS, 18 at TT, 17 at FF, worst the scan_out
+       gates' B pins (1.43 ns at SS); one output at 25.0 fF against 23.04
+       fF (5,278 s)
 
-The timing, clocks and sdc groups (corners, parasitics, slack,
-electrical, clocks, sdc, constrained, exceptions) had not ended when this
-record was written.
+The worst slew pins are the B inputs of the 17 ``scan_out`` gates: one
+``scan_en`` branch (``net4759``, driven by one BUFx12f repeater) reaches
+all of them, and the routing stage places each gate beside its chain's
+last flop, across the die (69661ea). The stage's repair_design on the
+global routes ran after that move and left the net so; why was not traced.
+
+The clocks group (clocks) and the sdc group (sdc, constrained,
+exceptions) had not ended when this record was written.

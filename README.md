@@ -31,9 +31,10 @@ macros, power and ir (1.87% drop), and the rtl check's items (the final
 netlist matches the RTL, 47 compare points on random cycles); it fails lvs
 (254 shorts) and drc (8 rules beyond the stock ones, 139 markers on the
 windows it ran on) and routing (321 shorts and the router's markers, no
-open net). The timing, clocks and sdc groups had not ended when this was
-written; the extracted layout's timing above is the finishing stage's.
-Every miss stands in
+open net), slack (setup -42.8 ps at SS, hold -32.1 ps at FF, no
+shift-mode setup miss) and electrical (374 slew pins at SS, worst the
+`scan_out` gates' shared `scan_en` branch at 1.43 ns). The clocks and sdc
+groups had not ended when this was written. Every miss stands in
 `signoff/pending`; runs/backend-7.rst gives each group's verdict and the
 own checks' figures.
 
@@ -53,8 +54,8 @@ commit and run behind it.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | frozen RTL of 3f4ad13: +4.2 ps after placement repair, -2.8 ps after the tree, -27.7 ps (TNS -2.0 ns) at global route; **-42.8 ps, TNS -0.63 ns on the extracted layout after two detailed-routing iterations, no ECO stage (not met)**. First frozen RTL (a5b29d0): -131.6 ps, TNS -26.1 ns on backend-5's extracted layout | b83bacc, route-global-7 C; db866d1, backend-7; 5223bc1, backend-5 |
-| Hold | met at SS and FF, uncertainty 8 ps | -27.5 ps at FF at global route; **-32.1 ps at FF (TNS -1.82 ns) on the extracted layout, no ECO stage (not met)**: the ray-origin SRAM's write data pins, whose hold time is 50 ps; -25.0 ps on backend-5's layout | b83bacc, route-global-7 C; db866d1, backend-7; 5223bc1, backend-5 |
+| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | frozen RTL of 3f4ad13: +4.2 ps after placement repair, -2.8 ps after the tree, -27.7 ps (TNS -2.0 ns) at global route; **-42.8 ps, TNS -0.63 ns on the extracted layout after two detailed-routing iterations, no ECO stage (not met); the sign-off slack check -42.8 ps (96 endpoints) in func mode, no shift-mode miss**. First frozen RTL (a5b29d0): -131.6 ps, TNS -26.1 ns on backend-5's extracted layout | b83bacc, route-global-7 C; db866d1, backend-7; 5223bc1, backend-5 |
+| Hold | met at SS and FF, uncertainty 8 ps | -27.5 ps at FF at global route; **-32.1 ps at FF (TNS -1.82 ns) on the extracted layout, no ECO stage (not met); sign-off hold -17.1, -24.9 and -32.1 ps at SS, TT and FF**: the ray-origin SRAM's write data pins, whose hold time is 50 ps; -25.0 ps on backend-5's layout | b83bacc, route-global-7 C; db866d1, backend-7; 5223bc1, backend-5 |
 | Triangle rate | at most 6.0 cycles a triangle | 6.000 | 3f4ad13, bench `+test=workload`, sign-off goals (backend-7) |
 | Box rate | at most 1.0 cycle a box per lane | 0.999 | 3f4ad13, bench `+test=workload`, sign-off goals (backend-7) |
 | Opaque-hit latency | at most 64 cycles | 59 (sign-off figure) | 3f4ad13, bench, sign-off goals (backend-7) |
