@@ -27,11 +27,11 @@ extracted layout misses setup by 42.8 ps at SS (TNS -0.63 ns) and hold by
 32.1 ps at FF (TNS -1.82 ns). The sign-off command, run on this layout
 in groups side by side, passes lock, design, size, bench, coverage,
 mutants, goals, gatesim, structure, equiv, crossings, placement, grid,
-macros, power and ir (1.87% drop), and the rtl check's items (the final
-netlist matches the RTL, 47 compare points on random cycles); it fails lvs
-(254 shorts) and drc (8 rules beyond the stock ones, 139 markers on the
-windows it ran on) and routing (321 shorts and the router's markers, no
-open net), slack (setup -42.8 ps at SS, hold -32.1 ps at FF, no
+macros, power, ir (1.87% drop), corners and parasitics, and the rtl
+check's items (the final netlist matches the RTL, 47 compare points on
+random cycles); it fails lvs (254 shorts), drc (8 rules beyond the stock
+ones, 139 markers on the windows it ran on), routing (321 shorts and the
+router's markers, no open net), slack (setup -42.8 ps at SS, hold -32.1 ps at FF, no
 shift-mode setup miss) and electrical (374 slew pins at SS, worst the
 `scan_out` gates' shared `scan_en` branch at 1.43 ns). The clocks and sdc
 groups had not ended when this was written. Every miss stands in
