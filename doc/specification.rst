@@ -418,12 +418,15 @@ lies on the row grid with its M4 pins on track. The core's area is then
 
    (W - 2m)(H - 2m) - (W/3)(2H/5) = (26/15) H^2 - 6mH + 4m^2
 
-with W = 2H. ``flow/floorplan.tcl`` sets it to the synthesized cell area plus
-the macro area (7,174 um2), divided by the starting utilization of 0.54, and
-solves for H, rounded up to two rows. The notch corner is snapped to the site
-and row grids. For the plan's 8,200 um2 of cells this gives 264.6 x 132.3 um.
-For the 21,196 um2 of the frozen RTL's netlist (b57adfb) it gives 356.4 x
-178.2 um, with the notch corner at (237.6, 106.9). OpenROAD takes a rectangular die, so the die is
+with W = 2H. The outline was sized once, at RTL freeze, by setting this area
+to the synthesized cell area plus the macro area (7,174 um2), divided by the
+starting utilization of 0.54, and solving for H, rounded up to two rows, with
+the notch corner snapped to the site and row grids. For the 21,196 um2 of the
+frozen RTL's netlist (b57adfb) it gave 356.4 x 178.2 um (a die area of
+63,510.5 um2), with the notch corner at (237.6, 106.92). These are now fixed
+figures: ``flow/floorplan.tcl`` sets them and reports the starting
+utilization that each synthesis gives within them, and the die area may not
+exceed 63,511 um2. OpenROAD takes a rectangular die, so the die is
 the bounding rectangle and the notch carries hard placement and routing
 blockages on every layer, with no rows. ``scripts/check_floorplan.tcl`` proves
 it empty.

@@ -37,34 +37,26 @@ puts [format "Synthesized cells %.1f um2, macros %.1f um2" $cell_area $macro_are
 # net once cells are placed.
 remove_buffers
 
-# Size the outline. The die is a 2:1 rectangle, W = 2H, less its northeast
-# corner (W/3 wide, 2H/5 tall). The core is the die less a margin m on every
-# side, notch edges included, so the core L has the area
-#   (W - 2m)(H - 2m) - (W/3)(2H/5) = (26/15) H^2 - 6 m H + 4 m^2,
-# which is set to (cells + macros) / 0.54 and solved for H.
-set utilization 0.54
+# Set the frozen outline. The die is the 2:1 rectangle of the RTL freeze,
+# less its northeast corner, and the core is the die less a margin on every
+# side, notch edges included. The notch corner sits on the site and row
+# grids (106.92 um is 396 rows).
+set width 356.4
+set height 178.2
+set notch_x 237.6
+set notch_y 106.92
 set margin 2.16
 set site_width 0.054
 set row_height 0.27
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set quad_a [expr {26.0 / 15.0}]
-set quad_b [expr {-6.0 * $margin}]
-set quad_c [expr {4.0 * $margin * $margin - $core_target}]
-set height [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $quad_a * $quad_c)) / (2.0 * $quad_a)}]
-
-# Snap to two rows; the notch corner goes on the site and row grids
-set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
-set width [expr {2.0 * $height}]
-set notch_x [expr {round(2.0 * $width / 3.0 / $site_width) * $site_width}]
-set notch_y [expr {round(3.0 * $height / 5.0 / $row_height) * $row_height}]
 set core_llx $margin
 set core_lly $margin
 set core_urx [expr {$width - $margin}]
 set core_ury [expr {$height - $margin}]
 set core_l_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly) \
   - ($width - $notch_x) * ($height - $notch_y)}]
-puts [format "Die %.3f x %.3f um, notch from x %.3f y %.3f, core L %.1f um2 (target %.1f)" \
-  $width $height $notch_x $notch_y $core_l_area $core_target]
+set utilization [expr {($cell_area + $macro_area) / $core_l_area}]
+puts [format "Die %.3f x %.3f um, notch from x %.3f y %.3f, core L %.1f um2, starting utilization %.1f%%" \
+  $width $height $notch_x $notch_y $core_l_area [expr {100.0 * $utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \

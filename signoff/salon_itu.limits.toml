@@ -85,3 +85,9 @@ max = 1.0
 [[goal]]
 figure = "bench_max_opaque_latency_cycles"
 max = 64
+
+# outline at RTL freeze: the 2:1 bounding rectangle that gives 54% starting
+# utilization over the L-shaped core, 356.4 x 178.2 um
+[[goal]]
+figure = "die_area_um2"
+max = 63511
