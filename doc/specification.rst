@@ -367,7 +367,10 @@ data, each direction through a two-stage synchronizer.
 Every register bank with an enable is clocked through an integrated clock gate
 (``clock_gate``) whose test enable is ``scan_en``. There are 16 scan chains on
 ``clk`` and one on ``pclk``, with the ``clk`` chains within 10% of each other
-in length. The chains are stitched by location after placement, and no chain
+in length. The tester changes every input within 3 ns after the
+rising edge of the shift clock and strobes every output 7 ns after it, so in
+``shift`` every port has an input and output budget of 3 ns of the 10 ns
+period, counted like the functional budgets. The chains are stitched by location after placement, and no chain
 ends on a synchronizer's first stage. Each ``scan_out`` is the AND of its
 chain's last flop and ``scan_en``, so the outputs are low in ``func`` mode from
 reset on, although the last flops hold data without a reset. The SRAM wrappers hold the macros idle

@@ -113,20 +113,21 @@ name = "presetn"
 driver = "BUFx2_ASAP7_75t_L"
 
 # Scan inputs in function mode, where scan_en holds them off the flops'
-# data: driven like the other inputs, with the shift mode's budget
+# data: driven like the other inputs, with the traversal ports' budget
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_L"
 
-# Scan shift: every port is driven and loaded as in functional mode, and the
-# tester allows at least the functional budgets
+# Scan shift: every port is driven and loaded as in functional mode, with the
+# tester's timing (inputs within 3 ns of the shift clock edge, outputs strobed
+# 7 ns after it)
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3.0
 

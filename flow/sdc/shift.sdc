@@ -40,6 +40,11 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set pclk_outside [at_mean_arrival pclk]
 
+# Tester timing in shift. The tester changes every input within 3 ns after
+# the rising edge of the shift clock and strobes every output 7 ns after it.
+set tester_input 3000
+set tester_output 3000
+
 # Scan chains, 0 to 15 on clk and 16 on pclk
 set scan_clk_in {}
 set scan_clk_out {}
@@ -47,20 +52,20 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend scan_clk_in [get_ports [format {scan_in[%d]} $chain]]
   lappend scan_clk_out [get_ports [format {scan_out[%d]} $chain]]
 }
-set_input_delay {*}$clk_outside -max 2000 $scan_clk_in
+set_input_delay {*}$clk_outside -max $tester_input $scan_clk_in
 set_input_delay {*}$clk_outside -min 0 $scan_clk_in
-set_output_delay {*}$clk_outside -max 2000 $scan_clk_out
+set_output_delay {*}$clk_outside -max $tester_output $scan_clk_out
 set_output_delay {*}$clk_outside -min 0 $scan_clk_out
-set_input_delay {*}$pclk_outside -max 2000 [get_ports {scan_in[16]}]
+set_input_delay {*}$pclk_outside -max $tester_input [get_ports {scan_in[16]}]
 set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$pclk_outside -max 2000 [get_ports {scan_out[16]}]
+set_output_delay {*}$pclk_outside -max $tester_output [get_ports {scan_out[16]}]
 set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[16]}]
 
 # The scan enable switches between shift and capture, from the tester, so it
 # is timed against both clocks
-set_input_delay {*}$clk_outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$clk_outside -max $tester_input [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$pclk_outside -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$pclk_outside -max $tester_input -add_delay [get_ports scan_en]
 set_input_delay {*}$pclk_outside -min 0 -add_delay [get_ports scan_en]
 # Bound the scan enable by 9 ns into both domains. Counted from pclk it
 # reaches the clk registers, and counted from clk the pclk chain and
@@ -71,48 +76,47 @@ set_input_delay {*}$pclk_outside -min 0 -add_delay [get_ports scan_en]
 # period that paths within one clock have.
 set_max_delay 9000 -from [get_ports scan_en]
 
-# Functional ports keep their budgets; the tester holds them during shift
+# Functional ports, which the tester drives and strobes as the scan ports
 set trv_in [get_ports -filter "direction == input" trv_*]
 set trv_out [get_ports -filter "direction == output" trv_*]
-set_input_delay {*}$clk_outside -max 400 $trv_in
+set_input_delay {*}$clk_outside -max $tester_input $trv_in
 set_input_delay {*}$clk_outside -min 0 $trv_in
-set_output_delay {*}$clk_outside -max 400 $trv_out
+set_output_delay {*}$clk_outside -max $tester_output $trv_out
 set_output_delay {*}$clk_outside -min 0 $trv_out
 
 set shd_in [get_ports -filter "direction == input" shd_*]
 set shd_out [get_ports -filter "direction == output" shd_*]
-set_input_delay {*}$clk_outside -max 450 $shd_in
+set_input_delay {*}$clk_outside -max $tester_input $shd_in
 set_input_delay {*}$clk_outside -min 0 $shd_in
-set_output_delay {*}$clk_outside -max 450 $shd_out
+set_output_delay {*}$clk_outside -max $tester_output $shd_out
 set_output_delay {*}$clk_outside -min 0 $shd_out
 
 set l1_in [get_ports -filter "direction == input" l1_*]
 set l1_out [get_ports -filter "direction == output" l1_*]
-set_input_delay {*}$clk_outside -max 550 $l1_in
+set_input_delay {*}$clk_outside -max $tester_input $l1_in
 set_input_delay {*}$clk_outside -min 0 $l1_in
-set_output_delay {*}$clk_outside -max 550 $l1_out
+set_output_delay {*}$clk_outside -max $tester_output $l1_out
 set_output_delay {*}$clk_outside -min 0 $l1_out
 
 set apb_in [get_ports -filter "direction == input" apb_*]
 set apb_out [get_ports -filter "direction == output" apb_*]
-set_input_delay {*}$pclk_outside -max 2500 $apb_in
+set_input_delay {*}$pclk_outside -max $tester_input $apb_in
 set_input_delay {*}$pclk_outside -min 0 $apb_in
-set_output_delay {*}$pclk_outside -max 2500 $apb_out
+set_output_delay {*}$pclk_outside -max $tester_output $apb_out
 set_output_delay {*}$pclk_outside -min 0 $apb_out
 
 # Bound the reset inputs and drop their hold checks. With test_mode high
 # the reset pins bypass their synchronizers and drive their domains
 # directly, as the tester's reset for scan capture. The main reset then
 # reaches the clk registers' synchronous resets and the ready outputs, so it
-# has the scan inputs' 2 ns budget on clk. The APB reset keeps a zero input
+# has the tester's input timing on clk. The APB reset keeps a zero input
 # delay, which only gives its bound a clocked start.
-set_input_delay {*}$clk_outside -max 2000 [get_ports rst_n]
+set_input_delay {*}$clk_outside -max $tester_input [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
 set_input_delay {*}$pclk_outside 0 [get_ports presetn]
 # Bound the main reset by 9 ns, within one shift period, since the test
-# program changes it only with the clocks stopped (doc/integration.rst,
-# Test); the 1 ns bound to the synchronizer of func.sdc applies with
-# test_mode low only
+# program changes it only with the clocks stopped; the 1 ns bound to the
+# synchronizer of the functional constraints applies with test_mode low only
 set_max_delay 9000 -from [get_ports rst_n]
 # No hold check on the main reset, which the test program changes only with
 # the clocks stopped
