@@ -97,8 +97,9 @@ ci-flow: $(FLOW_DIR)/place.odb
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
-# Stages after placement
+# Stages after placement, the hand-off reports
 include flow/backend.mk
+include flow/reports.mk
 
 # ---------------------------------------------------------------------------
 # Checks. The sign-off command judges; each --out folder is emptied by its run.

@@ -1,94 +1,543 @@
 Integrating Salon-ITU
 =====================
 
-Salon-ITU is delivered as one hard block, ``salon_itu``, for each shader core.
-This guide tells you how to place it, clock it, reset it and connect it.
+Salon-ITU is delivered as one hard block, ``salon_itu``, placed once beside
+each shader core. It runs on ``clk`` at 1.0 GHz and ``pclk`` at 200 MHz,
+holds five SRAM macros, and has every port registered at its boundary. This
+guide gives what you need to place, power, clock, reset and test it, and
+lists the views that the flow builds.
 
-Outline and pins
-----------------
+The figures below are from run backend-7, the layout of the frozen RTL
+(3f4ad13), unless a row names another source. Figures that rest on the SRAM
+macros' views, which are typical only, are marked as estimates.
 
-The block is an L-shaped outline: a 2:1 rectangle less its northeast corner,
-one third of the width by two fifths of the height, which is left for the
-texture unit's sampler cache. The abstract (LEF) is the bounding rectangle,
-with placement and routing obstructions over the notch on every layer, so you
-can place the sampler cache there. No cell, pin, wire or power strap of the
-block lies in the notch.
+Status
+------
+
+Backend-7 is **not signed off**. It reached a GDS, a netlist, parasitics,
+timing models and an abstract, but it was built without the ECO stage and
+the items below are open. You can use its views to plan the floorplan, the
+power grid and the clock tree of the chip, but not to sign off timing or
+layout at the chip level.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Edge
-   * - Traversal commands and results (``trv_*``)
-     - West, above the SRAM macros
-   * - L1 requests and responses (``l1_*``)
-     - North, west of the notch
-   * - Rays and any-hit requests and responses (``shd_*``)
-     - South, east of the SRAM macros
-   * - ``clk`` and ``rst_n``
-     - South, near the middle
-   * - APB (``apb_*``), ``pclk`` and ``presetn``
-     - East, below the notch
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - East, below the APB pins
+   * - Open item
+     - Backend-7
+   * - Setup at SS, functional mode
+     - -42.8 ps on 96 of 63,465 endpoints, -0.88 ns in all, worst on the intersector's edge alignment. No shift-mode setup path misses.
+   * - Hold, both modes
+     - -17.1 ps at SS, -24.9 ps at TT and -32.1 ps at FF, worst on the ray-origin SRAM's write data pins. The worst figure is an estimate, since the SRAM's hold time comes from its typical view.
+   * - Slew and capacitance
+     - 374 pins over the slew limit at SS, worst 1.43 ns on the ``scan_en`` branch to the ``scan_out`` gates. One output is at 25.0 fF against 23.04 fF.
+   * - Routing
+     - 6,336 router markers after two detailed-routing iterations and 321 shorts between nets, but no open net
+   * - LVS
+     - 254 shorts, among them VDD and VSS joined to signal nets
+   * - DRC
+     - 8 rules beyond those a stock block breaks, 139 markers on the 130 of 648 windows that the deck ran on
+   * - ECO stage
+     - Not run, because its detailed route has not completed on the full design
+   * - Clock and constraint sign-off groups
+     - No result, because their runs on backend-7 did not finish
 
-Signals use M1 to M7. The supply straps of the block reach M9, and its
-supply pins are on the top straps.
+The list with its causes is kept in ``signoff/pending``, and the backend-7
+run record gives each sign-off group's verdict.
 
-Timing
-------
+Outline and placement
+---------------------
 
-Every port is registered inside the block, so the budgets below leave the
-rest of each period to the neighbouring unit. Input and output budgets count
-from the mean clock arrival at the block's registers.
+The block is a 2:1 rectangle less its northeast corner, where the texture
+unit's sampler cache is placed. The die is the bounding rectangle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Value
+   * - Die
+     - 356.4 x 178.2 um, origin at the southwest corner
+   * - Notch
+     - 118.8 x 71.28 um, from (237.6, 106.92) to (356.4, 178.2) um
+   * - Core margin
+     - 2.16 um on every side, the notch's edges included
+   * - L-shaped core area
+     - 52,752 um2, 63.8% used by cells and macros (fill left out)
+
+The notch holds no cell, row, pin, supply strap or wire of the block
+(``scripts/check_floorplan.tcl`` on backend-7's finished database). Note
+that backend-7's abstract does not show this. ``salon_itu.lef`` obstructs
+every layer from M1 to Pad over the whole rectangle, the notch included,
+because the views stage writes it with occupied layers bloated to the
+outline. Until the abstract is cut to the L shape, you must edit its
+obstructions before a placer or router can use the notch. The Pad layer,
+which the block does not use, is obstructed as well, and a chip grid that
+reaches the M9 supply pins from above needs it free.
+
+The four ray-state macros lie in a row along the south edge from the west
+corner, and the micromap cache south of the centre.
+
+Pins
+----
+
+Signal pins sit on the die edge as 0.024 x 0.084 um shapes, on M4 on the
+west and east edges and on M5 on the north and south edges. Spans are pin
+centres, from backend-7's abstract.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
+     - Pins
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``trv_cmd_*``, ``trv_res_*``
+     - 132
+     - West
+     - M4
+     - y 88.24 to 149.96
+   * - ``l1_req_*``, ``l1_rsp_*``
+     - 572
+     - North, west of the notch
+     - M5
+     - x 180.78 to 235.60
+   * - ``shd_ray_*``
+     - 290
+     - South
+     - M5
+     - x 111.28 to 210.25
+   * - ``shd_ahit_*``, ``shd_ahres_*``
+     - 153
+     - South
+     - M5
+     - x 256.62 to 271.21
+   * - ``clk``, ``rst_n``
+     - 2
+     - South
+     - M5
+     - x 177.23 and 179.15
+   * - ``apb_*``
+     - 81
+     - East, below the notch
+     - M4
+     - y 53.48 to 63.66
+   * - ``pclk``, ``presetn``
+     - 2
+     - East
+     - M4
+     - y 45.61 and 48.30
+   * - ``scan_in``, ``scan_en``
+     - 18
+     - East
+     - M4
+     - y 2.03 to 3.66
+   * - ``scan_out``, ``test_mode``
+     - 18
+     - East
+     - M4
+     - y 37.55 to 39.18
+
+The block's signals use M1 to M7 and leave M8, M9 and Pad free of signal
+wires. Every port's function and timing at the cycle level is given in the
+Salon-ITU interface document.
+
+Power
+-----
+
+The block has one supply, VDD and VSS at 0.63 V at the slow corner, with
+its pins on its own M9 straps. Each net's straps are 1.6 um wide on a
+21.6 um pitch, and the two nets alternate every 10.8 um. The straps run
+from y = 2.151 um to 176.049 um west of the notch and end at y = 105.92 um
+under it, 1 um short of the notch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - First strap (um)
+     - Last strap (um)
+   * - VDD
+     - 16
+     - x 17.56 to 19.16
+     - x 341.56 to 343.16
+   * - VSS
+     - 17
+     - x 6.76 to 8.36
+     - x 352.36 to 353.96
+
+Below the pins the grid has M1 and M2 rails on the 0.54 um row pitch,
+straps of M5 (0.12 um) and M6 (0.288 um) on a 10.8 um pitch, and straps of
+M7 (0.544 um) and M8 (1.6 um) on a 21.6 um pitch. The SRAM macros' M4 rails
+are joined by M5 straps every 2.16 um over each macro.
+
+The specification allows a static drop of 3% per rail, 18.9 mV, from the
+chip's supply to any cell. The block's own drop and the chip grid's drop
+down to the M9 pins add, so the chip's share is what the block leaves.
+
+.. list-table:: Static drop on the bench workload, backend-7 (estimate)
+   :header-rows: 1
+
+   * - Rail
+     - Block's own drop
+     - Left for the chip grid
+   * - VDD
+     - 1.87%, 11.8 mV
+     - 1.13%, 7.1 mV
+   * - VSS
+     - 1.70%, 10.7 mV
+     - 1.30%, 8.2 mV
+
+The drop was computed by the sign-off ``ir`` check with ideal supplies at
+the M9 pins. It is an estimate, because the macros' power comes from their
+typical-only views. The specification's hand calculation, at the 74 mW
+that it assumed, gives 2.0%.
+
+.. list-table:: Power at SS, functional mode, bench workload, backend-7 (estimate)
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - Total
+     - 70.8
+   * - SRAM macros, as their views state
+     - 28.5
+   * - Clock network
+     - 11.4
+   * - Leakage
+     - 4.2
+
+The workload is the testbench's ``+test=workload`` run (3,200.5 ns,
+226.6 nJ), with box and triangle commands saturating together. Its
+activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+Clocks
+------
+
+``clk`` and ``pclk`` have no phase relation. Each has one tree inside the
+block, rooted at its pin. For balancing, take the insertion delay from the
+pin to the flip-flops in the table below, from
+``scripts/clock_report.tcl`` on backend-7's extracted layout. Arrivals at SS
+are late and at FF early, with the 5% derate and a ``BUFx2_ASAP7_75t_L``
+driving the pin.
+
+.. list-table:: Insertion delay, backend-7 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Flip-flops, min / mean / max
+     - SRAM clock pins
+     - Clock gates
+     - Port budget reference
+   * - ``clk``
+     - SS
+     - 441.2 / 475.0 / 510.8
+     - 469.8 to 493.4
+     - 263.0 to 444.1
+     - 440.2
+   * - ``clk``
+     - FF
+     - 223.3 / 246.4 / 269.6
+     - 244.2 to 258.1
+     - 134.8 to 232.2
+     - 266.5
+   * - ``pclk``
+     - SS
+     - 141.1 / 146.8 / 149.2
+     -
+     - 93.2 to 94.3
+     - 134.0
+   * - ``pclk``
+     - FF
+     - 67.8 / 71.8 / 76.2
+     -
+     - 43.8 to 44.1
+     - 78.6
+
+The reference column is the mean that the constraints compute for the
+port budgets (see Port timing). At SS it lies just below the report's
+earliest flip-flop arrival, and the two figures were not reconciled.
+
+The timing models carry the tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on each clock pin: 350.2 to 435.3 ps at SS and
+215.2 to 278.3 ps at FF for ``clk``, 100.1 to 115.8 ps and 60.6 to 71.6 ps
+for ``pclk`` (rising edge). They are written without the pin's driving
+cell, and they lie below the report's figures by more than that cell and
+the 5% derate explain. The difference was not traced, so check the arcs
+against the report before you balance from them.
+
+Port timing
+-----------
+
+Every port path starts or ends at a register, and in functional mode no
+path runs from an input to an output. The budgets below are the time that
+the logic outside the block may use. They count from the mean clock arrival
+at the block's registers (the reference column above), and every register on
+a port path lies within -18.8 to +24.8 ps of that mean for ``clk`` and -5.7
+to +3.2 ps for ``pclk`` at SS. Clock the registers on your side of each
+interface at the same arrival, because any skew between them and the
+reference comes out of the budget.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Ports
      - Clock
-     - Input and output delay allowed outside the block
+     - Max input and output delay
+     - Min
    * - ``trv_*``
      - ``clk``
      - 400 ps
+     - 0
    * - ``shd_*``
      - ``clk``
      - 450 ps
+     - 0
    * - ``l1_*``
      - ``clk``
      - 550 ps
+     - 0
    * - ``apb_*``
      - ``pclk``
      - 2.5 ns
+     - 0
 
-The constraints are in ``flow/sdc/func.sdc`` (functional mode) and
-``flow/sdc/shift.sdc`` (scan shift at 100 MHz). Each is arranged by clock and
-interface, and every exception in them carries its reason.
+The constraints drive every input with a ``BUFx2_ASAP7_75t_L`` and load
+every output with 3 fF, and derate cells and nets by 0.95 and 1.05 (the
+SRAM macros by 0.90 and 1.10). ``rst_n`` and ``presetn`` are bounded to
+their synchronizers within one period of their clock, with no hold check.
+The ``clk`` and ``pclk`` crossings inside the block are bounded to 1 ns.
 
-Clocks and resets
------------------
+The constraints are ``flow/sdc/func.sdc`` and ``flow/sdc/shift.sdc``. They
+take the reference arrival from ``at_mean_arrival``, a procedure that the
+sign-off command installs, so they read only where it is installed.
 
-``clk`` runs at 1.0 GHz and ``pclk`` at 200 MHz, with no phase relation.
-``rst_n`` and ``presetn`` may be asserted at any time, asynchronously, and are
-released inside the block through two-stage synchronizers. Either reset may be
-applied alone. After ``rst_n`` alone, the L1 may still return lines requested
-before the reset, and the shader may still answer any-hit requests sent before
-it: the block drops and counts them. Every ray slot must be loaded again after
-``rst_n``.
+Resets
+------
+
+Each reset can be asserted alone, at any time and asynchronously. It is
+released through a two-stage synchronizer in its own domain. The registers
+reset synchronously from the synchronizer's output, so keep the clock
+running while the reset is asserted. The shortest assertion verified is
+4 ``pclk`` cycles for both resets together, by the four-state check on
+backend-7's netlist. An access in the first cycle after either reset ends
+is handled normally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Effect
+   * - ``rst_n``
+     - ``clk``
+     - Clears rays in flight, tags, any-hit entries, micromap tags and counters. The ray-state memories keep their contents, but every slot must be loaded again. Every ready of the block is low until the release, and an APB access completes with ``apb_pslverr`` set. L1 and any-hit responses to requests from before the reset are dropped and counted.
+   * - ``presetn``
+     - ``pclk``
+     - Clears the APB slave alone. An access in progress is abandoned, and a request it had passed to ``clk`` may or may not take effect. ``CTRL``, the counters and the micromap cache keep their values.
+   * - ``test_mode`` high
+     - both
+     - Both reset pins bypass their synchronizers and drive their domains directly, so that scan capture controls them.
 
 Test
 ----
 
-In scan shift, drive ``scan_en`` and ``test_mode`` high and run both clocks at
-up to 100 MHz. Chains 0 to 15 are on ``clk`` and chain 16 is on ``pclk``. The
-ASAP7 scan flip-flop has only an inverted output, so each flip-flop inverts
-the data it shifts, and a chain of odd length delivers its pattern inverted.
-``build/flow/scan_chains.txt``, written by the scan stage, lists every chain's
-flip-flops in shift order.
+The block has full scan with 17 chains, and every clock gate's test enable
+is ``scan_en``. Only the reset synchronizers' flip-flops are outside the
+chains.
 
-With ``test_mode`` high, ``rst_n`` and ``presetn`` bypass their synchronizers
-and reset their domains directly. ``flow/sdc/shift.sdc`` times ``rst_n`` then
-as a tester input on ``clk`` with a 2 ns budget and no hold check, and
-``scan_en`` within 9 ns into both domains. The test program therefore changes
-``rst_n`` only while the clocks are stopped, and ``scan_en`` only between
-shift and capture.
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - Functional
+     - low
+     - low
+     - ``clk`` 1.0 GHz, ``pclk`` 200 MHz
+   * - Scan shift
+     - high
+     - high
+     - both at up to 100 MHz
+   * - Scan capture
+     - low
+     - high
+     - both at up to 100 MHz
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops
+     - Pattern at ``scan_out``
+   * - 0, 3, 6, 9, 12
+     - ``clk``
+     - 1,941 each
+     - inverted
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 15
+     - ``clk``
+     - 1,942 each
+     - as shifted in
+   * - 16
+     - ``pclk``
+     - 56
+     - as shifted in
+
+The ASAP7 scan flip-flop has only an inverted output, so a chain of odd
+length delivers its pattern inverted. Each ``scan_out`` is the AND of its
+chain's last flip-flop and ``scan_en``, so it is low in functional mode.
+``scan_chains.txt`` in the flow folder lists every chain's flip-flops in
+shift order, one chain a line after its number and clock. The shift check
+(``scripts/scan_shift.sh``) passed 64 bits through every chain of
+backend-7's netlist at a 10 ns shift clock.
+
+In shift mode ``scan_in`` and ``scan_out`` have 2 ns budgets on their
+chain's clock, and ``scan_en`` is bounded to 9 ns into both domains.
+``rst_n`` is timed as a tester input on ``clk`` with a 2 ns budget, a 9 ns
+bound and no hold check. The test program therefore changes ``rst_n`` only
+while the clocks are stopped, and ``scan_en`` only between shift and
+capture.
+
+Reference model
+---------------
+
+``model/salon_model.py`` computes every result that the block returns,
+from the arithmetic of the specification: ray loads and their rejections,
+the conservative box test with its child order, the watertight triangle
+test with its distance and barycentrics, opacity and micromap states, and
+each ray's closest-hit record. It computes each rounded result exactly and
+rounds it once, and it is not cycle-accurate. Where a result depends on the
+order of events, such as a node test beside a commit of the same ray, it
+gives the bounds that every legal order stays within.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make model-test``
+     - Runs the model's self-tests
+   * - ``make cases``
+     - Draws the stimulus of every testbench run with fixed seeds and writes ``tests/cases/<run>.rays.hex``, ``.mem.hex``, ``.prog.hex`` and ``.exp.hex``
+   * - ``make bench``
+     - Runs every testbench run on the RTL through the sign-off command
+
+The testbench (``tb/salon_itu_tb.sv``) selects a run with ``+test=<run>``
+and reads its four files: the rays, the L1 memory image that its L1 model
+returns lines from, the program of commands, APB accesses and resets that
+it drives, and the model's expected result for every command. It matches
+each result to its command by ray and cookie, checks it against the
+expected table or bounds, and prints ``BENCH PASS`` when all match. To
+reuse the model for the chip's own tests, call its functions from Python or
+add a case to ``model/gen_cases.py`` and run ``make cases``.
+
+Views
+-----
+
+Each view is written into the flow folder (``FLOW_DIR``, by default
+``build/flow``). ``make views`` builds every view in the table but the
+reports, and runs each earlier stage whose inputs have changed. The
+command column names the target that writes the file, so ``make finish``
+stops after the layout, netlist and parasitics. ``make reports`` reads the
+finished database as it stands and builds nothing before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corner
+     - Command
+   * - Layout
+     - ``final.gds``
+     -
+     - ``make finish``
+   * - Netlist
+     - ``final.v`` (fill and tap cells left out)
+     -
+     - ``make finish``
+   * - Parasitics
+     - ``final_ss.spef``, ``final_ff.spef``
+     - SS and FF
+     - ``make finish``
+   * - Abstract
+     - ``salon_itu.lef``
+     -
+     - ``make views``
+   * - Timing model, slow (estimate through the SRAMs)
+     - ``salon_itu_ss.lib``
+     - SS, 0.63 V, 100 C
+     - ``make views``
+   * - Timing model, fast (estimate through the SRAMs)
+     - ``salon_itu_ff.lib``
+     - FF, 0.77 V, 0 C
+     - ``make views``
+   * - Constraints
+     - ``salon_itu_func.sdc``, ``salon_itu_shift.sdc``
+     - every corner
+     - ``make views``
+   * - Scan chain order
+     - ``scan_chains.txt``
+     -
+     - ``make route_global``
+   * - Reports
+     - ``reports/*.rpt``
+     - SS
+     - ``make reports``
+
+Note the following about these views:
+
+- The kit has no layout for the SRAM macros, so the GDS holds them as empty
+  cells with their outline.
+- The kit has one extraction rule set, so both SPEF files hold the same
+  parasitics.
+- The timing models are written from the functional constraints without
+  their ``set_driving_cell`` line (``views_ss.sdc`` and ``views_ff.sdc``
+  beside them), with the source latency set to zero.
+
+Reports
+-------
+
+``make reports`` runs the project's own checks on the finished database and
+the SS parasitics, and keeps each check's whole output as
+``reports/<check>.rpt``. It fails when any check fails, and it runs again
+when the database, the parasitics or a check changes. The checks run one
+at a time, because the stage and clock reports each hold the parasitics in
+memory. A failing check's output is kept as ``<check>.rpt.failed``. Add
+``-k`` to get the other reports as well when one fails.
+
+.. list-table:: Own checks on backend-7 (run reports-1)
+   :header-rows: 1
+
+   * - Report
+     - Rule
+     - Result
+   * - ``stage_report.rpt``
+     - every intersector stage's longest path at least 679 ps at SS
+     - 796.6 ps (stage 7) to 975.7 ps (stage 11)
+   * - ``fanout_report.rpt``
+     - no intersector register over 24 sinks, counted through buffers and inverters
+     - worst 23 sinks
+   * - ``clock_report.rpt``
+     - every port register within 30 ps of its clock's mean arrival at SS and FF
+     - the table under Clocks
+   * - ``vt_share.rpt``
+     - SLVT at most 32% of cells
+     - 8.43% of 161,318 cells
+   * - ``check_floorplan.rpt``
+     - outline, notch, macros, pin sides, layers, supplies and scan flip-flops, utilization at most 70%
+     - 20 rules passed, 63.8%
+   * - ``region_utilization.rpt``
+     - at most 85% in each floorplan region
+     - 33.5% (macro row) to 61.1% (south centre)
+
+The chain trace of ``check_floorplan.tcl`` is off in these reports, as in
+the project's own checks, and the chains are checked by the shift
+simulation instead.
