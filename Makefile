@@ -100,6 +100,7 @@ clean-flow:
 # Stages after placement, the hand-off reports
 include flow/backend.mk
 include flow/reports.mk
+include flow/views.mk
 
 # ---------------------------------------------------------------------------
 # Checks. The sign-off command judges; each --out folder is emptied by its run.

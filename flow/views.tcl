@@ -42,10 +42,39 @@ set ::clock_tree_built 1
 read_sdc $model_sdc_file
 read_spef $out_dir/final_$corner.spef
 
-# Write the timing model; the source latency stays outside it
+# Write the timing model; the source latency stays outside it. Note that
+# write_timing_model sets the derates aside, so the model holds the corner's
+# nominal delays and the level above applies its own.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${top}_$corner -cell_name $top $out_dir/${top}_$corner.lib
-puts "Wrote $out_dir/${top}_$corner.lib"
+set lib_file $out_dir/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top $lib_file
+
+# Turn the supply ports into power pins. The model lists them as plain
+# inputs, which the netlist does not have.
+set model [open $lib_file r]
+set text [read $model]
+close $model
+regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage
+set voltage_maps ""
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set type [$bterm getSigType]
+  if {$type ni {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set pin_pattern "pin\\(\"$name\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+  set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+  set pg_pin "pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $pg_type;\n    }"
+  if {![regsub $pin_pattern $text $pg_pin text]} {
+    error "no supply pin $name in $lib_file"
+  }
+  append voltage_maps [format "  voltage_map (%s, %s);\n" $name [expr {$type eq "POWER" ? $voltage : 0}]]
+}
+regsub {(\n  nom_voltage[^\n]*\n)} $text "\\1$voltage_maps" text
+set model [open $lib_file w]
+puts -nonewline $model $text
+close $model
+puts "Wrote $lib_file"
 
 # Write the abstract with obstructions over every used layer, and the
 # constraints beside it, once
