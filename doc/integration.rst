@@ -495,7 +495,7 @@ finished database as it stands and builds nothing before it.
 Note the following about these views:
 
 - The kit has no layout for the SRAM macros, so the GDS holds them as empty
-  cells with their outline.
+  cells, with no shapes and no outline. Merge your own macro layout.
 - The kit has one extraction rule set, so both SPEF files hold the same
   parasitics.
 - The timing models are written from the functional constraints without
