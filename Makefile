@@ -122,13 +122,52 @@ bench:
 
 # The test command: model self-tests, the bench with coverage and mutants, the
 # flow through global placement with its checks, the early sign-off on the
-# placed database, and the four-state reset check.
+# placed database, and the four-state reset check. The function checks run
+# beside synthesis and placement, and the early sign-off beside the flow's
+# checks. Each part writes its own log in build/ci_logs, which is printed when
+# the part ends, and the target fails when any part failed.
+# The sign-off command starts a simulation or proof on every core it can use,
+# so taskset keeps the function checks off the first CI_FLOW_CORES cores.
+# Synthesis, a single thread on the critical path, then always has a core.
+CI_LOG_DIR := build/ci_logs
+CI_FLOW_ARGS := FLOW_DIR=$(CI_FLOW_DIR) PLACE_TIMING_DRIVEN=0 PLACE_REPAIR=0
+CI_FLOW_CORES ?= 2
+# Reach make through a variable, so that make -n ci prints these steps and
+# runs none of them
+CI_MAKE = $(MAKE) --no-print-directory
 ci:
-	$(PYTHON) model/test_model.py
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) ci-flow FLOW_DIR=$(CI_FLOW_DIR) PLACE_TIMING_DRIVEN=0 PLACE_REPAIR=0
-	$(SIGNOFF) --early $(CI_FLOW_DIR)/place.odb --out build/signoff/ci_early
-	scripts/four_state_reset.sh
+	@rm -rf $(CI_LOG_DIR); mkdir -p $(CI_LOG_DIR); \
+	check_cores=$(CI_FLOW_CORES)-$$(($$(nproc) - 1)); \
+	declare -A parts started; failed=0; \
+	start() { \
+	  echo "ci: starting $$1, log in $(CI_LOG_DIR)/$$1.log"; \
+	  "$${@:2}" > $(CI_LOG_DIR)/$$1.log 2>&1 & \
+	  parts[$$!]=$$1; started[$$1]=$$SECONDS; \
+	}; \
+	start model taskset -c $$check_cores $(PYTHON) model/test_model.py; \
+	start function taskset -c $$check_cores $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci; \
+	start four_state taskset -c $$check_cores scripts/four_state_reset.sh; \
+	start place $(CI_MAKE) place $(CI_FLOW_ARGS) THREADS=8; \
+	while [ $${#parts[@]} -gt 0 ]; do \
+	  wait -n -p pid "$${!parts[@]}" && status=0 || status=$$?; \
+	  part=$${parts[$$pid]}; unset "parts[$$pid]"; \
+	  cat $(CI_LOG_DIR)/$$part.log; \
+	  elapsed=$$((SECONDS - started[$$part])); \
+	  if [ $$status -ne 0 ]; then \
+	    echo "ci: $$part FAILED with exit status $$status after $$elapsed s"; \
+	    failed=1; \
+	  else \
+	    echo "ci: $$part passed after $$elapsed s"; \
+	  fi; \
+	  if [ $$part = place ] && [ $$status -eq 0 ]; then \
+	    start flow_checks $(CI_MAKE) ci-flow $(CI_FLOW_ARGS) THREADS=4; \
+	    start early $(SIGNOFF) --early $(CI_FLOW_DIR)/place.odb --out build/signoff/ci_early; \
+	  elif [ $$part = place ]; then \
+	    echo "ci: flow checks and early sign-off not run, because placement failed"; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "ci: FAIL"; exit 1; fi; \
+	echo "ci: PASS"
 
 # The whole flow to GDS and views, the sign-off command on every group, then
 # the project's own checks of what the command does not measure. Each own
