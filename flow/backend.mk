@@ -4,9 +4,9 @@
 PLACE_REPAIR_INPUTS := flow/place_repair.tcl flow/stage_report.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/place.odb
 SCAN_INPUTS := flow/scan.tcl flow/scan_out_gate.tcl flow/corners.tcl $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/place_repair.odb
 CTS_INPUTS := flow/cts.tcl flow/clock_balance.tcl flow/port_window.tcl flow/vt_swap.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/scan.odb
-ROUTE_GLOBAL_INPUTS := flow/route.tcl flow/vt_swap.tcl flow/scan_order.tcl flow/scan_out_gate.tcl flow/hold_pad.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/cts.odb
+ROUTE_GLOBAL_INPUTS := flow/route.tcl flow/useful_skew.tcl flow/vt_swap.tcl flow/scan_order.tcl flow/scan_out_gate.tcl flow/hold_pad.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/cts.odb
 ROUTE_INPUTS := flow/route_detail.tcl $(FLOW_DIR)/route_global.odb
-ECO_INPUTS := flow/eco.tcl flow/route_detail.tcl flow/scan_out_gate.tcl flow/vt_swap.tcl flow/hold_pad.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/route.odb
+ECO_INPUTS := flow/eco.tcl flow/scan_out_gate.tcl flow/vt_swap.tcl flow/useful_skew.tcl flow/hold_pad.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/route.odb
 FINISH_INPUTS := flow/finish.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/eco.odb
 VIEWS_INPUTS := flow/views.tcl $(sort $(wildcard flow/sdc/*.sdc)) $(FLOW_DIR)/final.odb
 
@@ -14,6 +14,13 @@ VIEWS_INPUTS := flow/views.tcl $(sort $(wildcard flow/sdc/*.sdc)) $(FLOW_DIR)/fi
 # 32 to 46 GB, so two detailed routes do not fit side by side on a 48 GB machine
 BACKEND_THREADS ?= 4
 ROUTE_THREADS ?= 8
+# Detailed routing runs under jemalloc (Debian's libjemalloc2). The router
+# keeps the routed windows of a quarter of the die until that quarter ends,
+# and with the C library's allocator the freed windows of one quarter were
+# not reused by the next: backend-7 held 47 GB from the second quarter on and
+# went 20 GB into swap. Under jemalloc pin access also took a third less CPU
+# time on the same database.
+JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTE_SLACK_LIMIT_PS ?= 50
 # Iteration limit of detailed routing
 ROUTE_END_ITER ?= 30
@@ -65,7 +72,8 @@ $(FLOW_DIR)/route_global.odb: $(FLOW_DIR)/route_global.hash
 	@cat $(FLOW_DIR)/route_summary.rpt
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
-	$(call run_stage,$(OPENROAD) flow/route_detail.tcl,route)
+	@test -r $(JEMALLOC) || (echo "detailed routing needs $(JEMALLOC) (libjemalloc2)"; exit 1)
+	$(call run_stage,LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/route_detail.tcl,route)
 	@cat $(FLOW_DIR)/route_detail_summary.rpt
 
 # ECO=0 passes the routed database on unchanged, for a run that has to reach
@@ -75,11 +83,8 @@ ifeq ($(ECO),0)
 	cp $(FLOW_DIR)/route.odb $@
 	echo "eco skipped: ECO=0" > $(FLOW_DIR)/eco_summary.rpt
 else
-	@rm -f $@ $(FLOW_DIR)/eco_placed.odb
-	@echo "running flow/eco.tcl into $(FLOW_DIR)/eco.log"
-	@THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_DIR)/eco.log; exit 1)
-	@test -s $(FLOW_DIR)/eco_placed.odb
-	$(call run_stage,ROUTE_IN=eco_placed.odb ROUTE_OUT=eco.odb ROUTE_REPORT=eco ROUTE_END_ITER=$(ECO_END_ITER) $(OPENROAD) flow/route_detail.tcl,eco_route)
+	@test -r $(JEMALLOC) || (echo "detailed routing needs $(JEMALLOC) (libjemalloc2)"; exit 1)
+	$(call run_stage,LD_PRELOAD=$(JEMALLOC) THREADS=$(BACKEND_THREADS) ECO_END_ITER=$(ECO_END_ITER) $(OPENROAD) flow/eco.tcl,eco)
 endif
 	@cat $(FLOW_DIR)/eco_summary.rpt
 

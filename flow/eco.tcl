@@ -55,6 +55,10 @@ foreach net [$block getNets] {
     dict set before [$net getName] [net_signature $net]
   }
 }
+set before_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set before_masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # Gate any scan output that its stitching left ungated
 # (flow/scan_out_gate.tcl). Take out the hold pads that endpoints within
@@ -62,22 +66,45 @@ foreach net [$block getNets] {
 # 55 ps that the slowest pad gives at the hold corner, and 10 ps of hold
 # slack is kept): on backend-5's layout 268 of the 735 endpoints that missed
 # setup at SS sat behind pad chains with 60 to 165 ps of hold slack. Then
-# repair setup at SS by the SLVT swap and pad hold at FF, on the extracted
-# wires, as before routing. The resizer's setup repair is left out: after
-# the swap it stopped with EST-0104 in routing.
+# repair slew with the scan case analysis lifted, as the routing stage does,
+# swap failing paths to SLVT, delay the clocks of registers that still miss
+# setup where their launched paths allow, and pad hold at FF away from
+# setup-critical endpoints, all on the extracted wires. The resizer's setup
+# repair is left out: after the swap it stopped with EST-0104 in routing.
 global_route -start_incremental
 source flow/scan_out_gate.tcl
 puts "Gated [gate_scan_outputs 17] scan outputs"
 source flow/hold_pad.tcl
 trim_hold_pads 55 10 20
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 source flow/vt_swap.tcl
 swap_failing_paths_to_slvt 5 24 ""
-pad_hold_violations [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L] 40 5 3 hold_pad_eco ""
+source flow/useful_skew.tcl
+delay_failing_captures 18 3 5 [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] useful_skew_eco
+
+# Lock every cell that the edits so far left in place and as it was, so that
+# legalization moves only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_masters $name]
+      && [dict get $before_masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+pad_hold_violations [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L] 40 5 3 hold_pad_eco "" 100
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Drop the wires of every net whose pins changed or moved, then reroute them
+# Drop the wires of every net whose pins changed or moved
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -95,16 +122,31 @@ foreach net [$block getNets] {
 puts "Rerouting $rerouted nets"
 global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
 global_connect
-
-# The changed nets are routed in detail in a session of its own
-# (flow/route_detail.tcl with ROUTE_IN=eco_placed.odb), which loads no
-# timing data. In this session the router's first iteration held 47 GB a
-# fifth of the way through, beside the 10 GB of timing data, and the
-# process waited on swap with the cores idle. Finishing reports the
-# timing of the routed result from fresh extraction.
 report_slack edited
-write_db $out_dir/eco_placed.odb
+
+# Clear the guides of every net that keeps its wires. The detailed router
+# assigns tracks to every guide it reads, and with all of them kept on
+# backend-5's layout it assigned as many segments as on the unrouted
+# database and then counted 2.4 million markers a quarter of the way into
+# its first iteration (backend-6).
+set kept 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept
+  }
+}
+puts "Routing in detail: $rerouted changed nets, $kept nets keep their wires"
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route \
+  -output_drc $out_dir/eco_drc.rpt \
+  -droute_end_iter $::env(ECO_END_ITER) \
+  -verbose 1
+write_db $out_dir/eco.odb
+
 set summary [open $out_dir/eco_summary.rpt a]
 puts $summary "rerouted_nets $rerouted"
+puts $summary "kept_nets $kept"
+puts $summary "drc_markers_listed [llength [lsearch -all -regexp [split [exec cat $out_dir/eco_drc.rpt] "\n"] {^violation type}]]"
 close $summary
 puts [exec cat $out_dir/eco_summary.rpt]

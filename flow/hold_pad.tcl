@@ -11,24 +11,48 @@
 # from the source given (placement), or kept as they are when it is empty,
 # as for extracted wires: on backend-5's routed database, placement
 # estimates after the first round found 1,958 more hold misses at FF, where
-# the extracted wires had shown 705.
-proc pad_hold_violations {master stage_ps margin_ps rounds {prefix hold_pad} {parasitics placement}} {
+# the extracted wires had shown 705. An endpoint with less setup slack than
+# setup_guard_ps is left alone, where a guard is given: one HB4xp67 gives
+# about 92 ps at SS, and on the global routes of run route-global-8 A,
+# pads on endpoints within that of missing setup took the worst setup
+# slack from -27.6 to -103.9 ps.
+proc pad_hold_violations {master stage_ps margin_ps rounds {prefix hold_pad} {parasitics placement} {setup_guard_ps ""}} {
   set block [ord::get_db_block]
   set padded_total 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set path_ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-    set cells 0
-    set endpoints 0
+
+    # Choose the endpoints before editing. The path ends are read first,
+    # since any other timing query, as for the setup guard, can free them.
+    set ends_found {}
     foreach path_end $path_ends {
       set pin [$path_end pin]
-      if {[$pin is_top_level_port]} {
-        continue
+      if {![$pin is_top_level_port]} {
+        lappend ends_found [list $pin [sta::time_sta_ui [$path_end slack]]]
       }
+    }
+    set chosen {}
+    set guarded 0
+    foreach pick $ends_found {
+      lassign $pick pin slack_ps
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || $iterm eq ""} {
         continue
       }
-      set slack_ps [sta::time_sta_ui [$path_end slack]]
+      if {$setup_guard_ps ne ""} {
+        set setup_ps [get_property $pin slack_max]
+        if {[string is double -strict $setup_ps] && $setup_ps < $setup_guard_ps} {
+          incr guarded
+          continue
+        }
+      }
+      lappend chosen [list $iterm $slack_ps]
+    }
+
+    set cells 0
+    set endpoints 0
+    foreach pick $chosen {
+      lassign $pick iterm slack_ps
       set stages [expr {max(1, int(ceil((-$slack_ps + $margin_ps) / $stage_ps)))}]
       lassign [$iterm getAvgXY] found x y
       set net [$iterm getNet]
@@ -54,8 +78,8 @@ proc pad_hold_violations {master stage_ps margin_ps rounds {prefix hold_pad} {pa
       estimate_parasitics -$parasitics
     }
     set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
-    puts [format "Hold pad round %d: %d endpoints padded with %d cells, worst hold slack at FF %.1f ps" \
-      $round $endpoints $cells $worst]
+    puts [format "Hold pad round %d: %d endpoints padded with %d cells, %d left for setup, worst hold slack at FF %.1f ps" \
+      $round $endpoints $cells $guarded $worst]
     incr padded_total $cells
     if {$endpoints == 0} {
       break

@@ -82,8 +82,21 @@ report_slack global_route
 # in 100 moves, and the incremental route that follows kept that. Its last
 # phase, a threshold swap over every critical cell, is skipped, as after the
 # clock tree: on run route-global-7 B it took the worst slack from -34.8 to
-# -55.2 ps. Hold is left as the pads made it.
+# -55.2 ps.
+#
+# The scan case analysis is lifted for repair_design. Held at 0, scan_en and
+# the scan_out gates' outputs are constant, and repair left their wires as
+# they were: on backend-7 one scan_en branch reached all 17 scan_out gates
+# across the die (1.43 ns of slew at SS), and each gate drove its port buffer
+# over up to 150 um (0.78 ns).
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+sta::redirect_file_begin $out_dir/route_drv_scan_free.rpt
+report_check_types -max_slew -max_capacitance -violators
+sta::redirect_file_end
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 source flow/vt_swap.tcl
 swap_failing_paths_to_slvt 1 24 global_routing
 set repair_iterations [expr {[info exists ::env(ROUTE_REPAIR_ITERATIONS)] ? $::env(ROUTE_REPAIR_ITERATIONS) : 300}]
@@ -99,10 +112,29 @@ global_connect
 estimate_parasitics -global_routing
 report_slack repaired
 
+# Delay the clocks of the registers that still miss setup, where the paths
+# they launch have the slack, then pad what misses hold on the global routes,
+# macro pins included, with 10 ps to spare. Backend-7 lost 15 ps of setup and
+# 5 ps of hold from its global routes to the extracted layout, and its worst
+# hold endpoints, the ray-origin SRAM's write data pins (50 ps hold time),
+# had no pad. An endpoint with less than 100 ps of setup slack gets no pad
+# here. Padding every endpoint under 10 ps of hold instead took 4,577 cells
+# and the worst setup slack to -103.9 ps.
+source flow/useful_skew.tcl
+global_route -start_incremental
+delay_failing_captures 18 3 5 [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] useful_skew
+pad_hold_violations [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L] 40 10 1 hold_pad_gr "" 100
+global_route -end_incremental -congestion_report_file $out_dir/route_congestion_pad.rpt
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+report_slack padded
+
 # Stop before detailed routing unless setup and hold are nearly met, by
-# default within 5% of the clk period. Setup on ASAP7 blocks has come out 20
-# to 45 ps better after detailed routing than at global route, so a larger
-# miss is not closed by routing. A database that misses is kept under
+# default within 5% of the clk period. On this design setup came out worse
+# after detailed routing than on the global routes (backend-7: -27.7 ps at
+# global route, -42.8 ps extracted), so a larger miss is not closed by
+# routing. A database that misses is kept under
 # another name for analysis, so that make does not take it for the stage's
 # result.
 set slack_limit [expr {[info exists ::env(ROUTE_SLACK_LIMIT_PS)] ? $::env(ROUTE_SLACK_LIMIT_PS) : 50}]

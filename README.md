@@ -96,7 +96,8 @@ reason from a report, a review or a failing test.
 Tools the project needs, all installed on the build machine: `signoff` (the
 sign-off command, which judges the design; only SIGNOFF PASS is signed off),
 Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
-KLayout and Python 3 with NumPy. The ASAP7 platform is read in place from
+KLayout, Python 3 with NumPy, and jemalloc (Debian's `libjemalloc2`), under
+which detailed routing runs. The ASAP7 platform is read in place from
 `$FLOW_HOME/platforms/asap7`.
 
 The test command, which CI runs:
