@@ -25,8 +25,11 @@ ROUTE_SLACK_LIMIT_PS ?= 50
 # Iteration limit of detailed routing
 ROUTE_END_ITER ?= 30
 ECO ?= 1
-# Iteration limit of the ECO stage's detailed routing
-ECO_END_ITER ?= 30
+# Iteration limit of the ECO stage's detailed routing. Its first three
+# iterations keep every net that has wires and walk the whole die, about an
+# hour each on this design (backend-8), so by default only the first one runs,
+# which routes the changed nets.
+ECO_END_ITER ?= 0
 # Move limits and slack margins of the setup repair after placement, the
 # clock tree and global routing
 PLACE_REPAIR_ITERATIONS ?= 300

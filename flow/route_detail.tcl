@@ -33,9 +33,10 @@ if {$antenna_rules && [check_antennas] > 0} {
 # Route in detail on ROUTE_THREADS threads. The iteration limit
 # (ROUTE_END_ITER) stops a run that does not converge; its markers are then
 # left in the report. The router keeps the routed windows of a quarter of
-# the die until that quarter is done: on this design it held 36 GB a fifth
-# into its first iteration on 8 threads as on 13, and 47 GB at the end of it,
-# so this session loads nothing else, and the build machine needs swap.
+# the die until that quarter is done, so its memory follows the die and not
+# the thread count: on this design 36 GB a fifth into its first iteration on
+# 8 threads as on 13, and 47 GB by its end under the C library's allocator.
+# This session loads nothing else, and make runs it under jemalloc.
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route \
   -output_drc $out_dir/${report}_drc.rpt \

@@ -122,13 +122,13 @@ database, and the four-state reset check.
 A stage runs again only when the content of its inputs changes. Set
 `THREADS` to pin the thread count.
 
-Detailed routing of the full design holds about 47 GB by the end of its
-first iteration, whatever its thread count (run backend-4), and a detailed
-route on an already routed database (the ECO stage's) held 47 GB a fifth of
-the way into its first iteration and then went into swap (run backend-6).
-The ECO stage therefore routes in a session of its own, without timing
-data. On a 48 GB machine give detailed routing swap and run nothing else
-beside it.
+Detailed routing holds the routed windows of a quarter of the die at a
+time, so its memory follows the die and not the thread count: about 36 GB a
+fifth into its first iteration at 8 threads as at 13 (run backend-4), and
+47 GB by its end under the C library's allocator (backend-7). make runs it
+under jemalloc. The ECO stage routes only the changed nets, but its first
+iteration still builds a window over the whole die (run backend-8). On a
+48 GB machine give detailed routing swap and run nothing else beside it.
 
 ## Documents
 
