@@ -24,7 +24,11 @@ JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTE_SLACK_LIMIT_PS ?= 50
 # Iteration limit of detailed routing
 ROUTE_END_ITER ?= 30
-ECO ?= 1
+# The ECO stage is off by default. Its detailed route of the changed nets on
+# backend-7's layout counted millions of markers in its first iteration and
+# stopped at that iteration's end on a connectivity break (backend-8), so
+# make passes the routed database on unchanged unless ECO=1.
+ECO ?= 0
 # Iteration limit of the ECO stage's detailed routing. Its first three
 # iterations keep every net that has wires and walk the whole die, about an
 # hour each on this design (backend-8), so by default only the first one runs,

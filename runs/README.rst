@@ -259,3 +259,33 @@ synthesized or placed standard-cell area plus 7,174 um2 of macros.
      - 6,336
      - 33,456
      - ``backend-7.rst``
+   * - route-global-8 A
+     - 3f4ad13 (RTL), route-global-7 C's tree, 8d8f7fa's routing stage with every endpoint under 10 ps of hold padded
+     - global routes; below the slack limit, not written as the stage's result
+     - -103.9
+     - -3,969
+     - +3.3
+     - 0
+     -
+     -
+     - ``route-global-8.rst``
+   * - route-global-8 C
+     - 3f4ad13 (RTL), route-global-7 C's tree, 8d8f7fa (routing)
+     - global routes with scan-enable slew repair, useful skew and hold pads on the global routes; not routed in detail
+     - -27.6
+     - -465
+     - -13.2
+     - 0
+     -
+     - 33,735
+     - ``route-global-8.rst``
+   * - backend-8
+     - 3f4ad13 (RTL), backend-7's routed database, 8d8f7fa (ECO stage)
+     - ECO edits on the extracted wires (figures before routing); detailed route of the 1,597 changed nets stopped at the end of its first iteration on a connectivity break
+     - -43.6
+     - -47
+     - -1.5
+     -
+     - 5,862,660
+     -
+     - ``backend-8.rst``

@@ -18,25 +18,38 @@ at the northeast, and the densest wiring under the L1 response pins on the
 north edge. `doc/salon_itu_place.png` is the same layout at its global
 routes (run route-global-7 C).
 
-The block is **not signed off**. The RTL is frozen at 3f4ad13. Run
-backend-7 took the global routes of that RTL (route-global-7 C: no
+The block is **not signed off**. The RTL is frozen at 3f4ad13, and the
+outline is fixed at the RTL freeze's 356.4 x 178.2 um. The best finished
+layout is still run backend-7: route-global-7 C's global routes (no
 overflow, setup -27.7 ps at SS, hold -27.5 ps at FF) through two
-iterations of detailed routing, which left 6,336 router markers (50,264
-after the first), to a GDS, SPEF and views, without the ECO stage. The
-extracted layout misses setup by 42.8 ps at SS (TNS -0.63 ns) and hold by
-32.1 ps at FF (TNS -1.82 ns). The sign-off command, run on this layout
-in groups side by side, passes lock, design, size, bench, coverage,
-mutants, goals, gatesim, structure, equiv, crossings, placement, grid,
-macros, power, ir (1.87% drop), corners and parasitics, and the rtl
-check's items (the final netlist matches the RTL, 47 compare points on
-random cycles); it fails lvs (254 shorts), drc (8 rules beyond the stock
-ones, 139 markers on the windows it ran on), routing (321 shorts and the
-router's markers, no open net), slack (setup -42.8 ps at SS, hold -32.1 ps at FF, no
-shift-mode setup miss) and electrical (374 slew pins at SS, worst the
-`scan_out` gates' shared `scan_en` branch at 1.43 ns). The clocks and sdc
-groups had not ended when this was written. Every miss stands in
-`signoff/pending`; runs/backend-7.rst gives each group's verdict and the
-own checks' figures.
+iterations of detailed routing, which left 6,336 router markers, to a GDS,
+SPEF and views, without the ECO stage. The extracted layout misses setup by
+42.8 ps at SS (TNS -0.63 ns) and hold by 32.1 ps at FF (TNS -1.82 ns). The
+sign-off command, run on it in groups, passes lock, design, size, bench,
+coverage, mutants, goals, gatesim, structure, equiv, crossings, placement,
+grid, macros, power, ir (1.87% drop), corners and parasitics, and the rtl
+check's items; it fails lvs (254 shorts), drc (8 rules beyond the stock
+ones), routing (321 shorts and the router's markers), slack and
+electrical (374 slew pins at SS, worst the `scan_out` gates' shared
+`scan_en` branch at 1.43 ns). The clocks and sdc groups did not end on it:
+each searches paths from every one of the 960 input ports, at 1 to 2 s a
+search on this layout (`runs/backend-8.rst`). The early run's sdc,
+constrained and exceptions checks pass on the placed database, with the
+tester's timing for shift mode. Every miss stands in `signoff/pending`.
+
+Two runs aimed at backend-7's misses, neither finished to a GDS. Run
+route-global-8 C repaired the `scan_en` wires (whose case analysis had kept
+them from repair), delayed the clocks of failing capture registers and
+padded hold misses, SRAM pins included, on the global routes: setup TNS
+went from -2.01 to -0.47 ns with the worst endpoint unchanged at -27.6 ps,
+and hold from -27.5 to -13.2 ps (`runs/route-global-8.rst`). It was not
+routed in detail. Run backend-8 ran the same edits as an ECO on backend-7's
+extracted wires (setup TNS -443.8 to -46.5 ps, hold -32.4 to -1.5 ps at FF)
+and routed the 1,597 changed nets: track assignment saw only those nets,
+but the router's first iteration, which keeps every routed net, counted
+millions of markers, as backend-6's had, and stopped at that iteration's end
+on a connectivity break (`runs/backend-8.rst`). The ECO stage is therefore
+off by default.
 
 The layouts of the first frozen RTL (a5b29d0) are recorded in runs/: run
 backend-5 reached a GDS with setup -131.6 ps at SS and 8,323 router
@@ -54,12 +67,13 @@ commit and run behind it.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | frozen RTL of 3f4ad13: +4.2 ps after placement repair, -2.8 ps after the tree, -27.7 ps (TNS -2.0 ns) at global route; **-42.8 ps, TNS -0.63 ns on the extracted layout after two detailed-routing iterations, no ECO stage (not met); the sign-off slack check -42.8 ps (96 endpoints) in func mode, no shift-mode miss**. First frozen RTL (a5b29d0): -131.6 ps, TNS -26.1 ns on backend-5's extracted layout | b83bacc, route-global-7 C; db866d1, backend-7; 5223bc1, backend-5 |
-| Hold | met at SS and FF, uncertainty 8 ps | -27.5 ps at FF at global route; **-32.1 ps at FF (TNS -1.82 ns) on the extracted layout, no ECO stage (not met); sign-off hold -17.1, -24.9 and -32.1 ps at SS, TT and FF**: the ray-origin SRAM's write data pins, whose hold time is 50 ps; -25.0 ps on backend-5's layout | b83bacc, route-global-7 C; db866d1, backend-7; 5223bc1, backend-5 |
+| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | frozen RTL of 3f4ad13: +4.2 ps after placement repair, -2.8 ps after the tree, -27.7 ps (TNS -2.0 ns) at global route, -27.6 ps (TNS -0.47 ns) with useful skew on the global routes (route-global-8 C, not routed in detail); **-42.8 ps, TNS -0.63 ns on the extracted layout after two detailed-routing iterations, no ECO stage (not met); the sign-off slack check -42.8 ps (96 endpoints) in func mode, no shift-mode miss**. First frozen RTL (a5b29d0): -131.6 ps, TNS -26.1 ns on backend-5's extracted layout ; -43.6 ps (TNS -46.5 ps) after the ECO edits on backend-7's extracted wires, before their routing (backend-8) | b83bacc, route-global-7 C; db866d1, backend-7; 8d8f7fa, route-global-8 C and backend-8; 5223bc1, backend-5 |
+| Hold | met at SS and FF, uncertainty 8 ps | -27.5 ps at FF at global route, -13.2 ps with pads on the global routes (route-global-8 C); -1.5 ps at FF after the ECO edits on backend-7's extracted wires, before their routing (backend-8); **-32.1 ps at FF (TNS -1.82 ns) on the extracted layout, no ECO stage (not met); sign-off hold -17.1, -24.9 and -32.1 ps at SS, TT and FF**: the ray-origin SRAM's write data pins, whose hold time is 50 ps; -25.0 ps on backend-5's layout | b83bacc, route-global-7 C; db866d1, backend-7; 8d8f7fa, route-global-8 C and backend-8; 5223bc1, backend-5 |
 | Triangle rate | at most 6.0 cycles a triangle | 6.000 | 3f4ad13, bench `+test=workload`, sign-off goals (backend-7) |
 | Box rate | at most 1.0 cycle a box per lane | 0.999 | 3f4ad13, bench `+test=workload`, sign-off goals (backend-7) |
 | Opaque-hit latency | at most 64 cycles | 59 (sign-off figure) | 3f4ad13, bench, sign-off goals (backend-7) |
 | Closest-hit update | one cycle, with bypass to the next test | asserted in `hit_commit`, checked at the ports | a5b29d0, bench `+test=triangle` |
+| Outline | at most 63,511 um2, fixed at RTL freeze | 356.4 x 178.2 um (63,510.5 um2), notch corner at (237.6, 106.92), set by `flow/floorplan.tcl` | 785ca96 |
 | Starting utilization | 54% | 54.0% by the floorplan's count; 63.8% over the L-shaped core on the finished layout with the tree, repair and 6,639 hold pads (fill left out), regions 33.5% (macro row) to 61.1% (south centre) (`scripts/region_utilization.tcl`, `scripts/check_floorplan.tcl` pass) | 3f4ad13, route-global-7 C; db866d1, backend-7 |
 | SLVT share | at most 32% of cells | 8.43% on the finished layout (`scripts/vt_share.tcl` passes) | db866d1, backend-7 |
 | Stage balance | every intersector stage at least 679 ps | shortest 796.6 ps (stage 7), longest 975.7 ps (stage 11) on the extracted layout (`scripts/stage_report.tcl` passes) | db866d1, backend-7 |
@@ -115,8 +129,10 @@ database, and the four-state reset check.
 | `make unit` | Runs the unit testbenches |
 | `make bench` | Runs the top-level testbench through the sign-off command |
 | `make synth`, `floorplan`, `pdn`, `place` | Flow stages, each from the previous checkpoint in `build/flow` |
-| `make place_repair`, `scan`, `cts`, `route_global`, `route`, `eco`, `finish`, `views` | Stages after placement, to GDS, SPEF, LEF and Liberty (`ECO=0` skips the ECO stage; `ROUTE_THREADS` and `ROUTE_END_ITER` set detailed routing's threads and iteration limit, `ECO_END_ITER` the ECO stage's; `PLACE_REPAIR_ITERATIONS`, `CTS_REPAIR_ITERATIONS` and `ROUTE_REPAIR_ITERATIONS` bound the setup repair's moves after placement, the clock tree and global routing, and `PLACE_REPAIR_MARGIN_PS` and `CTS_REPAIR_MARGIN_PS` set the slack it aims at) |
+| `make place_repair`, `scan`, `cts`, `route_global`, `route`, `eco`, `finish`, `views` | Stages after placement, to GDS, SPEF, LEF and Liberty (`ECO=1` runs the ECO stage, which is off by default; `ROUTE_THREADS` and `ROUTE_END_ITER` set detailed routing's threads and iteration limit, `ECO_END_ITER` the ECO stage's; `PLACE_REPAIR_ITERATIONS`, `CTS_REPAIR_ITERATIONS` and `ROUTE_REPAIR_ITERATIONS` bound the setup repair's moves after placement, the clock tree and global routing, and `PLACE_REPAIR_MARGIN_PS` and `CTS_REPAIR_MARGIN_PS` set the slack it aims at) |
 | `make signoff` | The whole flow, the sign-off command on every group and the project's own checks |
+| `make reports` | The stage, fanout, clock, SLVT-share, floorplan and region reports from the final database, into the flow folder's `reports/` |
+| `make check-views`, `make handoff` | Reads each hand-off view back in the tool that takes it and compares the timing models with the block's own timing; `handoff` builds the views first |
 | `make own-checks-bad` | Each own check on a broken copy of a good input, which it must fail |
 
 A stage runs again only when the content of its inputs changes. Set
