@@ -501,6 +501,14 @@ Note the following about these views:
 - The timing models are written from the functional constraints without
   their ``set_driving_cell`` line (``views_ss.sdc`` and ``views_ff.sdc``
   beside them), with the source latency set to zero.
+- The timing models carry no derate and only the late clock-to-output arc
+  of each output. Allow the block's derates (8 to 32 ps of setup and hold
+  at SS on the ports compared) as margin, and note that hold at the level
+  above on paths from the block's outputs is optimistic by the difference
+  between the early and late clock-to-output (runs/views-1.rst).
+- ``make check-views`` reads each view back in the tool that takes it and
+  compares the timing models with the block's own timing at each corner;
+  ``make handoff`` builds the views first.
 
 Reports
 -------
