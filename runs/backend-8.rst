@@ -45,7 +45,9 @@ times them at SS and FF, and edits the netlist::
      - -1.5 ps
      - -2.7 ps
 
-The one register left is the worst endpoint's (the intersector's edge
+The first row is the stage's own extraction of ``route.odb``; finishing,
+which extracts the filled layout, gave backend-7 a setup TNS of -630.4 ps
+and a hold WNS of -32.1 ps. The one register left is the worst endpoint's (the intersector's edge
 alignment), whose launched paths had too little slack for the three buffers
 that its deficit asked for. The useful-skew step now cuts such a chain
 short instead (8d8f7fa), which this run's edits predate.
