@@ -183,3 +183,9 @@ rule.
 No run was made on an idle or dedicated machine, so the 24-minute figure for
 the chain is an estimate from the earlier run's stage times. The package
 installation step was not timed.
+
+A later clean clone of 341cbd3, with the final rule and an empty HOME, ran
+``.ci/run`` in 23 min 39 s while only CI used the machine's cores: model
+tests 3 s, function group 349 s and four-state check 69 s beside
+placement, which ended after 1,060 s, then the flow checks (123 s) and the
+early sign-off (358 s) side by side. Every part passed.
