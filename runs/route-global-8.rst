@@ -98,9 +98,16 @@ a delay. The hold endpoints left are those the setup guard kept and those
 whose pads were sized before the new nets had parasitics. The pads placed
 before global routing (5,238 endpoints, 6,635 cells) are as in route-global-7
 C. In backend-7's final netlist 3,172 pad chains end on flop data pins and
-1,693 on scan inputs, so they are mostly functional paths, not scan paths;
-why those paths are short against the tree's skew was not traced, and the
-pads were not cut.
+1,693 on scan inputs, so they are mostly functional paths, not scan paths.
+By the endpoint's module, the largest groups are the L1 response entries
+(``u_cmd_if.g_response``, 748, and ``u_cmd_if.u_response_high``, 146), the
+ray loader (``u_ray_loader.g_ray``, 539) and the box node (446 and 181 in
+its field delay line), which are largely the first registers behind the
+``l1_rsp_*`` and ``shd_ray_*`` inputs: their inputs have a minimum delay of
+0 from the registers' mean clock arrival, so each port register clocked
+after the mean needs a pad. On scan inputs the any-hit park leads (281).
+This was read from the netlist only; the paths were not timed one by one,
+and no pad was cut.
 
 C's database was not routed in detail in this session: the ECO stage on
 backend-7's routed layout (``backend-8.rst``) held the machine's memory for
