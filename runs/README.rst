@@ -289,3 +289,43 @@ synthesized or placed standard-cell area plus 7,174 um2 of macros.
      - 5,862,660
      -
      - ``backend-8.rst``
+   * - route-markers
+     - c1e3479, backend-7's routed database
+     - map of backend-7's 6,336 router markers against density, router usage, SRAM pins, supply vias and nets
+     -
+     -
+     -
+     -
+     - 6,336
+     -
+     - ``route-markers.rst``
+   * - reports-1
+     - c1e3479, backend-7's final database
+     - the hand-off reports (make reports), all six pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``reports-1.rst``
+   * - views-1
+     - c1e3479, backend-7's final database; views.tcl and the check of 4d46195
+     - views rewritten and read back (make check-views), timing models within 0.6 ps of the block's own timing
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``views-1.rst``
+   * - ci-time
+     - c1e3479, dbc7dc6, 341cbd3
+     - CI on clean clones before and after the function checks ran beside the flow
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ci-time.rst``
