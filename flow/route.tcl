@@ -36,18 +36,22 @@ global_connect
 estimate_parasitics -placement
 
 # Derate the lower layers' capacity most. M2 and M3 carry the pin escapes
-# of every cell and fill first, and the detailed router's markers on
-# backend-4 and backend-5 were mostly end-of-line keep-out and shorts on M2
-# and M3, while M5 to M7 carried 15%, 12% and 2% of their capacity. M5 to
-# M7 are derated least; M6 is the only horizontal layer left over the SRAM
-# row (the macros block M1 to M4). With the 5,812 hold pads of the 40 ps
-# stage, these derates took the global routes' M2 demand down 15% and M3's
-# 10% against 0.3, 0.25 and 0.15, without overflow and with the same setup
-# slack (run route-global-6).
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.2
-set_global_routing_layer_adjustment M5-M7 0.05
+# of every cell, which the global router does not count, and the detailed
+# router's markers sit where the global routes fill them: on backend-7 the
+# ten busiest 10 um bins read 0.89 to 0.94 of M2 and 0.73 to 0.89 of M3, and
+# end-of-line keep-out on M2 was the largest marker type (1,824 of 6,336).
+# With 0.45, 0.35, 0.2 and 0.05 the global routes left M5 to M7 at 19%, 17%
+# and 2% of their capacity. On route-global-8 C's database (run
+# route-global-9) these derates took the global routes' M2 demand from
+# 415,156 to 250,704 gcell tracks (-40%) and M3's from 645,680 to 519,927
+# (-19%), moving it to M5 and M6, for 1.4% more wire and no overflow; 0.8 on
+# M2 took it down 60% for 2.4% more wire, and was not taken, since each wire
+# moved up costs a via stack beside the pins. M6 is the only horizontal
+# layer left over the SRAM row (the macros block M1 to M4).
+set_global_routing_layer_adjustment M2 0.7
+set_global_routing_layer_adjustment M3 0.55
+set_global_routing_layer_adjustment M4 0.35
+set_global_routing_layer_adjustment M5-M7 0.1
 
 # Route globally. With backend-4's 10,407 hold pads, derates of 0.45 and
 # 0.35 on M2 and M3 still overflowed after nine extra iterations of about a
