@@ -10,16 +10,21 @@ ECO_INPUTS := flow/eco.tcl flow/scan_out_gate.tcl flow/vt_swap.tcl flow/useful_s
 FINISH_INPUTS := flow/finish.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/eco.odb
 VIEWS_INPUTS := flow/views.tcl $(sort $(wildcard flow/sdc/*.sdc)) $(FLOW_DIR)/final.odb
 
-# Four threads outside detailed routing, which takes ROUTE_THREADS and about
-# 32 to 46 GB, so two detailed routes do not fit side by side on a 48 GB machine
+# Four threads outside detailed routing. Detailed routing takes ROUTE_THREADS
+# and holds the windows of a quarter of the die at a time: 34 to 37 GB at the
+# end of each quarter of its first iteration on backend-9, so two detailed
+# routes do not fit side by side on a 48 GB machine, and the one route gets
+# all but one core. The stage's hash holds the thread count, since a run is
+# repeated exactly only at a fixed count.
 BACKEND_THREADS ?= 4
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 14
 # Detailed routing runs under jemalloc (Debian's libjemalloc2). The router
 # keeps the routed windows of a quarter of the die until that quarter ends,
 # and with the C library's allocator the freed windows of one quarter were
 # not reused by the next: backend-7 held 47 GB from the second quarter on and
-# went 20 GB into swap. Under jemalloc pin access also took a third less CPU
-# time on the same database.
+# went 20 GB into swap. Under jemalloc the memory falls back to a few GB
+# between quarters (backend-9), and pin access took a third less CPU time on
+# the same database.
 JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTE_SLACK_LIMIT_PS ?= 50
 # Iteration limit of detailed routing

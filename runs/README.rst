@@ -279,6 +279,16 @@ synthesized or placed standard-cell area plus 7,174 um2 of macros.
      -
      - 33,735
      - ``route-global-8.rst``
+   * - route-global-9
+     - 3f4ad13 (RTL), route-global-7 C's tree, 6e9b0e7 (routing stage with higher layer derates)
+     - global routes with repair, useful skew and hold pads; first iteration of detailed routing, 41,780 markers, then stopped by a machine restart
+     - -23.4
+     - -650
+     - -14.1
+     - 0
+     -
+     - 33,732
+     - ``route-global-9.rst``
    * - backend-8
      - 3f4ad13 (RTL), backend-7's routed database, 8d8f7fa (ECO stage)
      - ECO edits on the extracted wires (figures before routing); detailed route of the 1,597 changed nets stopped at the end of its first iteration on a connectivity break
