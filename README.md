@@ -51,6 +51,18 @@ millions of markers, as backend-6's had, and stopped at that iteration's end
 on a connectivity break (`runs/backend-8.rst`). The ECO stage is therefore
 off by default.
 
+Run route-global-9 (6e9b0e7) derated M2 to M7 further for global routing
+(0.7, 0.55, 0.35 and 0.1), since backend-7's markers sat where the global
+routes filled M2 and M3: on route-global-7 C's tree the global routes'
+demand on M2 fell 40% and on M3 19%, without overflow, and the final
+figures on the global routes were setup -23.4 ps (TNS -0.65 ns) at SS and
+hold -14.1 ps at FF. Its first detailed-routing iteration, on 14 threads
+under jemalloc, left 41,780 markers against backend-7's 50,264 (end-of-line
+keep-out on M2 10,653 against 13,641) in 53 minutes, with the memory at 34
+to 37 GB at the end of each quarter of the die and a few GB between them;
+the run ended in its second iteration when the build machine was restarted,
+before a routed database was written (`runs/route-global-9.rst`).
+
 The layouts of the first frozen RTL (a5b29d0) are recorded in runs/: run
 backend-5 reached a GDS with setup -131.6 ps at SS and 8,323 router
 markers, and run backend-6 ran the ECO stage's edits on it, whose detailed
@@ -67,8 +79,8 @@ commit and run behind it.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | frozen RTL of 3f4ad13: +4.2 ps after placement repair, -2.8 ps after the tree, -27.7 ps (TNS -2.0 ns) at global route, -27.6 ps (TNS -0.47 ns) with useful skew on the global routes (route-global-8 C, not routed in detail); **-42.8 ps, TNS -0.63 ns on the extracted layout after two detailed-routing iterations, no ECO stage (not met); the sign-off slack check -42.8 ps (96 endpoints) in func mode, no shift-mode miss**. First frozen RTL (a5b29d0): -131.6 ps, TNS -26.1 ns on backend-5's extracted layout ; -43.6 ps (TNS -46.5 ps) after the ECO edits on backend-7's extracted wires, before their routing (backend-8) | b83bacc, route-global-7 C; db866d1, backend-7; 8d8f7fa, route-global-8 C and backend-8; 5223bc1, backend-5 |
-| Hold | met at SS and FF, uncertainty 8 ps | -27.5 ps at FF at global route, -13.2 ps with pads on the global routes (route-global-8 C); -1.5 ps at FF after the ECO edits on backend-7's extracted wires, before their routing (backend-8); **-32.1 ps at FF (TNS -1.82 ns) on the extracted layout, no ECO stage (not met); sign-off hold -17.1, -24.9 and -32.1 ps at SS, TT and FF**: the ray-origin SRAM's write data pins, whose hold time is 50 ps; -25.0 ps on backend-5's layout | b83bacc, route-global-7 C; db866d1, backend-7; 8d8f7fa, route-global-8 C and backend-8; 5223bc1, backend-5 |
+| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | frozen RTL of 3f4ad13: +4.2 ps after placement repair, -2.8 ps after the tree, -27.7 ps (TNS -2.0 ns) at global route, -27.6 ps (TNS -0.47 ns) with useful skew on the global routes (route-global-8 C, not routed in detail); -23.4 ps (TNS -0.65 ns) on the global routes with higher layer derates (route-global-9, not finished to a routed database); **-42.8 ps, TNS -0.63 ns on the extracted layout after two detailed-routing iterations, no ECO stage (not met); the sign-off slack check -42.8 ps (96 endpoints) in func mode, no shift-mode miss**. First frozen RTL (a5b29d0): -131.6 ps, TNS -26.1 ns on backend-5's extracted layout ; -43.6 ps (TNS -46.5 ps) after the ECO edits on backend-7's extracted wires, before their routing (backend-8) | b83bacc, route-global-7 C; db866d1, backend-7; 8d8f7fa, route-global-8 C and backend-8; 6e9b0e7, route-global-9; 5223bc1, backend-5 |
+| Hold | met at SS and FF, uncertainty 8 ps | -27.5 ps at FF at global route, -13.2 ps with pads on the global routes (route-global-8 C), -14.1 ps (route-global-9); -1.5 ps at FF after the ECO edits on backend-7's extracted wires, before their routing (backend-8); **-32.1 ps at FF (TNS -1.82 ns) on the extracted layout, no ECO stage (not met); sign-off hold -17.1, -24.9 and -32.1 ps at SS, TT and FF**: the ray-origin SRAM's write data pins, whose hold time is 50 ps; -25.0 ps on backend-5's layout | b83bacc, route-global-7 C; db866d1, backend-7; 8d8f7fa, route-global-8 C and backend-8; 6e9b0e7, route-global-9; 5223bc1, backend-5 |
 | Triangle rate | at most 6.0 cycles a triangle | 6.000 | 3f4ad13, bench `+test=workload`, sign-off goals (backend-7) |
 | Box rate | at most 1.0 cycle a box per lane | 0.999 | 3f4ad13, bench `+test=workload`, sign-off goals (backend-7) |
 | Opaque-hit latency | at most 64 cycles | 59 (sign-off figure) | 3f4ad13, bench, sign-off goals (backend-7) |
@@ -81,7 +93,7 @@ commit and run behind it.
 | Clock skew and port window | port registers near the mean arrival | on the extracted layout flop skew 69.6 ps at SS and 46.3 ps at FF, insertion 441.2 to 510.8 ps at SS; SRAM clock pins within 23.6 ps at SS; clock gates 263.0 to 444.1 ps at SS; all 2,068 `clk` port registers within -18.8 to +24.8 ps of the mean arrival (440.2 ps) at SS and -14.3 to +22.8 ps at FF, all 52 `pclk` ones within -5.7 to +3.2 ps (`scripts/clock_report.tcl` passes) | db866d1, backend-7 |
 | Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,941 to 1,942 flops on `clk` (0.05%), 56 on `pclk`; `scan_out` gated by `scan_en`; the shift simulation (64 bits through all 17 chains) and the four-state check pass on the finished layout's netlist | b83bacc, route-global-7 C; db866d1, backend-7 |
 | Static IR drop | 3% per rail | 2.0% by calculation; 1.87% (11.8 mV) at the bench workload's 70.8 mW, sign-off ir check (static, supplies ideal at the M9 pins) | specification, Power grid; db866d1, backend-7 |
-| Signal layers | M1 to M7 | wires on M2 to M7, none on M1, M8 or M9; global routes without overflow; 6,336 router markers after two detailed-routing iterations (50,264 after the first; not met); 8,323 on backend-5's layout | b83bacc, route-global-7 C; db866d1, backend-7; 5223bc1, backend-5 |
+| Signal layers | M1 to M7 | wires on M2 to M7, none on M1, M8 or M9; global routes without overflow; 6,336 router markers after two detailed-routing iterations (50,264 after the first; not met); 41,780 after the first iteration with higher layer derates, the run then ended by a machine restart (route-global-9); 8,323 on backend-5's layout | b83bacc, route-global-7 C; db866d1, backend-7; 6e9b0e7, route-global-9; 5223bc1, backend-5 |
 | Cells | about 52,000 (estimate) | 148,275 synthesized at 3f4ad13 (sign-off size check), 161,318 in backend-7's finished layout (fill and taps left out) | 3f4ad13, db866d1, backend-7 |
 | Coverage | 90% of lines and branches | 97.9% lines, 96.0% branches | 3f4ad13, sign-off coverage check (backend-7) |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 3f4ad13, runs/mutants.rst; sign-off mutants check (backend-7) |
@@ -142,7 +154,9 @@ Detailed routing holds the routed windows of a quarter of the die at a
 time, so its memory follows the die and not the thread count: about 36 GB a
 fifth into its first iteration at 8 threads as at 13 (run backend-4), and
 47 GB by its end under the C library's allocator (backend-7). make runs it
-under jemalloc. The ECO stage routes only the changed nets, but its first
+under jemalloc, on 14 threads unless `ROUTE_THREADS` says otherwise: there
+the memory rose to 34 to 37 GB at the end of each quarter of the die and
+fell back to a few GB between quarters (route-global-9's first iteration). The ECO stage routes only the changed nets, but its first
 iteration still builds a window over the whole die (run backend-8). On a
 48 GB machine give detailed routing swap and run nothing else beside it.
 
