@@ -145,3 +145,18 @@ The markers on M5 and M6 rose with the wire moved up (shorts 718 on M5 and
 233 on M6, cut spacing 726 on V4). The second iteration had started when
 the build machine was restarted, which ended the run; no routed database
 was written, and the build folder was lost with that machine.
+
+Rebuilt from an empty build folder
+----------------------------------
+
+The build folder was rebuilt on a new build machine from an empty folder
+at f4840b8 with make (``THREADS=4 BACKEND_THREADS=4`` through the clock
+tree, ``BACKEND_THREADS=10`` for the routing stage, whose inputs' hash does
+not hold the thread count). Synthesis gave 148,280 cells and 28,315 um2,
+placement -151.6 ps at SS with 147,909 cells, the tree -2.8 ps (TNS
+-12.7 ps) at SS and -63.7 ps of hold at FF, as route-global-7 C had. The
+routing stage then gave every figure of its summary as in the run above:
+-102.6 ps before repair, -25.8 ps (TNS -2.63 ns) after it, and setup
+-23.4 ps (TNS -0.65 ns) at SS and hold -14.1 ps (TNS -0.16 ns) at FF with
+the useful skew and pads. Detailed routing was not run on the rebuilt
+database. On the same commit CI passed on a clean clone in 24 min 34 s.
