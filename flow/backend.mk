@@ -27,12 +27,8 @@ ROUTE_THREADS ?= 14
 # the same database.
 JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTE_SLACK_LIMIT_PS ?= 50
-# Iteration limit of detailed routing: 1 runs iterations 0 and 1. The first
-# three iterations each route the whole die, 53 minutes for the first on 14
-# threads (route-global-9) and 117 for backend-7's second, so two are what
-# fits beside finishing and a sign-off run in six hours of build time; the
-# markers they leave stand in signoff/pending.
-ROUTE_END_ITER ?= 1
+# Iteration limit of detailed routing
+ROUTE_END_ITER ?= 30
 # The ECO stage is off by default. Its detailed route of the changed nets on
 # backend-7's layout counted millions of markers in its first iteration and
 # stopped at that iteration's end on a connectivity break (backend-8), so
