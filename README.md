@@ -11,66 +11,40 @@ flat block, `salon_itu`, with five SRAM macros, closed on ASAP7 at 1.0 GHz
 
 ![Layout of salon_itu](doc/salon_itu_final.png)
 
-The picture is the finished layout of run backend-7, drawn by
+The picture is the finished layout of run backend-9, drawn by
 `flow/finish.tcl` without the power grid: the four ray-state macros in a
 row at the south-west, the micromap cache south of centre, the notch empty
 at the northeast, and the densest wiring under the L1 response pins on the
-north edge. `doc/salon_itu_place.png` is the same layout at its global
-routes (run route-global-7 C).
+north edge. `doc/salon_itu_place.png` is the layout of run route-global-7 C
+at its global routes.
 
 The block is **not signed off**. The RTL is frozen at 3f4ad13, and the
-outline is fixed at the RTL freeze's 356.4 x 178.2 um. The best finished
-layout is still run backend-7: route-global-7 C's global routes (no
-overflow, setup -27.7 ps at SS, hold -27.5 ps at FF) through two
-iterations of detailed routing, which left 6,336 router markers, to a GDS,
-SPEF and views, without the ECO stage. The extracted layout misses setup by
-42.8 ps at SS (TNS -0.63 ns) and hold by 32.1 ps at FF (TNS -1.82 ns). The
-sign-off command, run on it in groups, passes lock, design, size, bench,
-coverage, mutants, goals, gatesim, structure, equiv, crossings, placement,
-grid, macros, power, ir (1.87% drop), corners and parasitics, and the rtl
-check's items; it fails lvs (254 shorts), drc (8 rules beyond the stock
-ones), routing (321 shorts and the router's markers), slack and
-electrical (374 slew pins at SS, worst the `scan_out` gates' shared
-`scan_en` branch at 1.43 ns). The clocks and sdc groups did not end on it:
-each searches paths from every one of the 960 input ports, at 1 to 2 s a
-search on this layout (`runs/backend-8.rst`). The early run's sdc,
-constrained and exceptions checks pass on the placed database, with the
-tester's timing for shift mode. Every miss stands in `signoff/pending`.
+outline is fixed at the RTL freeze's 356.4 x 178.2 um. The best layout is
+run backend-9 (`runs/backend-9.rst`): make from an empty build folder
+(59d4daf, and 34b0ac8 for detailed routing) to global routes without
+overflow, detailed routing that converged to no marker in seven iterations
+(1 h 35 min on 14 threads), then finishing, views and reports, without the
+ECO stage. The whole build from synthesis to GDS took 2 h 43 min. On its
+layout the sign-off command's groups, each run on its own with `--only`,
+pass lock, design, size, bench, coverage, mutants, goals, gatesim,
+structure, equiv, crossings, rtl, placement, grid, macros, lvs (no short
+or open), routing (no short, open or rule miss), power, ir (1.86% drop),
+corners and parasitics. Open are slack (setup -17.1 ps at SS on 36
+endpoints, hold -22.7 ps at SS and -15.4 ps at FF), electrical (102 slew
+pins at SS, worst 0.385 ns against 0.32 ns, and one output at 25.0 fF
+against 23.04 fF) and the items of `signoff/pending`. The record gives the
+drc, clocks and sdc groups' results. No whole sign-off run has been made on
+this layout, and release 1.0 has not been made.
 
-Two runs aimed at backend-7's misses, neither finished to a GDS. Run
-route-global-8 C repaired the `scan_en` wires (whose case analysis had kept
-them from repair), delayed the clocks of failing capture registers and
-padded hold misses, SRAM pins included, on the global routes: setup TNS
-went from -2.01 to -0.47 ns with the worst endpoint unchanged at -27.6 ps,
-and hold from -27.5 to -13.2 ps (`runs/route-global-8.rst`). It was not
-routed in detail. Run backend-8 ran the same edits as an ECO on backend-7's
-extracted wires (setup TNS -443.8 to -46.5 ps, hold -32.4 to -1.5 ps at FF)
-and routed the 1,597 changed nets: track assignment saw only those nets,
-but the router's first iteration, which keeps every routed net, counted
-millions of markers, as backend-6's had, and stopped at that iteration's end
-on a connectivity break (`runs/backend-8.rst`). The ECO stage is therefore
-off by default.
-
-Run route-global-9 (6e9b0e7) derated M2 to M7 further for global routing
-(0.7, 0.55, 0.35 and 0.1), since backend-7's markers sat where the global
-routes filled M2 and M3: on route-global-7 C's tree the global routes'
-demand on M2 fell 40% and on M3 19%, without overflow, and the final
-figures on the global routes were setup -23.4 ps (TNS -0.65 ns) at SS and
-hold -14.1 ps at FF. Its first detailed-routing iteration, on 14 threads
-under jemalloc, left 41,780 markers against backend-7's 50,264 (end-of-line
-keep-out on M2 10,653 against 13,641) in 53 minutes, with the memory at 34
-to 37 GB at the end of each quarter of the die and a few GB between them;
-the run ended in its second iteration when the build machine was restarted,
-before a routed database was written (`runs/route-global-9.rst`).
-
-The layouts of the first frozen RTL (a5b29d0) are recorded in runs/: run
-backend-5 reached a GDS with setup -131.6 ps at SS and 8,323 router
-markers, and run backend-6 ran the ECO stage's edits on it, whose detailed
-route did not complete. Run route-global-7 traced most of that setup loss
-to the clock-tree stage and to unrepaired wires after the chains were
-stitched; the setup repair after placement, after the tree and on the
-global routes' parasitics took it back. The shift constraints of c37d5e4
-bound `scan_en` and `rst_n` within the shift period.
+The earlier layouts are recorded in `runs/`. Backend-7 (route-global-7 C's
+global routes, two detailed-routing iterations) left 6,336 router markers,
+254 LVS shorts and setup -42.8 ps. Route-global-8 C repaired the `scan_en`
+wires, delayed failing capture clocks and padded hold misses on the global
+routes, and route-global-9 derated M2 to M7 further for global routing,
+which took M2's demand down 40% and is the flow backend-9 ran. Backend-8
+ran the ECO edits on backend-7's extracted wires, whose detailed route did
+not complete, so the ECO stage is off by default. Backend-5 and backend-6
+were the layouts of the first frozen RTL (a5b29d0).
 
 The table gives each target against the latest measured result and the
 commit and run behind it.
@@ -79,24 +53,24 @@ commit and run behind it.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | frozen RTL of 3f4ad13: +4.2 ps after placement repair, -2.8 ps after the tree, -27.7 ps (TNS -2.0 ns) at global route, -27.6 ps (TNS -0.47 ns) with useful skew on the global routes (route-global-8 C, not routed in detail); -23.4 ps (TNS -0.65 ns) on the global routes with higher layer derates (route-global-9, not finished to a routed database); **-42.8 ps, TNS -0.63 ns on the extracted layout after two detailed-routing iterations, no ECO stage (not met); the sign-off slack check -42.8 ps (96 endpoints) in func mode, no shift-mode miss**. First frozen RTL (a5b29d0): -131.6 ps, TNS -26.1 ns on backend-5's extracted layout ; -43.6 ps (TNS -46.5 ps) after the ECO edits on backend-7's extracted wires, before their routing (backend-8) | b83bacc, route-global-7 C; db866d1, backend-7; 8d8f7fa, route-global-8 C and backend-8; 6e9b0e7, route-global-9; 5223bc1, backend-5 |
-| Hold | met at SS and FF, uncertainty 8 ps | -27.5 ps at FF at global route, -13.2 ps with pads on the global routes (route-global-8 C), -14.1 ps (route-global-9); -1.5 ps at FF after the ECO edits on backend-7's extracted wires, before their routing (backend-8); **-32.1 ps at FF (TNS -1.82 ns) on the extracted layout, no ECO stage (not met); sign-off hold -17.1, -24.9 and -32.1 ps at SS, TT and FF**: the ray-origin SRAM's write data pins, whose hold time is 50 ps; -25.0 ps on backend-5's layout | b83bacc, route-global-7 C; db866d1, backend-7; 8d8f7fa, route-global-8 C and backend-8; 6e9b0e7, route-global-9; 5223bc1, backend-5 |
-| Triangle rate | at most 6.0 cycles a triangle | 6.000 | 3f4ad13, bench `+test=workload`, sign-off goals (backend-7) |
-| Box rate | at most 1.0 cycle a box per lane | 0.999 | 3f4ad13, bench `+test=workload`, sign-off goals (backend-7) |
-| Opaque-hit latency | at most 64 cycles | 59 (sign-off figure) | 3f4ad13, bench, sign-off goals (backend-7) |
+| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | frozen RTL of 3f4ad13: -2.8 ps after the tree, -23.4 ps (TNS -0.65 ns) on the global routes with useful skew, pads and higher layer derates; **-15.3 ps, TNS -0.15 ns on the extracted layout routed clean, no ECO stage (not met); the sign-off slack check -17.1 ps (36 endpoints, worst from the port `shd_ahit_ready`) in func mode, no shift-mode miss**. Backend-7: -42.8 ps after two detailed-routing iterations. First frozen RTL (a5b29d0): -131.6 ps on backend-5's layout | 59d4daf and 34b0ac8, backend-9; db866d1, backend-7; 5223bc1, backend-5 |
+| Hold | met at SS and FF, uncertainty 8 ps | -14.1 ps at FF on the global routes with pads; **-15.4 ps at FF (TNS -0.85 ns) on the extracted layout, no ECO stage (not met); sign-off hold -22.7, -12.6 and -15.4 ps at SS, TT and FF in both modes (68, 81 and 351 endpoints)**, worst at FF scan paths into the any-hit park whose capture clock arrives 86 ps late. Backend-7: -32.1 ps at FF | 59d4daf and 34b0ac8, backend-9; db866d1, backend-7 |
+| Triangle rate | at most 6.0 cycles a triangle | 6.000 | 3f4ad13, bench `+test=workload`, sign-off goals (backend-9) |
+| Box rate | at most 1.0 cycle a box per lane | 0.999 | 3f4ad13, bench `+test=workload`, sign-off goals (backend-9) |
+| Opaque-hit latency | at most 64 cycles | 59 (sign-off figure) | 3f4ad13, bench, sign-off goals (backend-9) |
 | Closest-hit update | one cycle, with bypass to the next test | asserted in `hit_commit`, checked at the ports | a5b29d0, bench `+test=triangle` |
 | Outline | at most 63,511 um2, fixed at RTL freeze | 356.4 x 178.2 um (63,510.5 um2), notch corner at (237.6, 106.92), set by `flow/floorplan.tcl` | 785ca96 |
-| Starting utilization | 54% | 54.0% by the floorplan's count; 63.8% over the L-shaped core on the finished layout with the tree, repair and 6,639 hold pads (fill left out), regions 33.5% (macro row) to 61.1% (south centre) (`scripts/region_utilization.tcl`, `scripts/check_floorplan.tcl` pass) | 3f4ad13, route-global-7 C; db866d1, backend-7 |
-| SLVT share | at most 32% of cells | 8.43% on the finished layout (`scripts/vt_share.tcl` passes) | db866d1, backend-7 |
-| Stage balance | every intersector stage at least 679 ps | shortest 796.6 ps (stage 7), longest 975.7 ps (stage 11) on the extracted layout (`scripts/stage_report.tcl` passes) | db866d1, backend-7 |
-| Register fanout | no intersector register over 24 sinks | worst 23 sinks on the finished layout (`scripts/fanout_report.tcl` passes); 11 registers at 25 to 30 on backend-5's layout of the first frozen RTL | db866d1, backend-7; 5223bc1, backend-5 |
-| Clock skew and port window | port registers near the mean arrival | on the extracted layout flop skew 69.6 ps at SS and 46.3 ps at FF, insertion 441.2 to 510.8 ps at SS; SRAM clock pins within 23.6 ps at SS; clock gates 263.0 to 444.1 ps at SS; all 2,068 `clk` port registers within -18.8 to +24.8 ps of the mean arrival (440.2 ps) at SS and -14.3 to +22.8 ps at FF, all 52 `pclk` ones within -5.7 to +3.2 ps (`scripts/clock_report.tcl` passes) | db866d1, backend-7 |
+| Starting utilization | 54% | 54.0% by the floorplan's count; 63.9% over the L-shaped core on the finished layout with the tree, repair and hold pads (fill left out), regions 33.8% (macro row) to 61.4% (south centre) (`scripts/region_utilization.tcl`, `scripts/check_floorplan.tcl` pass) | 3f4ad13, route-global-7 C; 59d4daf, backend-9 |
+| SLVT share | at most 32% of cells | 8.37% on the finished layout (`scripts/vt_share.tcl` passes) | 59d4daf, backend-9 |
+| Stage balance | every intersector stage at least 679 ps | shortest 787.5 ps (stage 7), longest 962.2 ps (stage 11) on the extracted layout (`scripts/stage_report.tcl` passes) | 59d4daf, backend-9 |
+| Register fanout | no intersector register over 24 sinks | worst 23 sinks on the finished layout (`scripts/fanout_report.tcl` passes); 11 registers at 25 to 30 on backend-5's layout of the first frozen RTL | 59d4daf, backend-9; 5223bc1, backend-5 |
+| Clock skew and port window | port registers near the mean arrival | on the extracted layout flop arrivals 451.4 to 564.4 ps at SS (113.1 ps apart, with the useful skew of the routing stage) and 228.4 to 288.9 ps at FF; SRAM clock pins within 18.1 ps at SS; clock gates 268.6 to 448.5 ps at SS; all 2,068 `clk` port registers within -25.5 to +21.5 ps of the mean arrival (446.5 ps) at SS and -16.7 to +20.9 ps at FF, all 52 `pclk` ones within -5.8 to +2.8 ps (`scripts/clock_report.tcl` passes) | 59d4daf, backend-9 |
 | Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,941 to 1,942 flops on `clk` (0.05%), 56 on `pclk`; `scan_out` gated by `scan_en`; the shift simulation (64 bits through all 17 chains) and the four-state check pass on the finished layout's netlist | b83bacc, route-global-7 C; db866d1, backend-7 |
-| Static IR drop | 3% per rail | 2.0% by calculation; 1.87% (11.8 mV) at the bench workload's 70.8 mW, sign-off ir check (static, supplies ideal at the M9 pins) | specification, Power grid; db866d1, backend-7 |
-| Signal layers | M1 to M7 | wires on M2 to M7, none on M1, M8 or M9; global routes without overflow; 6,336 router markers after two detailed-routing iterations (50,264 after the first; not met); 41,780 after the first iteration with higher layer derates, the run then ended by a machine restart (route-global-9); 8,323 on backend-5's layout | b83bacc, route-global-7 C; db866d1, backend-7; 6e9b0e7, route-global-9; 5223bc1, backend-5 |
-| Cells | about 52,000 (estimate) | 148,275 synthesized at 3f4ad13 (sign-off size check), 161,318 in backend-7's finished layout (fill and taps left out) | 3f4ad13, db866d1, backend-7 |
-| Coverage | 90% of lines and branches | 97.9% lines, 96.0% branches | 3f4ad13, sign-off coverage check (backend-7) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 3f4ad13, runs/mutants.rst; sign-off mutants check (backend-7) |
+| Static IR drop | 3% per rail | 2.0% by calculation; 1.86% (11.7 mV) at the bench workload's 70.8 mW, sign-off ir check (static, supplies ideal at the M9 pins) | specification, Power grid; 59d4daf, backend-9 |
+| Signal layers | M1 to M7 | wires on M2 to M7, none on M1, M8 or M9; global routes without overflow; **no router marker after seven detailed-routing iterations (41,780 after the first, 3,863 after the second); sign-off routing and lvs checks pass**. Backend-7: 6,336 markers after two iterations | 59d4daf and 34b0ac8, backend-9; db866d1, backend-7 |
+| Cells | about 52,000 (estimate) | 148,275 synthesized at 3f4ad13 (sign-off size check), 162,185 in backend-9's finished layout (fill and taps left out) | 3f4ad13; 59d4daf, backend-9 |
+| Coverage | 90% of lines and branches | 97.9% lines, 96.0% branches | 3f4ad13, sign-off coverage check (backend-9's function group) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 3f4ad13, runs/mutants.rst; sign-off mutants check (backend-9's function group) |
 
 Coverage and mutants run in CI on every commit.
 
