@@ -7,42 +7,48 @@ holds five SRAM macros, and has every port registered at its boundary. This
 guide gives what you need to place, power, clock, reset and test it, and
 lists the views that the flow builds.
 
-The figures below are from run backend-7, the layout of the frozen RTL
-(3f4ad13), unless a row names another source. Figures that rest on the SRAM
-macros' views, which are typical only, are marked as estimates.
+The figures below are from run backend-9, the layout of the frozen RTL
+(3f4ad13) built at 59d4daf and routed in detail at 34b0ac8, unless the text
+names another run. Figures that rest on the SRAM macros' views, which are
+typical only, are marked as estimates.
 
 Status
 ------
 
-Backend-7 is **not signed off**. It reached a GDS, a netlist, parasitics,
-timing models and an abstract, but it was built without the ECO stage and
+Backend-9 is **not signed off**. It reached a GDS, a netlist, parasitics,
+timing models and an abstract, but it was finished without the ECO stage and
 the items below are open. You can use its views to plan the floorplan, the
 power grid and the clock tree of the chip, but not to sign off timing or
 layout at the chip level.
+
+Detailed routing of backend-9 converged to no router marker in 7
+iterations. The sign-off routing check finds no short, no open net and no
+broken rule of the technology LEF, and the LVS check finds no short and no
+open. Note that the kit has no LVS deck, so the LVS check traces the GDS's
+metal and vias to the cells' pins without extracting devices, and it takes
+the SRAM macros as their LEF pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Open item
-     - Backend-7
+     - Backend-9
    * - Setup at SS, functional mode
-     - -42.8 ps on 96 of 63,465 endpoints, -0.88 ns in all, worst on the intersector's edge alignment. No shift-mode setup path misses.
+     - -17.1 ps on 36 of 63,465 endpoints, -0.24 ns in all, worst from the port ``shd_ahit_ready`` to ``u_hit_commit.u_park.budget_used[5]``. No shift-mode setup path misses.
    * - Hold, both modes
-     - -17.1 ps at SS, -24.9 ps at TT and -32.1 ps at FF, worst on the ray-origin SRAM's write data pins. The worst figure is an estimate, since the SRAM's hold time comes from its typical view.
+     - -22.7 ps at SS, -12.6 ps at TT and -15.4 ps at FF, on 68, 81 and 351 endpoints. The worst paths end in the any-hit park's entries, at TT and FF on scan paths.
    * - Slew and capacitance
-     - 374 pins over the slew limit at SS, worst 1.43 ns on the ``scan_en`` branch to the ``scan_out`` gates. One output is at 25.0 fF against 23.04 fF.
-   * - Routing
-     - 6,336 router markers after two detailed-routing iterations and 321 shorts between nets, but no open net
-   * - LVS
-     - 254 shorts, among them VDD and VSS joined to signal nets
+     - 102 pins over the slew limit at SS, worst 0.385 ns against 0.32 ns, and none at TT or FF. One output is at 25.0 fF against 23.04 fF.
    * - DRC
-     - 8 rules beyond those a stock block breaks, 139 markers on the 130 of 648 windows that the deck ran on
+     - Backend-9's DRC result is given in ``runs/backend-9.rst`` and ``signoff/pending``.
    * - ECO stage
      - Not run, because its detailed route has not completed on the full design
    * - Clock and constraint sign-off groups
-     - No result, because their runs on backend-7 did not finish
+     - Backend-9's result is given in ``runs/backend-9.rst``.
+   * - Scan shift and four-state checks
+     - No result on backend-9's netlist yet. Both passed on backend-7's netlist (see Resets and Test).
 
-The list with its causes is kept in ``signoff/pending``, and the backend-7
+The list with its causes is kept in ``signoff/pending``, and the backend-9
 run record gives each sign-off group's verdict.
 
 Outline and placement
@@ -63,11 +69,11 @@ unit's sampler cache is placed. The die is the bounding rectangle.
    * - Core margin
      - 2.16 um on every side, the notch's edges included
    * - L-shaped core area
-     - 52,752 um2, 63.8% used by cells and macros (fill left out)
+     - 52,752 um2, 63.9% used by cells and macros (fill left out)
 
 The notch holds no cell, row, pin, supply strap or wire of the block
-(``scripts/check_floorplan.tcl`` on backend-7's finished database). Note
-that backend-7's abstract does not show this. ``salon_itu.lef`` obstructs
+(``scripts/check_floorplan.tcl`` on backend-9's finished database). Note
+that backend-9's abstract does not show this. ``salon_itu.lef`` obstructs
 every layer from M1 to Pad over the whole rectangle, the notch included,
 because the views stage writes it with occupied layers bloated to the
 outline. Until the abstract is cut to the L shape, you must edit its
@@ -83,7 +89,7 @@ Pins
 
 Signal pins sit on the die edge as 0.024 x 0.084 um shapes, on M4 on the
 west and east edges and on M5 on the north and south edges. Spans are pin
-centres, from backend-7's abstract.
+centres, from backend-9's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -147,10 +153,10 @@ Power
 -----
 
 The block has one supply, VDD and VSS at 0.63 V at the slow corner, with
-its pins on its own M9 straps. Each net's straps are 1.6 um wide on a
-21.6 um pitch, and the two nets alternate every 10.8 um. The straps run
-from y = 2.151 um to 176.049 um west of the notch and end at y = 105.92 um
-under it, 1 um short of the notch.
+its pins on its own M9 straps, as backend-9's abstract gives them. Each
+net's straps are 1.6 um wide on a 21.6 um pitch, and the two nets alternate
+every 10.8 um. The straps run from y = 2.151 um to 176.049 um west of the
+notch and end at y = 105.92 um under it, 1 um short of the notch.
 
 .. list-table::
    :header-rows: 1
@@ -177,25 +183,25 @@ The specification allows a static drop of 3% per rail, 18.9 mV, from the
 chip's supply to any cell. The block's own drop and the chip grid's drop
 down to the M9 pins add, so the chip's share is what the block leaves.
 
-.. list-table:: Static drop on the bench workload, backend-7 (estimate)
+.. list-table:: Static drop on the bench workload, backend-9 (estimate)
    :header-rows: 1
 
    * - Rail
      - Block's own drop
      - Left for the chip grid
    * - VDD
-     - 1.87%, 11.8 mV
-     - 1.13%, 7.1 mV
+     - 1.86%, 11.7 mV
+     - 1.14%, 7.2 mV
    * - VSS
-     - 1.70%, 10.7 mV
-     - 1.30%, 8.2 mV
+     - 1.68%, 10.6 mV
+     - 1.32%, 8.3 mV
 
 The drop was computed by the sign-off ``ir`` check with ideal supplies at
 the M9 pins. It is an estimate, because the macros' power comes from their
 typical-only views. The specification's hand calculation, at the 74 mW
 that it assumed, gives 2.0%.
 
-.. list-table:: Power at SS, functional mode, bench workload, backend-7 (estimate)
+.. list-table:: Power at SS, functional mode, bench workload, backend-9 (estimate)
    :header-rows: 1
 
    * - Part
@@ -205,12 +211,12 @@ that it assumed, gives 2.0%.
    * - SRAM macros, as their views state
      - 28.5
    * - Clock network
-     - 11.4
+     - 11.5
    * - Leakage
      - 4.2
 
 The workload is the testbench's ``+test=workload`` run (3,200.5 ns,
-226.6 nJ), with box and triangle commands saturating together. Its
+226.7 nJ), with box and triangle commands saturating together. Its
 activity comes from a simulation without cell delays, so glitch power is
 left out.
 
@@ -220,11 +226,11 @@ Clocks
 ``clk`` and ``pclk`` have no phase relation. Each has one tree inside the
 block, rooted at its pin. For balancing, take the insertion delay from the
 pin to the flip-flops in the table below, from
-``scripts/clock_report.tcl`` on backend-7's extracted layout. Arrivals at SS
+``scripts/clock_report.tcl`` on backend-9's extracted layout. Arrivals at SS
 are late and at FF early, with the 5% derate and a ``BUFx2_ASAP7_75t_L``
 driving the pin.
 
-.. list-table:: Insertion delay, backend-7 (ps)
+.. list-table:: Insertion delay, backend-9 (ps)
    :header-rows: 1
 
    * - Clock
@@ -235,40 +241,41 @@ driving the pin.
      - Port budget reference
    * - ``clk``
      - SS
-     - 441.2 / 475.0 / 510.8
-     - 469.8 to 493.4
-     - 263.0 to 444.1
-     - 440.2
+     - 451.4 / 481.7 / 564.4
+     - 475.2 to 493.2
+     - 268.6 to 448.5
+     - 446.5
    * - ``clk``
      - FF
-     - 223.3 / 246.4 / 269.6
-     - 244.2 to 258.1
-     - 134.8 to 232.2
-     - 266.5
+     - 228.4 / 249.9 / 288.9
+     - 247.0 to 257.4
+     - 137.9 to 233.4
+     - 270.1
    * - ``pclk``
      - SS
-     - 141.1 / 146.8 / 149.2
+     - 141.6 / 147.4 / 150.0
      -
-     - 93.2 to 94.3
-     - 134.0
+     - 93.7 to 94.8
+     - 134.5
    * - ``pclk``
      - FF
-     - 67.8 / 71.8 / 76.2
+     - 68.1 / 72.0 / 76.2
      -
-     - 43.8 to 44.1
-     - 78.6
+     - 44.0 to 44.3
+     - 78.9
 
 The reference column is the mean that the constraints compute for the
 port budgets (see Port timing). At SS it lies just below the report's
 earliest flip-flop arrival, and the two figures were not reconciled.
 
-The timing models carry the tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on each clock pin: 350.2 to 435.3 ps at SS and
-215.2 to 278.3 ps at FF for ``clk``, 100.1 to 115.8 ps and 60.6 to 71.6 ps
+Backend-9's timing models carry the tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on each clock pin: 357.9 to 485.5 ps at SS and
+220.4 to 298.5 ps at FF for ``clk``, 100.2 to 116.3 ps and 60.8 to 71.4 ps
 for ``pclk`` (rising edge). They are written without the pin's driving
-cell, and they lie below the report's figures by more than that cell and
-the 5% derate explain. The difference was not traced, so check the arcs
-against the report before you balance from them.
+cell. At SS they lie below the report's figures by more than that cell and
+the 5% derate explain, while at FF the ``clk`` arcs span a little more than
+the report's flip-flop arrivals. The difference was not traced, so check
+the arcs against the report before you balance from them.
 
 Port timing
 -----------
@@ -276,11 +283,11 @@ Port timing
 Every port path starts or ends at a register, and in functional mode no
 path runs from an input to an output. The budgets below are the time that
 the logic outside the block may use. They count from the mean clock arrival
-at the block's registers (the reference column above), and every register on
-a port path lies within -18.8 to +24.8 ps of that mean for ``clk`` and -5.7
-to +3.2 ps for ``pclk`` at SS. Clock the registers on your side of each
-interface at the same arrival, because any skew between them and the
-reference comes out of the budget.
+at the block's registers (the reference column above), and in backend-9
+every register on a port path lies within -25.5 to +21.5 ps of that mean for
+``clk`` and -5.8 to +2.8 ps for ``pclk`` at SS. Clock the registers on
+your side of each interface at the same arrival, because any skew between
+them and the reference comes out of the budget.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -324,8 +331,8 @@ released through a two-stage synchronizer in its own domain. The registers
 reset synchronously from the synchronizer's output, so keep the clock
 running while the reset is asserted. The shortest assertion verified is
 4 ``pclk`` cycles for both resets together, by the four-state check on
-backend-7's netlist. An access in the first cycle after either reset ends
-is handled normally.
+backend-7's netlist. The check has no result on backend-9's netlist yet. An
+access in the first cycle after either reset ends is handled normally.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +403,8 @@ chain's last flip-flop and ``scan_en``, so it is low in functional mode.
 ``scan_chains.txt`` in the flow folder lists every chain's flip-flops in
 shift order, one chain a line after its number and clock. The shift check
 (``scripts/scan_shift.sh``) passed 64 bits through every chain of
-backend-7's netlist at a 10 ns shift clock.
+backend-7's netlist at a 10 ns shift clock. It has no result on backend-9's
+netlist yet. Backend-9's chains have the lengths in the table above.
 
 In shift mode ``scan_in`` and ``scan_out`` have 2 ns budgets on their
 chain's clock, and ``scan_en`` is bounded to 9 ns into both domains.
@@ -502,13 +510,19 @@ Note the following about these views:
   their ``set_driving_cell`` line (``views_ss.sdc`` and ``views_ff.sdc``
   beside them), with the source latency set to zero.
 - The timing models carry no derate and only the late clock-to-output arc
-  of each output. Allow the block's derates (8 to 32 ps of setup and hold
-  at SS on the ports compared) as margin, and note that hold at the level
+  of each output. Allow the block's derates as margin. Their share was
+  measured on backend-7's views only, at 8 to 32 ps of setup and hold at SS
+  on the ports compared (runs/views-1.rst). Note that hold at the level
   above on paths from the block's outputs is optimistic by the difference
-  between the early and late clock-to-output (runs/views-1.rst).
+  between the early and late clock-to-output. On backend-9's sampled
+  outputs that difference is 6 to 14 ps at FF, and 207.5 ps on
+  ``trv_cmd_ready``.
 - ``make check-views`` reads each view back in the tool that takes it and
-  compares the timing models with the block's own timing at each corner;
-  ``make handoff`` builds the views first.
+  compares the timing models with the block's own timing at each corner.
+  ``make handoff`` builds the views first. On backend-9's views every rule
+  passed, and the models' setup, hold and late clock-to-output of the 16
+  sampled ports lie within 1 ps of the block's own figures under the
+  model's conditions at SS and FF.
 
 Reports
 -------
@@ -521,7 +535,7 @@ at a time, because the stage and clock reports each hold the parasitics in
 memory. A failing check's output is kept as ``<check>.rpt.failed``. Add
 ``-k`` to get the other reports as well when one fails.
 
-.. list-table:: Own checks on backend-7 (run reports-1)
+.. list-table:: Own checks on backend-9
    :header-rows: 1
 
    * - Report
@@ -529,7 +543,7 @@ memory. A failing check's output is kept as ``<check>.rpt.failed``. Add
      - Result
    * - ``stage_report.rpt``
      - every intersector stage's longest path at least 679 ps at SS
-     - 796.6 ps (stage 7) to 975.7 ps (stage 11)
+     - 787.5 ps (stage 7) to 962.2 ps (stage 11)
    * - ``fanout_report.rpt``
      - no intersector register over 24 sinks, counted through buffers and inverters
      - worst 23 sinks
@@ -538,13 +552,13 @@ memory. A failing check's output is kept as ``<check>.rpt.failed``. Add
      - the table under Clocks
    * - ``vt_share.rpt``
      - SLVT at most 32% of cells
-     - 8.43% of 161,318 cells
+     - 8.37% of 162,185 cells
    * - ``check_floorplan.rpt``
      - outline, notch, macros, pin sides, layers, supplies and scan flip-flops, utilization at most 70%
-     - 20 rules passed, 63.8%
+     - 20 rules passed, 63.9%
    * - ``region_utilization.rpt``
      - at most 85% in each floorplan region
-     - 33.5% (macro row) to 61.1% (south centre)
+     - 33.8% (macro row) to 61.4% (south centre)
 
 The chain trace of ``check_floorplan.tcl`` is off in these reports, as in
 the project's own checks, and the chains are checked by the shift

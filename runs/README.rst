@@ -339,3 +339,13 @@ synthesized or placed standard-cell area plus 7,174 um2 of macros.
      -
      -
      - ``ci-time.rst``
+   * - backend-9
+     - 3f4ad13 (RTL), 59d4daf (make from an empty build folder to global routes), 34b0ac8 (detailed routing, finishing)
+     - GDS routed clean after seven detailed-routing iterations, no ECO stage, views, reports, sign-off groups; LVS and routing pass
+     - -15.3
+     - -152
+     - -15.4
+     - 0
+     - 0
+     - 33,542
+     - ``backend-9.rst``
