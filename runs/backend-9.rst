@@ -218,3 +218,32 @@ The ``scan_out`` gates' shared ``scan_en`` branch, which gave backend-7's
 worst slew pins (1.43 ns), is gone since the routing stage repairs the
 ``scan_en`` wires (route-global-8). The remaining slew pins, flop QN and SI
 pins and gate pins between 0.33 and 0.39 ns, were not traced one by one.
+
+Views and reports
+-----------------
+
+``make handoff`` built every view from this layout (GDS, abstract, Liberty
+at SS and FF each in its own OpenROAD session, netlist, SPEF at SS and FF,
+the SDC of each mode) and read each back: all rules of the netlist, LEF and
+both Liberty checks passed (``VIEWS PASS``), with setup, hold and late
+clock-to-output of the 16 sampled ports within 2.0 ps of the block's own
+timing at SS and FF::
+
+   PASS netlist_link           salon_itu linked, 162190 instances, 5 macros
+   PASS pins_on_edges          1268 signal pins (M4 251, M5 1017), 0 off their edge or layer
+   PASS notch_obstructed       notch above x 237.6 and y 106.92 um, open on 0 of 10 routing layers
+   PASS lib_vs_block           setup, hold and late clock-to-output within 2.0 ps of the model column, 0 outside
+
+``make reports`` on the final database at SS, every report passing::
+
+   floorplan check: all 20 rules passed (63.9% of the 52,752 um2 L-shaped core)
+   regions: macro_row 33.8%, north_band 60.7%, south_centre 61.4%, under_notch 57.5%
+   vt: SLVT cells over logic cells at most 32%, measured 8.37%
+   fanout: worst register drives 23 sinks
+   stage: shortest 787.5 ps (stage 7), longest 962.2 ps (stage 11), at least 679 ps
+   clock: clk ss 2068 port registers, mean 446.5 ps, -25.5 to +21.5 ps
+   clock: clk ff 2068 port registers, mean 270.1 ps, -16.7 to +20.9 ps
+
+The flop arrivals of ``clk`` spread over 451.4 to 564.4 ps at SS (113.1
+ps; backend-7 69.6 ps), since the routing stage delays the clocks of 192
+failing capture registers (useful skew, route-global-9).
