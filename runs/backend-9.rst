@@ -245,5 +245,6 @@ timing at SS and FF::
    clock: clk ff 2068 port registers, mean 270.1 ps, -16.7 to +20.9 ps
 
 The flop arrivals of ``clk`` spread over 451.4 to 564.4 ps at SS (113.1
-ps; backend-7 69.6 ps), since the routing stage delays the clocks of 192
-failing capture registers (useful skew, route-global-9).
+ps; backend-7 69.6 ps). The routing stage delays the clocks of 192
+failing capture registers (useful skew, route-global-9), which widens the
+spread; how much of the 113.1 ps it accounts for was not measured.
