@@ -26,7 +26,9 @@ iterations. The sign-off routing check finds no short, no open net and no
 broken rule of the technology LEF, and the LVS check finds no short and no
 open. Note that the kit has no LVS deck, so the LVS check traces the GDS's
 metal and vias to the cells' pins without extracting devices, and it takes
-the SRAM macros as their LEF pins.
+the SRAM macros as their LEF pins. The DRC check finds nothing beyond the
+rules that a stock block breaks on the 130 of 648 windows that the deck
+runs on.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +41,6 @@ the SRAM macros as their LEF pins.
      - -22.7 ps at SS, -12.6 ps at TT and -15.4 ps at FF, on 68, 81 and 351 endpoints. The worst paths end in the any-hit park's entries, at TT and FF on scan paths.
    * - Slew and capacitance
      - 102 pins over the slew limit at SS, worst 0.385 ns against 0.32 ns, and none at TT or FF. One output is at 25.0 fF against 23.04 fF.
-   * - DRC
-     - Backend-9's DRC result is given in ``runs/backend-9.rst`` and ``signoff/pending``.
    * - ECO stage
      - Not run, because its detailed route has not completed on the full design
    * - Clock and constraint sign-off groups

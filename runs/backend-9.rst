@@ -195,6 +195,12 @@ are each group's own, with up to fourteen groups sharing the machine.
      - 5 of 6: no short, no open, no rule of the technology LEF broken,
        wire 1,251,134 um; the sixth failed on the stale pending row from
        backend-7, which was taken out (1,034 s)
+   * - drc
+     - PASS on its items
+     - 3 of 4: no marker beyond the 16 rules that stock blocks break too
+       (59,472 markers there, not judged) on the 130 of 648 windows that
+       the deck ran on; the fourth failed on the stale pending row from
+       backend-7's 8 rules, which was taken out (2,453 s)
    * - corners, parasitics
      - PASS
      - 11 and 3 of as many
