@@ -45,8 +45,6 @@ runs on.
      - Not run, because its detailed route has not completed on the full design
    * - Clock and constraint sign-off groups
      - Backend-9's result is given in ``runs/backend-9.rst``.
-   * - Scan shift and four-state checks
-     - No result on backend-9's netlist yet. Both passed on backend-7's netlist (see Resets and Test).
 
 The list with its causes is kept in ``signoff/pending``, and the backend-9
 run record gives each sign-off group's verdict.
@@ -331,7 +329,7 @@ released through a two-stage synchronizer in its own domain. The registers
 reset synchronously from the synchronizer's output, so keep the clock
 running while the reset is asserted. The shortest assertion verified is
 4 ``pclk`` cycles for both resets together, by the four-state check on
-backend-7's netlist. The check has no result on backend-9's netlist yet. An
+backend-9's netlist. An
 access in the first cycle after either reset ends is handled normally.
 
 .. list-table::
@@ -403,13 +401,14 @@ chain's last flip-flop and ``scan_en``, so it is low in functional mode.
 ``scan_chains.txt`` in the flow folder lists every chain's flip-flops in
 shift order, one chain a line after its number and clock. The shift check
 (``scripts/scan_shift.sh``) passed 64 bits through every chain of
-backend-7's netlist at a 10 ns shift clock. It has no result on backend-9's
-netlist yet. Backend-9's chains have the lengths in the table above.
+backend-9's netlist at a 10 ns shift clock.
 
-In shift mode ``scan_in`` and ``scan_out`` have 2 ns budgets on their
-chain's clock, and ``scan_en`` is bounded to 9 ns into both domains.
-``rst_n`` is timed as a tester input on ``clk`` with a 2 ns budget, a 9 ns
-bound and no hold check. The test program therefore changes ``rst_n`` only
+In shift mode every port has the tester's timing: inputs change within
+3 ns after the shift clock's rising edge and outputs are strobed 7 ns after
+it, so ``scan_in`` and ``scan_out`` have 3 ns budgets on their chain's
+clock. ``scan_en`` is bounded to 9 ns into both domains. ``rst_n`` is timed
+as a tester input on ``clk`` with a 3 ns budget, a 9 ns bound and no hold
+check. The test program therefore changes ``rst_n`` only
 while the clocks are stopped, and ``scan_en`` only between shift and
 capture.
 

@@ -330,8 +330,8 @@ synthesized or placed standard-cell area plus 7,174 um2 of macros.
      -
      - ``views-1.rst``
    * - ci-time
-     - c1e3479, dbc7dc6, 341cbd3
-     - CI on clean clones before and after the function checks ran beside the flow
+     - c1e3479, dbc7dc6, 341cbd3, 1db5a1e
+     - CI on clean clones before and after the function checks ran beside the flow; 13 min 20 s at 1db5a1e on the present machine
      -
      -
      -

@@ -254,3 +254,14 @@ The flop arrivals of ``clk`` spread over 451.4 to 564.4 ps at SS (113.1
 ps; backend-7 69.6 ps). The routing stage delays the clocks of 192
 failing capture registers (useful skew, route-global-9), which widens the
 spread; how much of the 113.1 ps it accounts for was not measured.
+
+Own checks on the netlist
+-------------------------
+
+``scripts/scan_shift.sh build/flow/final.v build/flow/scan_chains.txt``
+shifted 64 bits through each of the 17 chains (1,941 to 1,942 flops on
+``clk``, 56 on ``pclk``) with no error (``SCAN PASS``), and
+``scripts/four_state_reset.sh build/flow/final.v`` found no unknown in 251
+``clk`` and 50 ``pclk`` samples after reset (``FOUR-STATE PASS``). The
+other own checks ran as the reports above. The broken-input runs of
+``make own-checks-bad`` were not repeated on this layout.

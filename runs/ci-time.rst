@@ -189,3 +189,12 @@ A later clean clone of 341cbd3, with the final rule and an empty HOME, ran
 tests 3 s, function group 349 s and four-state check 69 s beside
 placement, which ended after 1,060 s, then the flow checks (123 s) and the
 early sign-off (358 s) side by side. Every part passed.
+
+On the present build machine a clean clone of 1db5a1e, with an empty HOME,
+ran ``.ci/run`` in 800 s (13 min 20 s), package installation included,
+while the sign-off command's drc, clocks and sdc groups and a scan-shift
+simulation of backend-9 ran beside it. Model tests took 1 s, the function
+group 307 s, placement 627 s, then the flow checks 56 s and the early
+sign-off 172 s. Every part passed. This is within the 20-minute aim; the
+machine is faster than those of the earlier runs (see backend-9), so the
+figure does not show that the rule alone would meet the aim elsewhere.

@@ -66,7 +66,7 @@ commit and run behind it.
 | Stage balance | every intersector stage at least 679 ps | shortest 787.5 ps (stage 7), longest 962.2 ps (stage 11) on the extracted layout (`scripts/stage_report.tcl` passes) | 59d4daf, backend-9 |
 | Register fanout | no intersector register over 24 sinks | worst 23 sinks on the finished layout (`scripts/fanout_report.tcl` passes); 11 registers at 25 to 30 on backend-5's layout of the first frozen RTL | 59d4daf, backend-9; 5223bc1, backend-5 |
 | Clock skew and port window | port registers near the mean arrival | on the extracted layout flop arrivals 451.4 to 564.4 ps at SS (113.1 ps apart, with the useful skew of the routing stage) and 228.4 to 288.9 ps at FF; SRAM clock pins within 18.1 ps at SS; clock gates 268.6 to 448.5 ps at SS; all 2,068 `clk` port registers within -25.5 to +21.5 ps of the mean arrival (446.5 ps) at SS and -16.7 to +20.9 ps at FF, all 52 `pclk` ones within -5.8 to +2.8 ps (`scripts/clock_report.tcl` passes) | 59d4daf, backend-9 |
-| Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,941 to 1,942 flops on `clk` (0.05%), 56 on `pclk`; `scan_out` gated by `scan_en`; the shift simulation (64 bits through all 17 chains) and the four-state check pass on the finished layout's netlist | b83bacc, route-global-7 C; db866d1, backend-7 |
+| Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,941 to 1,942 flops on `clk` (0.05%), 56 on `pclk`; `scan_out` gated by `scan_en`; the shift simulation (64 bits through all 17 chains) and the four-state check pass on the finished layout's netlist | 59d4daf, backend-9 |
 | Static IR drop | 3% per rail | 2.0% by calculation; 1.86% (11.7 mV) at the bench workload's 70.8 mW, sign-off ir check (static, supplies ideal at the M9 pins) | specification, Power grid; 59d4daf, backend-9 |
 | Signal layers | M1 to M7 | wires on M2 to M7, none on M1, M8 or M9; global routes without overflow; **no router marker after seven detailed-routing iterations (41,780 after the first, 3,863 after the second); sign-off routing and lvs checks pass**. Backend-7: 6,336 markers after two iterations | 59d4daf and 34b0ac8, backend-9; db866d1, backend-7 |
 | Cells | about 52,000 (estimate) | 148,275 synthesized at 3f4ad13 (sign-off size check), 162,185 in backend-9's finished layout (fill and taps left out) | 3f4ad13; 59d4daf, backend-9 |
