@@ -131,7 +131,10 @@ fifth into its first iteration at 8 threads as at 13 (run backend-4), and
 47 GB by its end under the C library's allocator (backend-7). make runs it
 under jemalloc, on 14 threads unless `ROUTE_THREADS` says otherwise: there
 the memory rose to 34 to 37 GB at the end of each quarter of the die and
-fell back to a few GB between quarters (route-global-9's first iteration). The ECO stage routes only the changed nets, but its first
+fell back to a few GB between quarters. Backend-9's whole route, seven
+iterations in 1 h 35 min, peaked at 47.8 GB in its first two iterations
+and used at most 0.7 GB of swap; from the fourth iteration on it stayed
+under 15 GB. The ECO stage routes only the changed nets, but its first
 iteration still builds a window over the whole die (run backend-8). On a
 48 GB machine give detailed routing swap and run nothing else beside it.
 
