@@ -265,3 +265,33 @@ shifted 64 bits through each of the 17 chains (1,941 to 1,942 flops on
 ``clk`` and 50 ``pclk`` samples after reset (``FOUR-STATE PASS``). The
 other own checks ran as the reports above. The broken-input runs of
 ``make own-checks-bad`` were not repeated on this layout.
+
+ECO stage on this layout, stopped
+---------------------------------
+
+``flow/eco.tcl`` (as committed) was run by hand on a copy of this run's
+folder (``build/flow_eco``; ``ECO_END_ITER=0``, 14 threads, jemalloc)
+while the clocks and sdc groups ran, to see whether its detailed route
+behaves on a layout without markers. Its edits on the extracted wires
+closed setup and most of hold (``eco_summary.rpt``)::
+
+   routed setup_wns_ss_ps -15.3     edited setup_wns_ss_ps 3.8
+   routed setup_tns_ss_ps -45.6     edited setup_tns_ss_ps 0.0
+   routed hold_wns_ff_ps  -15.4     edited hold_wns_ff_ps  -5.0
+   routed hold_tns_ff_ps  -848.3    edited hold_tns_ff_ps  -11.9
+
+repair_design with the scan case analysis lifted buffered 61 nets (103
+buffers, 55 slew and 6 capacitance misses) and resized 10 cells, 25 cells
+went to SLVT, 4 registers got clock delay and 360 endpoints a hold pad,
+so 993 nets were rerouted and 163,263 kept their wires with their guides
+cleared. Pin access and track assignment saw only the changed nets (4,558
+pins, 9 s of track assignment). The router's first iteration then counted
+no marker at 10% and 20% of the die (5 min 53 s, 44 GB resident and up to
+21 GB of swap) and 1,910,315 at 30%, as backend-6 and backend-8 had on
+layouts that carried markers. It was stopped there, to keep the machine's
+memory for the sign-off groups; no database was written. The log's
+warnings at that point ("marker bloat 4x width but could not find two
+grids") name the ``scan_en`` fanout nets (``fanout_137589_0_*``) among
+others. A clean base does not change the outcome, so the cause lies in how
+this router's first iteration treats the kept wires, and it was not traced
+further. The stage stays off by default.
