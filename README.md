@@ -44,7 +44,10 @@ wires, delayed failing capture clocks and padded hold misses on the global
 routes, and route-global-9 derated M2 to M7 further for global routing,
 which took M2's demand down 40% and is the flow backend-9 ran. Backend-8
 ran the ECO edits on backend-7's extracted wires, whose detailed route did
-not complete, so the ECO stage is off by default. Backend-5 and backend-6
+not complete, so the ECO stage is off by default. On backend-9's routed
+database its edits closed setup (+3.8 ps) and left hold at -5.0 ps at FF,
+but its detailed route of the 993 changed nets again counted 1.9 million
+markers a third into the first iteration and was stopped. Backend-5 and backend-6
 were the layouts of the first frozen RTL (a5b29d0).
 
 The table gives each target against the latest measured result and the
