@@ -216,9 +216,30 @@ are each group's own, with up to fourteen groups sharing the machine.
      - 102 slew pins at SS in each mode, none at TT or FF, worst
        ``_245084_/Y`` at 0.385 ns against 0.32 ns; one output at 25.0 fF
        against 23.04 fF at every corner (1,655 s)
+   * - clocks
+     - OPEN
+     - 13 of 16: 11 of 31,127 clock pins over the 60 ps slew limit at TT
+       in each mode (worst ``u_boundary_cand.q[182]_reg/CLK`` at 130.8 ps,
+       behind the leaf balancing pad ``clkpad1_61_0``, a BUFx4f driving 9
+       registers); in func mode at SS the port register
+       ``u_hit_commit.u_park.entry[4].u[14]`` 51.4 ps after the mean
+       arrival against 50 ps (1 of 2,084) (7,120 s)
+   * - sdc, constrained, exceptions
+     - PASS
+     - 21, 19 and 3 of as many; 159,040 timed endpoints, 20 exceptions
+       (7,122 s)
    * - rebuilt, levels, faults
      - N/A
      - no rebuilt view, no hardened block, no fault listed
+
+The clocks and sdc groups each took just under two hours, one OpenROAD
+session at a time, most of it in the audit that searches paths from every
+input port before and after the exceptions (about 40 minutes a mode at SS,
+slowed by swap while the ECO trial below ran). Both ended, so the time is
+the command's own at this size and not a search that never ends.
+``scripts/clock_report.tcl`` counts 2,068 ``clk`` port registers, 16 fewer
+than the clocks check, and passed without the late park register, so the
+own check's port set is narrower than the command's; this was not traced.
 
 The ``scan_out`` gates' shared ``scan_en`` branch, which gave backend-7's
 worst slew pins (1.43 ns), is gone since the routing stage repairs the

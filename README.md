@@ -30,12 +30,15 @@ pass lock, design, size, bench, coverage, mutants, goals, gatesim,
 structure, equiv, crossings, rtl, placement, grid, macros, lvs (no short
 or open), routing (no short, open or rule miss), drc (nothing beyond the
 rules that stock blocks break, on the deck's 130 windows), power, ir
-(1.86% drop), corners and parasitics. Open are slack (setup -17.1 ps at SS on 36
+(1.86% drop), corners, parasitics, sdc, constrained and exceptions. Open are clocks (11 clock pins over the 60 ps slew limit at TT behind a leaf
+balancing pad, one port register 51.4 ps from the mean arrival against
+50 ps), slack (setup -17.1 ps at SS on 36
 endpoints, hold -22.7 ps at SS and -15.4 ps at FF), electrical (102 slew
 pins at SS, worst 0.385 ns against 0.32 ns, and one output at 25.0 fF
-against 23.04 fF) and the items of `signoff/pending`. The record gives the
-clocks and sdc groups' results. No whole sign-off run has been made on
-this layout, and release 1.0 has not been made.
+against 23.04 fF) and the items of `signoff/pending`. The clocks and sdc
+groups took about two hours each on this machine, so no whole sign-off
+run, which keeps one OpenROAD session at a time, has been made on this
+layout, and release 1.0 has not been made.
 
 The earlier layouts are recorded in `runs/`. Backend-7 (route-global-7 C's
 global routes, two detailed-routing iterations) left 6,336 router markers,
