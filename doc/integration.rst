@@ -43,8 +43,8 @@ runs on.
      - 102 pins over the slew limit at SS, worst 0.385 ns against 0.32 ns, and none at TT or FF. One output is at 25.0 fF against 23.04 fF.
    * - ECO stage
      - Not run, because its detailed route has not completed on the full design
-   * - Clock and constraint sign-off groups
-     - Backend-9's result is given in ``runs/backend-9.rst``.
+   * - Clock tree
+     - 11 clock pins over the 60 ps slew limit at TT, worst 130.8 ps, and one port register (``u_hit_commit.u_park.entry[4].u[14]``) clocked 51.4 ps after the mean arrival at SS against 50 ps. The constraint checks (sdc, constrained, exceptions) pass.
 
 The list with its causes is kept in ``signoff/pending``, and the backend-9
 run record gives each sign-off group's verdict.
@@ -281,9 +281,12 @@ Port timing
 Every port path starts or ends at a register, and in functional mode no
 path runs from an input to an output. The budgets below are the time that
 the logic outside the block may use. They count from the mean clock arrival
-at the block's registers (the reference column above), and in backend-9
-every register on a port path lies within -25.5 to +21.5 ps of that mean for
-``clk`` and -5.8 to +2.8 ps for ``pclk`` at SS. Clock the registers on
+at the block's registers (the reference column above). In backend-9 the
+2,068 ``clk`` port registers that ``scripts/clock_report.tcl`` counts lie
+within -25.5 to +21.5 ps of that mean at SS, and the 52 ``pclk`` ones
+within -5.8 to +2.8 ps. The sign-off clocks check counts 2,084 ``clk`` port
+registers, and one of them (``u_hit_commit.u_park.entry[4].u[14]``) is
+51.4 ps late at SS. Clock the registers on
 your side of each interface at the same arrival, because any skew between
 them and the reference comes out of the budget.
 

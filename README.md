@@ -30,7 +30,8 @@ pass lock, design, size, bench, coverage, mutants, goals, gatesim,
 structure, equiv, crossings, rtl, placement, grid, macros, lvs (no short
 or open), routing (no short, open or rule miss), drc (nothing beyond the
 rules that stock blocks break, on the deck's 130 windows), power, ir
-(1.86% drop), corners, parasitics, sdc, constrained and exceptions. Open are clocks (11 clock pins over the 60 ps slew limit at TT behind a leaf
+(1.86% drop), corners, parasitics, sdc, constrained and exceptions. Open
+are clocks (11 clock pins over the 60 ps slew limit at TT behind a leaf
 balancing pad, one port register 51.4 ps from the mean arrival against
 50 ps), slack (setup -17.1 ps at SS on 36
 endpoints, hold -22.7 ps at SS and -15.4 ps at FF), electrical (102 slew
@@ -71,7 +72,7 @@ commit and run behind it.
 | SLVT share | at most 32% of cells | 8.37% on the finished layout (`scripts/vt_share.tcl` passes) | 59d4daf, backend-9 |
 | Stage balance | every intersector stage at least 679 ps | shortest 787.5 ps (stage 7), longest 962.2 ps (stage 11) on the extracted layout (`scripts/stage_report.tcl` passes) | 59d4daf, backend-9 |
 | Register fanout | no intersector register over 24 sinks | worst 23 sinks on the finished layout (`scripts/fanout_report.tcl` passes); 11 registers at 25 to 30 on backend-5's layout of the first frozen RTL | 59d4daf, backend-9; 5223bc1, backend-5 |
-| Clock skew and port window | port registers near the mean arrival | on the extracted layout flop arrivals 451.4 to 564.4 ps at SS (113.1 ps apart, with the useful skew of the routing stage) and 228.4 to 288.9 ps at FF; SRAM clock pins within 18.1 ps at SS; clock gates 268.6 to 448.5 ps at SS; all 2,068 `clk` port registers within -25.5 to +21.5 ps of the mean arrival (446.5 ps) at SS and -16.7 to +20.9 ps at FF, all 52 `pclk` ones within -5.8 to +2.8 ps (`scripts/clock_report.tcl` passes) | 59d4daf, backend-9 |
+| Clock skew and port window | port registers near the mean arrival | on the extracted layout flop arrivals 451.4 to 564.4 ps at SS (113.1 ps apart, with the useful skew of the routing stage) and 228.4 to 288.9 ps at FF; SRAM clock pins within 18.1 ps at SS; clock gates 268.6 to 448.5 ps at SS; all 2,068 `clk` port registers within -25.5 to +21.5 ps of the mean arrival (446.5 ps) at SS and -16.7 to +20.9 ps at FF, all 52 `pclk` ones within -5.8 to +2.8 ps (`scripts/clock_report.tcl` passes); **the sign-off clocks check fails**: in func mode at SS `u_hit_commit.u_park.entry[4].u[14]`, one of its 2,084 port registers, 51.4 ps after the mean against 50 ps, and 11 clock pins at up to 130.8 ps of slew at TT against 60 ps | 59d4daf, backend-9 |
 | Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,941 to 1,942 flops on `clk` (0.05%), 56 on `pclk`; `scan_out` gated by `scan_en`; the shift simulation (64 bits through all 17 chains) and the four-state check pass on the finished layout's netlist | 59d4daf, backend-9 |
 | Static IR drop | 3% per rail | 2.0% by calculation; 1.86% (11.7 mV) at the bench workload's 70.8 mW, sign-off ir check (static, supplies ideal at the M9 pins) | specification, Power grid; 59d4daf, backend-9 |
 | Signal layers | M1 to M7 | wires on M2 to M7, none on M1, M8 or M9; global routes without overflow; **no router marker after seven detailed-routing iterations (41,780 after the first, 3,863 after the second); sign-off routing and lvs checks pass**. Backend-7: 6,336 markers after two iterations | 59d4daf and 34b0ac8, backend-9; db866d1, backend-7 |
