@@ -6,8 +6,8 @@ SCAN_INPUTS := flow/scan.tcl flow/scan_out_gate.tcl flow/corners.tcl $(FLOW_DIR)
 CTS_INPUTS := flow/cts.tcl flow/clock_balance.tcl flow/port_window.tcl flow/vt_swap.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/scan.odb
 ROUTE_GLOBAL_INPUTS := flow/route.tcl flow/useful_skew.tcl flow/vt_swap.tcl flow/scan_order.tcl flow/scan_out_gate.tcl flow/hold_pad.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/cts.odb
 ROUTE_INPUTS := flow/route_detail.tcl $(FLOW_DIR)/route_global.odb
-ECO_INPUTS := flow/eco.tcl flow/scan_out_gate.tcl flow/vt_swap.tcl flow/useful_skew.tcl flow/hold_pad.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/route.odb
-FINISH_INPUTS := flow/finish.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/eco.odb
+ECO_INPUTS := flow/eco.tcl flow/eco_clock.tcl flow/net_names.tcl flow/route_detail.tcl flow/scan_out_gate.tcl flow/vt_swap.tcl flow/useful_skew.tcl flow/hold_pad.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/route.odb
+FINISH_INPUTS := flow/finish.tcl flow/net_names.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/eco.odb
 VIEWS_INPUTS := flow/views.tcl $(sort $(wildcard flow/sdc/*.sdc)) $(FLOW_DIR)/final.odb
 
 # Four threads outside detailed routing. Detailed routing takes ROUTE_THREADS
@@ -29,16 +29,26 @@ JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTE_SLACK_LIMIT_PS ?= 50
 # Iteration limit of detailed routing
 ROUTE_END_ITER ?= 30
-# The ECO stage is off by default. Its detailed route of the changed nets on
-# backend-7's layout counted millions of markers in its first iteration and
-# stopped at that iteration's end on a connectivity break (backend-8), so
-# make passes the routed database on unchanged unless ECO=1.
-ECO ?= 0
-# Iteration limit of the ECO stage's detailed routing. Its first three
-# iterations keep every net that has wires and walk the whole die, about an
-# hour each on this design (backend-8), so by default only the first one runs,
-# which routes the changed nets.
+# The ECO stage times the routed database on its extracted wires, edits it
+# (clock splits, gate skew, slew, setup and hold, flow/eco.tcl) and routes
+# again. ECO=0 passes the routed database on unchanged. ECO_REROUTE=all
+# (the default) drops every signal wire and routes the whole design again
+# from the global routes in a session of its own (flow/route_detail.tcl, on
+# ROUTE_THREADS, to ROUTE_END_ITER), since the router's first iterations
+# with the unchanged wires kept counted millions of markers on backend-6, -8
+# and -9 (signoff/pending); ECO_REROUTE=nets keeps them and routes only the
+# changed nets in the ECO session.
+ECO ?= 1
+ECO_REROUTE ?= all
+# Iteration limit of the ECO session's own detailed routing (ECO_REROUTE=nets)
 ECO_END_ITER ?= 0
+# Margins that the ECO's edits add to the clk uncertainty, for the new routes
+ECO_SETUP_MARGIN_PS ?= 8
+ECO_HOLD_MARGIN_PS ?= 5
+# Slew at SS above which a register's clock net is split: the sign-off limit
+# is 60 ps at the typical corner, and backend-9's worst pin read 130.8 ps
+# there, 159.5 ps at SS and 81.9 ps at FF
+ECO_CLOCK_SLEW_PS ?= 70
 # Move limits and slack margins of the setup repair after placement, the
 # clock tree and global routing
 PLACE_REPAIR_ITERATIONS ?= 300
@@ -62,7 +72,7 @@ $(FLOW_DIR)/route_global.hash: $(FLOW_DIR)/cts.odb FORCE
 $(FLOW_DIR)/route.hash: $(FLOW_DIR)/route_global.odb FORCE
 	$(call hash_inputs,$(ROUTE_INPUTS),threads=$(ROUTE_THREADS) end_iter=$(ROUTE_END_ITER))
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.odb FORCE
-	$(call hash_inputs,$(ECO_INPUTS),eco=$(ECO) threads=$(ROUTE_THREADS) end_iter=$(ECO_END_ITER))
+	$(call hash_inputs,$(ECO_INPUTS),eco=$(ECO) reroute=$(ECO_REROUTE) threads=$(ROUTE_THREADS) end_iter=$(ECO_END_ITER) route_end_iter=$(ROUTE_END_ITER) setup_margin=$(ECO_SETUP_MARGIN_PS) hold_margin=$(ECO_HOLD_MARGIN_PS) clock_slew=$(ECO_CLOCK_SLEW_PS))
 $(FLOW_DIR)/finish.hash: $(FLOW_DIR)/eco.odb FORCE
 	$(call hash_inputs,$(FINISH_INPUTS))
 $(FLOW_DIR)/views.hash: $(FLOW_DIR)/final.odb FORCE
@@ -90,13 +100,21 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 
 # ECO=0 passes the routed database on unchanged, for a run that has to reach
 # the GDS first
+ECO_ENV := ECO_END_ITER=$(ECO_END_ITER) ECO_REROUTE=$(ECO_REROUTE) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS)
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
 ifeq ($(ECO),0)
 	cp $(FLOW_DIR)/route.odb $@
 	echo "eco skipped: ECO=0" > $(FLOW_DIR)/eco_summary.rpt
 else
 	@test -r $(JEMALLOC) || (echo "detailed routing needs $(JEMALLOC) (libjemalloc2)"; exit 1)
-	$(call run_stage,LD_PRELOAD=$(JEMALLOC) THREADS=$(BACKEND_THREADS) ECO_END_ITER=$(ECO_END_ITER) $(OPENROAD) flow/eco.tcl,eco)
+	@rm -f $@ $(FLOW_DIR)/eco_edit.odb
+	@echo "running flow/eco.tcl into $(FLOW_DIR)/eco.log"
+	@LD_PRELOAD=$(JEMALLOC) THREADS=$(BACKEND_THREADS) $(ECO_ENV) $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_DIR)/eco.log; exit 1)
+ifeq ($(ECO_REROUTE),all)
+	$(call run_stage,LD_PRELOAD=$(JEMALLOC) ROUTE_IN=eco_edit.odb ROUTE_OUT=eco.odb ROUTE_REPORT=eco $(OPENROAD) flow/route_detail.tcl,eco_route)
+	@cat $(FLOW_DIR)/eco_detail_summary.rpt
+endif
+	@test -s $@
 endif
 	@cat $(FLOW_DIR)/eco_summary.rpt
 

@@ -4,6 +4,8 @@ set out_dir $::env(FLOW_DIR)
 read_db $out_dir/route.odb
 source flow/corners.tcl
 set block [ord::get_db_block]
+source flow/net_names.tcl
+rename_nets_named_as_instances
 
 # Time the routed wires with the functional constraints
 set ::clock_tree_built 1
@@ -28,7 +30,7 @@ read_extracted eco_routed
 proc report_slack {label} {
   global out_dir
   set summary [open $out_dir/eco_summary.rpt a]
-  foreach {scene side name} {ss max setup ff min hold} {
+  foreach {scene side name} {ss max setup ss min hold ff min hold} {
     set scene_object [sta::find_scene $scene]
     set worst [sta::time_sta_ui [sta::worst_slack_scene $scene_object $side]]
     set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene_object $side]]
@@ -65,26 +67,50 @@ foreach inst [$block getInsts] {
 # 20 ps of missing setup have beyond their hold need (a stage counts as the
 # 55 ps that the slowest pad gives at the hold corner, and 10 ps of hold
 # slack is kept): on backend-5's layout 268 of the 735 endpoints that missed
-# setup at SS sat behind pad chains with 60 to 165 ps of hold slack. Then
-# repair slew with the scan case analysis lifted, as the routing stage does,
-# swap failing paths to SLVT, delay the clocks of registers that still miss
-# setup where their launched paths allow, and pad hold at FF away from
-# setup-critical endpoints, all on the extracted wires. The resizer's setup
-# repair is left out: after the swap it stopped with EST-0104 in routing.
+# setup at SS sat behind pad chains with 60 to 165 ps of hold slack. Split
+# the clock nets whose register pins have too much slew, and take the
+# useful-skew stages off clock gates where setup allows
+# (flow/eco_clock.tcl). Then repair slew and capacitance with the scan case
+# analysis lifted, as the routing stage does, with 10% to spare for the new
+# wires; swap failing paths to SLVT and delay the clocks of registers that
+# still miss setup where their launched paths allow, both against a setup
+# margin of ECO_SETUP_MARGIN_PS; and pad hold at every corner loaded, first
+# with the large delay cells where setup has 100 ps to spare, then with
+# small buffers where it has 40, both against a hold margin of
+# ECO_HOLD_MARGIN_PS. The margins are added to the clock's uncertainty
+# while the edits run, since the routes that follow will differ from these
+# extracted wires by a few picoseconds. The resizer's setup repair is left
+# out: after the swap it stopped with EST-0104 in routing.
+set setup_margin $::env(ECO_SETUP_MARGIN_PS)
+set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+
+# Global routing of the changed nets takes the routing stage's layer
+# adjustments (flow/route.tcl) and, as there, leaves overflow to the
+# detailed router: without it the changed nets of the first run on
+# backend-9 (4,388) stopped it with GRT-0232
+set_global_routing_layer_adjustment M2 0.7
+set_global_routing_layer_adjustment M3 0.55
+set_global_routing_layer_adjustment M4 0.35
+set_global_routing_layer_adjustment M5-M7 0.1
 global_route -start_incremental
 source flow/scan_out_gate.tcl
 puts "Gated [gate_scan_outputs 17] scan outputs"
 source flow/hold_pad.tcl
 trim_hold_pads 55 10 20
+source flow/eco_clock.tcl
+puts "Clock nets split: [split_slow_clock_nets $::env(ECO_CLOCK_SLEW_PS) clock_split_eco]"
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+set_clock_uncertainty -setup [expr {30 + $setup_margin}] [get_clocks clk]
 source flow/vt_swap.tcl
 swap_failing_paths_to_slvt 5 24 ""
 source flow/useful_skew.tcl
 delay_failing_captures 18 3 5 [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] useful_skew_eco
+trim_gate_skew 23 5
+set_clock_uncertainty -setup 30 [get_clocks clk]
 
 # Lock every cell that the edits so far left in place and as it was, so that
 # legalization moves only the new and resized cells
@@ -97,32 +123,62 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set_clock_uncertainty -hold [expr {8 + $hold_margin}] [get_clocks clk]
 pad_hold_violations [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L] 40 5 3 hold_pad_eco "" 100
+pad_hold_violations [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] 8 2 3 hold_buf_eco "" 40
+set_clock_uncertainty -hold 8 [get_clocks clk]
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# Drop the wires of every net whose pins changed or moved
+# Drop the wires of every net whose pins changed or moved, or of every
+# signal net where ECO_REROUTE is all. The router's first iterations keep
+# the wires that a database holds and walk the whole die: on backend-9 they
+# counted 1,910,315 markers at 30% of the die around 993 changed nets (see
+# signoff/pending), so by default the stage routes every net again from its
+# global routes, which the database keeps.
+set reroute_all [expr {$::env(ECO_REROUTE) eq "all"}]
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+  set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]}]
+  if {$changed || $reroute_all} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+  }
+  if {$changed} {
     incr rerouted
   }
 }
-puts "Rerouting $rerouted nets"
-global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
+puts "Changed nets: $rerouted"
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/eco_congestion.rpt
 global_connect
 report_slack edited
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $out_dir/eco_timing.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $out_dir/eco_timing.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $out_dir/eco_timing.rpt
+source flow/port_window.tcl
+report_port_window $out_dir/eco_port_window.rpt
+
+# Where every net is routed again, detailed routing runs in a session of
+# its own (flow/route_detail.tcl, from eco_edit.odb), without the timing
+# libraries and parasitics that this one holds.
+set summary [open $out_dir/eco_summary.rpt a]
+puts $summary "changed_nets $rerouted"
+puts $summary "reroute $::env(ECO_REROUTE)"
+close $summary
+if {$reroute_all} {
+  write_db $out_dir/eco_edit.odb
+  puts [exec cat $out_dir/eco_summary.rpt]
+  exit
+}
 
 # Clear the guides of every net that keeps its wires. The detailed router
 # assigns tracks to every guide it reads, and with all of them kept on
@@ -145,7 +201,6 @@ detailed_route \
 write_db $out_dir/eco.odb
 
 set summary [open $out_dir/eco_summary.rpt a]
-puts $summary "rerouted_nets $rerouted"
 puts $summary "kept_nets $kept"
 puts $summary "drc_markers_listed [llength [lsearch -all -regexp [split [exec cat $out_dir/eco_drc.rpt] "\n"] {^violation type}]]"
 close $summary

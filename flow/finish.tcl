@@ -13,21 +13,10 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Rename each net that shares its name with an instance. Repair names a
-# fanout buffer and its output net alike, which Verilog does not allow.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    set new_name ${name}_net
-    while {[$block findNet $new_name] ne "NULL"} {
-      append new_name _
-    }
-    $net rename $new_name
-    incr renamed
-  }
-}
-puts "Renamed $renamed nets that shared an instance's name"
+# Rename each net that shares its name with an instance
+# (flow/net_names.tcl); the ECO stage has done so already where it ran
+source flow/net_names.tcl
+rename_nets_named_as_instances
 
 # Write the database, DEF and netlist before extraction, which drops the
 # router's patches
