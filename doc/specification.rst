@@ -499,7 +499,8 @@ of the 95th percentile of leaf arrivals at SS gets a chain of buffers at its
 sinks' centre, one ``BUFx4f`` for about 30 ps of shortfall, in two passes.
 Port budgets count from the mean clock arrival at all registers, so this
 also brings the registers on port paths to within about 20 ps of that mean,
-inside the 30 ps that sign-off allows on ASAP7.
+inside the 50 ps (5% of the period) that the sign-off clocks check allows on
+ASAP7. The project's clock report holds them to 30 ps.
 
 A clock gate sits at the root of its own subtree, so its clock pin arrives
 earlier than the registers it gates by that subtree's delay, and a path into

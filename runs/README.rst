@@ -349,3 +349,13 @@ synthesized or placed standard-cell area plus 7,174 um2 of macros.
      - 0
      - 33,542
      - ``backend-9.rst``
+   * - backend-10
+     - 3f4ad13 (RTL), 07683fd (ECO stage on backend-9's routed database, finishing)
+     - ECO edits on the extracted wires, whole design routed again clean in five iterations, views, reports, sign-off groups; LVS and routing pass
+     - -4.8
+     - -20
+     - -20.9
+     - 0
+     - 0
+     - 33,766
+     - ``backend-10.rst``

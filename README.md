@@ -11,7 +11,7 @@ flat block, `salon_itu`, with five SRAM macros, closed on ASAP7 at 1.0 GHz
 
 ![Layout of salon_itu](doc/salon_itu_final.png)
 
-The picture is the finished layout of run backend-9, drawn by
+The picture is the finished layout of run backend-10, drawn by
 `flow/finish.tcl` without the power grid: the four ray-state macros in a
 row at the south-west, the micromap cache south of centre, the notch empty
 at the northeast, and the densest wiring under the L1 response pins on the
@@ -20,39 +20,40 @@ at its global routes.
 
 The block is **not signed off**. The RTL is frozen at 3f4ad13, and the
 outline is fixed at the RTL freeze's 356.4 x 178.2 um. The best layout is
-run backend-9 (`runs/backend-9.rst`): make from an empty build folder
-(59d4daf, and 34b0ac8 for detailed routing) to global routes without
-overflow, detailed routing that converged to no marker in seven iterations
-(1 h 35 min on 14 threads), then finishing, views and reports, without the
-ECO stage. The whole build from synthesis to GDS took 2 h 43 min. On its
-layout the sign-off command's groups, each run on its own with `--only`,
-pass lock, design, size, bench, coverage, mutants, goals, gatesim,
-structure, equiv, crossings, rtl, placement, grid, macros, lvs (no short
-or open), routing (no short, open or rule miss), drc (nothing beyond the
-rules that stock blocks break, on the deck's 130 windows), power, ir
-(1.86% drop), corners, parasitics, sdc, constrained and exceptions. Open
-are clocks (11 clock pins over the 60 ps slew limit at TT behind a leaf
-balancing pad, one port register 51.4 ps from the mean arrival against
-50 ps), slack (setup -17.1 ps at SS on 36
-endpoints, hold -22.7 ps at SS and -15.4 ps at FF), electrical (102 slew
-pins at SS, worst 0.385 ns against 0.32 ns, and one output at 25.0 fF
-against 23.04 fF) and the items of `signoff/pending`. The clocks and sdc
-groups took about two hours each on this machine, so no whole sign-off
-run, which keeps one OpenROAD session at a time, has been made on this
-layout, and release 1.0 has not been made.
+run backend-10 (`runs/backend-10.rst`): the ECO stage of 07683fd on
+backend-9's routed database, which splits slow clock leaves, takes
+useful skew off clock gates, repairs slew, setup and hold on the extracted
+wires with margins, and then routes the whole design again from its global
+routes (no router marker after five iterations, 1 h 47 min on 14 threads).
+Backend-9 (`runs/backend-9.rst`) is make from an empty build folder
+(59d4daf, and 34b0ac8 for detailed routing) through detailed routing that
+converged to no marker; the whole build from synthesis to GDS took
+2 h 43 min, and the ECO stage adds about 2 h. On backend-10's layout the
+sign-off command's groups, each run on its own with `--only`, pass bench,
+goals, gatesim, structure, equiv, crossings, rtl, placement, grid,
+macros, lvs (no short or open), routing (no short, open or rule miss),
+power, ir, corners and parasitics (see `runs/backend-10.rst` for the
+groups that ended later). Open are slack (setup -3.4 ps at SS on one
+endpoint; hold -2.9, -8.3 and -20.9 ps at SS, TT and FF on 1, 4 and 15
+endpoints, against backend-9's -17.1 ps on 36 and -22.7, -12.6 and
+-15.4 ps on 68, 81 and 351), electrical (37 slew pins at SS, 26 of them on
+ECO hold pads in front of the micromap cache, against backend-9's 102 and
+one capacitance miss) and the items of `signoff/pending`. The clocks and
+sdc groups take about two hours each on this machine, so no whole sign-off
+run, which keeps one OpenROAD session at a time, has been made, and
+release 1.0 has not been made.
 
 The earlier layouts are recorded in `runs/`. Backend-7 (route-global-7 C's
 global routes, two detailed-routing iterations) left 6,336 router markers,
 254 LVS shorts and setup -42.8 ps. Route-global-8 C repaired the `scan_en`
 wires, delayed failing capture clocks and padded hold misses on the global
 routes, and route-global-9 derated M2 to M7 further for global routing,
-which took M2's demand down 40% and is the flow backend-9 ran. Backend-8
-ran the ECO edits on backend-7's extracted wires, whose detailed route did
-not complete, so the ECO stage is off by default. On backend-9's routed
-database its edits closed setup (+3.8 ps) and left hold at -5.0 ps at FF,
-but its detailed route of the 993 changed nets again counted 1.9 million
-markers a third into the first iteration and was stopped. Backend-5 and backend-6
-were the layouts of the first frozen RTL (a5b29d0).
+which took M2's demand down 40%. The ECO stage's earlier form kept the
+routed wires of every unchanged net and routed only the changed ones: on
+backend-6, backend-8 and backend-9 its first routing iteration counted
+millions of markers and was stopped, which is why it now routes every net
+again. Backend-5 and backend-6 were the layouts of the first frozen RTL
+(a5b29d0).
 
 The table gives each target against the latest measured result and the
 commit and run behind it.
@@ -61,22 +62,22 @@ commit and run behind it.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | frozen RTL of 3f4ad13: -2.8 ps after the tree, -23.4 ps (TNS -0.65 ns) on the global routes with useful skew, pads and higher layer derates; **-15.3 ps, TNS -0.15 ns on the extracted layout routed clean, no ECO stage (not met); the sign-off slack check -17.1 ps (36 endpoints, worst from the port `shd_ahit_ready`) in func mode, no shift-mode miss**. Backend-7: -42.8 ps after two detailed-routing iterations. First frozen RTL (a5b29d0): -131.6 ps on backend-5's layout | 59d4daf and 34b0ac8, backend-9; db866d1, backend-7; 5223bc1, backend-5 |
-| Hold | met at SS and FF, uncertainty 8 ps | -14.1 ps at FF on the global routes with pads; **-15.4 ps at FF (TNS -0.85 ns) on the extracted layout, no ECO stage (not met); sign-off hold -22.7, -12.6 and -15.4 ps at SS, TT and FF in both modes (68, 81 and 351 endpoints)**, worst at FF scan paths into the any-hit park whose capture clock arrives 86 ps late. Backend-7: -32.1 ps at FF | 59d4daf and 34b0ac8, backend-9; db866d1, backend-7 |
-| Triangle rate | at most 6.0 cycles a triangle | 6.000 | 3f4ad13, bench `+test=workload`, sign-off goals (backend-9) |
-| Box rate | at most 1.0 cycle a box per lane | 0.999 | 3f4ad13, bench `+test=workload`, sign-off goals (backend-9) |
-| Opaque-hit latency | at most 64 cycles | 59 (sign-off figure) | 3f4ad13, bench, sign-off goals (backend-9) |
+| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | frozen RTL of 3f4ad13: -2.8 ps after the tree, -23.4 ps (TNS -0.65 ns) on the global routes; -15.3 ps (TNS -0.15 ns) on backend-9's extracted layout; **-4.8 ps (TNS -0.02 ns) on backend-10's extracted layout after the ECO stage (not met); the sign-off slack check -3.4 ps on one endpoint (`u_hit_commit.head[29]`) in func mode, no shift-mode miss** (backend-9: -17.1 ps on 36). Backend-7: -42.8 ps. First frozen RTL (a5b29d0): -131.6 ps on backend-5's layout | 07683fd, backend-10; 59d4daf and 34b0ac8, backend-9; db866d1, backend-7; 5223bc1, backend-5 |
+| Hold | met at SS and FF, uncertainty 8 ps | -14.1 ps at FF on the global routes with pads; -15.4 ps at FF (TNS -0.85 ns) on backend-9's extracted layout; **-20.9 ps at FF (TNS -0.07 ns) on backend-10's (not met); sign-off hold -2.9, -8.3 and -20.9 ps at SS, TT and FF in both modes (1, 4 and 15 endpoints)**, worst a scan path with no pad into `u_tri_isect.stage19_candidate_hold` whose capture clock arrives 56 ps late (backend-9: -22.7, -12.6 and -15.4 ps on 68, 81 and 351). Backend-7: -32.1 ps at FF | 07683fd, backend-10; 59d4daf and 34b0ac8, backend-9; db866d1, backend-7 |
+| Triangle rate | at most 6.0 cycles a triangle | 6.000 | 3f4ad13, bench `+test=workload`, sign-off goals (backend-10) |
+| Box rate | at most 1.0 cycle a box per lane | 0.999 | 3f4ad13, bench `+test=workload`, sign-off goals (backend-10) |
+| Opaque-hit latency | at most 64 cycles | 59 (sign-off figure) | 3f4ad13, bench, sign-off goals (backend-10) |
 | Closest-hit update | one cycle, with bypass to the next test | asserted in `hit_commit`, checked at the ports | a5b29d0, bench `+test=triangle` |
 | Outline | at most 63,511 um2, fixed at RTL freeze | 356.4 x 178.2 um (63,510.5 um2), notch corner at (237.6, 106.92), set by `flow/floorplan.tcl` | 785ca96 |
-| Starting utilization | 54% | 54.0% by the floorplan's count; 63.9% over the L-shaped core on the finished layout with the tree, repair and hold pads (fill left out), regions 33.8% (macro row) to 61.4% (south centre) (`scripts/region_utilization.tcl`, `scripts/check_floorplan.tcl` pass) | 3f4ad13, route-global-7 C; 59d4daf, backend-9 |
-| SLVT share | at most 32% of cells | 8.37% on the finished layout (`scripts/vt_share.tcl` passes) | 59d4daf, backend-9 |
-| Stage balance | every intersector stage at least 679 ps | shortest 787.5 ps (stage 7), longest 962.2 ps (stage 11) on the extracted layout (`scripts/stage_report.tcl` passes) | 59d4daf, backend-9 |
-| Register fanout | no intersector register over 24 sinks | worst 23 sinks on the finished layout (`scripts/fanout_report.tcl` passes); 11 registers at 25 to 30 on backend-5's layout of the first frozen RTL | 59d4daf, backend-9; 5223bc1, backend-5 |
-| Clock skew and port window | port registers near the mean arrival | on the extracted layout flop arrivals 451.4 to 564.4 ps at SS (113.1 ps apart, with the useful skew of the routing stage) and 228.4 to 288.9 ps at FF; SRAM clock pins within 18.1 ps at SS; clock gates 268.6 to 448.5 ps at SS; all 2,068 `clk` port registers within -25.5 to +21.5 ps of the mean arrival (446.5 ps) at SS and -16.7 to +20.9 ps at FF, all 52 `pclk` ones within -5.8 to +2.8 ps (`scripts/clock_report.tcl` passes); **the sign-off clocks check fails**: in func mode at SS `u_hit_commit.u_park.entry[4].u[14]`, one of its 2,084 port registers, 51.4 ps after the mean against 50 ps, and 11 clock pins at up to 130.8 ps of slew at TT against 60 ps | 59d4daf, backend-9 |
+| Starting utilization | 54% | 54.0% by the floorplan's count; 64.4% over the L-shaped core on backend-10's finished layout with the tree, repair and hold pads (fill left out), regions 34.1% (macro row) to 62.2% (south centre) (`scripts/region_utilization.tcl`, `scripts/check_floorplan.tcl` pass) | 3f4ad13, route-global-7 C; 07683fd, backend-10 |
+| SLVT share | at most 32% of cells | 8.47% on the finished layout (`scripts/vt_share.tcl` passes) | 07683fd, backend-10 |
+| Stage balance | every intersector stage at least 679 ps | shortest 789.6 ps (stage 7), longest 964.9 ps (stage 11) on the extracted layout (`scripts/stage_report.tcl` passes) | 07683fd, backend-10 |
+| Register fanout | no intersector register over 24 sinks | worst 23 sinks on the finished layout (`scripts/fanout_report.tcl` passes); 11 registers at 25 to 30 on backend-5's layout of the first frozen RTL | 07683fd, backend-10; 5223bc1, backend-5 |
+| Clock skew and port window | port registers near the mean arrival | on backend-10's extracted layout flop arrivals 436.6 to 557.1 ps at SS (120.5 ps apart, with useful skew) and 221.4 to 294.2 ps at FF; SRAM clock pins within 17.3 ps at SS; clock gates 268.6 to 448.6 ps at SS; the 2,068 `clk` port registers of `scripts/clock_report.tcl` within -25.1 to +37.7 ps of the mean arrival (446.1 ps) at SS and -15.8 to +21.0 ps at FF, all 52 `pclk` ones within -5.8 to +2.8 ps; **the own report fails on the one register at +37.7 ps against its 30 ps window** (the sign-off clocks check allows 50 ps). Backend-9: the sign-off clocks check failed on one port register 51.4 ps late and 11 clock pins at up to 130.8 ps of slew at TT, which the ECO stage's gate-skew trim and clock-leaf splits address (backend-10's clocks group: `runs/backend-10.rst`) | 07683fd, backend-10; 59d4daf, backend-9 |
 | Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,941 to 1,942 flops on `clk` (0.05%), 56 on `pclk`; `scan_out` gated by `scan_en`; the shift simulation (64 bits through all 17 chains) and the four-state check pass on the finished layout's netlist | 59d4daf, backend-9 |
-| Static IR drop | 3% per rail | 2.0% by calculation; 1.86% (11.7 mV) at the bench workload's 70.8 mW, sign-off ir check (static, supplies ideal at the M9 pins) | specification, Power grid; 59d4daf, backend-9 |
-| Signal layers | M1 to M7 | wires on M2 to M7, none on M1, M8 or M9; global routes without overflow; **no router marker after seven detailed-routing iterations (41,780 after the first, 3,863 after the second); sign-off routing and lvs checks pass**. Backend-7: 6,336 markers after two iterations | 59d4daf and 34b0ac8, backend-9; db866d1, backend-7 |
-| Cells | about 52,000 (estimate) | 148,275 synthesized at 3f4ad13 (sign-off size check), 162,185 in backend-9's finished layout (fill and taps left out) | 3f4ad13; 59d4daf, backend-9 |
+| Static IR drop | 3% per rail | 2.0% by calculation; 1.87% (11.8 mV) at the bench workload's 70.9 mW, sign-off ir check (static, supplies ideal at the M9 pins) | specification, Power grid; 07683fd, backend-10 |
+| Signal layers | M1 to M7 | wires on M2 to M7, none on M1, M8 or M9; global routes without overflow in the routing stage; **no router marker after the ECO stage's whole-design route (43,170 after its first iteration, 0 after its fifth); sign-off routing and lvs checks pass**. Backend-9: no marker after seven iterations. Backend-7: 6,336 markers after two | 07683fd, backend-10; 59d4daf and 34b0ac8, backend-9; db866d1, backend-7 |
+| Cells | about 52,000 (estimate) | 148,275 synthesized at 3f4ad13 (sign-off size check), 164,450 in backend-10's finished layout (fill and taps left out) | 3f4ad13; 07683fd, backend-10 |
 | Coverage | 90% of lines and branches | 97.9% lines, 96.0% branches | 3f4ad13, sign-off coverage check (backend-9's function group) |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 3f4ad13, runs/mutants.rst; sign-off mutants check (backend-9's function group) |
 
@@ -123,7 +124,7 @@ database, and the four-state reset check.
 | `make unit` | Runs the unit testbenches |
 | `make bench` | Runs the top-level testbench through the sign-off command |
 | `make synth`, `floorplan`, `pdn`, `place` | Flow stages, each from the previous checkpoint in `build/flow` |
-| `make place_repair`, `scan`, `cts`, `route_global`, `route`, `eco`, `finish`, `views` | Stages after placement, to GDS, SPEF, LEF and Liberty (`ECO=1` runs the ECO stage, which is off by default; `ROUTE_THREADS` and `ROUTE_END_ITER` set detailed routing's threads and iteration limit, `ECO_END_ITER` the ECO stage's; `PLACE_REPAIR_ITERATIONS`, `CTS_REPAIR_ITERATIONS` and `ROUTE_REPAIR_ITERATIONS` bound the setup repair's moves after placement, the clock tree and global routing, and `PLACE_REPAIR_MARGIN_PS` and `CTS_REPAIR_MARGIN_PS` set the slack it aims at) |
+| `make place_repair`, `scan`, `cts`, `route_global`, `route`, `eco`, `finish`, `views` | Stages after placement, to GDS, SPEF, LEF and Liberty (the ECO stage edits the routed database on its extracted wires and routes the whole design again, about 2 h; `ECO=0` passes the routed database on unchanged, `ECO_REROUTE=nets` keeps the unchanged wires and routes only the changed nets, `ECO_SETUP_MARGIN_PS`, `ECO_HOLD_MARGIN_PS` and `ECO_CLOCK_SLEW_PS` set its margins and clock-slew limit; `ROUTE_THREADS` and `ROUTE_END_ITER` set detailed routing's threads and iteration limit, `ECO_END_ITER` that of the routing in the ECO session; `PLACE_REPAIR_ITERATIONS`, `CTS_REPAIR_ITERATIONS` and `ROUTE_REPAIR_ITERATIONS` bound the setup repair's moves after placement, the clock tree and global routing, and `PLACE_REPAIR_MARGIN_PS` and `CTS_REPAIR_MARGIN_PS` set the slack it aims at) |
 | `make signoff` | The whole flow, the sign-off command on every group and the project's own checks |
 | `make reports` | The stage, fanout, clock, SLVT-share, floorplan and region reports from the final database, into the flow folder's `reports/` |
 | `make check-views`, `make handoff` | Reads each hand-off view back in the tool that takes it and compares the timing models with the block's own timing; `handoff` builds the views first |
@@ -141,9 +142,9 @@ the memory rose to 34 to 37 GB at the end of each quarter of the die and
 fell back to a few GB between quarters. Backend-9's whole route, seven
 iterations in 1 h 35 min, peaked at 47.8 GB in its first two iterations
 and used at most 0.7 GB of swap; from the fourth iteration on it stayed
-under 15 GB. The ECO stage routes only the changed nets, but its first
-iteration still builds a window over the whole die (run backend-8). On a
-48 GB machine give detailed routing swap and run nothing else beside it.
+under 15 GB. The ECO stage's route of the whole design (backend-10) took
+1 h 47 min and peaked at the same 47.8 GB. On a 48 GB machine give detailed
+routing swap and run nothing else beside it.
 
 ## Documents
 
