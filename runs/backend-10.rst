@@ -213,9 +213,11 @@ under ``--record``; their own items are given here.
      -
      - PASS
    * - drc
-     - see below
-     -
      - PASS on its items
+     - 3 of 3: no marker beyond the 16 rules that stock blocks break too
+       (60,314 markers there, not judged) on the 130 of 648 windows that
+       the deck ran on (2,450 s)
+     - PASS on its items (59,472 markers in those rules)
 
 Views and reports
 -----------------
@@ -250,3 +252,12 @@ any-hit park's ``entry[1].u_closest_gate`` and ``entry[11].u_fill_gate``)
 and the one stage left at ``entry[4].u_fill_gate`` are the first
 suspects. Flop arrivals spread over 436.6 to 557.1 ps at SS (120.5 ps;
 backend-9 113.1 ps).
+
+Own checks on the netlist
+-------------------------
+
+``scripts/scan_shift.sh build/flow10/final.v build/flow10/scan_chains.txt``
+shifted 64 bits through each of the 17 chains (31,123 flops; 1,941 to
+1,942 on ``clk``, 56 on ``pclk``) with no error (``SCAN PASS``), and
+``scripts/four_state_reset.sh build/flow10/final.v`` found no unknown in 251
+``clk`` and 50 ``pclk`` samples after reset (``FOUR-STATE PASS``).
