@@ -7,47 +7,47 @@ holds five SRAM macros, and has every port registered at its boundary. This
 guide gives what you need to place, power, clock, reset and test it, and
 lists the views that the flow builds.
 
-The figures below are from run backend-9, the layout of the frozen RTL
-(3f4ad13) built at 59d4daf and routed in detail at 34b0ac8, unless the text
-names another run. Figures that rest on the SRAM macros' views, which are
+The figures below are from run backend-10 unless the text names another
+run. Backend-10 was built at 07683fd by the ECO stage, which edited the
+routed database of run backend-9 (the frozen RTL of 3f4ad13) and routed the
+whole design again. Figures that rest on the SRAM macros' views, which are
 typical only, are marked as estimates.
 
 Status
 ------
 
-Backend-9 is **not signed off**. It reached a GDS, a netlist, parasitics,
-timing models and an abstract, but it was finished without the ECO stage and
-the items below are open. You can use its views to plan the floorplan, the
-power grid and the clock tree of the chip, but not to sign off timing or
-layout at the chip level.
+Backend-10 is **not signed off**. It reached a GDS, a netlist, parasitics,
+timing models and an abstract, and the items below are open. You can use
+its views to plan the floorplan, the power grid and the clock tree of the
+chip, but not to sign off timing or layout at the chip level.
 
-Detailed routing of backend-9 converged to no router marker in 7
+Detailed routing of backend-10 converged to no router marker in 5
 iterations. The sign-off routing check finds no short, no open net and no
 broken rule of the technology LEF, and the LVS check finds no short and no
 open. Note that the kit has no LVS deck, so the LVS check traces the GDS's
 metal and vias to the cells' pins without extracting devices, and it takes
 the SRAM macros as their LEF pins. The DRC check finds nothing beyond the
-rules that a stock block breaks on the 130 of 648 windows that the deck
+rules that a stock block breaks, on the 130 of 648 windows that the deck
 runs on.
 
 .. list-table::
    :header-rows: 1
 
    * - Open item
-     - Backend-9
+     - Backend-10
    * - Setup at SS, functional mode
-     - -17.1 ps on 36 of 63,465 endpoints, -0.24 ns in all, worst from the port ``shd_ahit_ready`` to ``u_hit_commit.u_park.budget_used[5]``. No shift-mode setup path misses.
+     - -3.4 ps on 1 of 63,465 endpoints, from ``u_hit_commit.queue_read[0]`` to ``u_hit_commit.head[29]``. No shift-mode setup path misses.
    * - Hold, both modes
-     - -22.7 ps at SS, -12.6 ps at TT and -15.4 ps at FF, on 68, 81 and 351 endpoints. The worst paths end in the any-hit park's entries, at TT and FF on scan paths.
+     - -2.9 ps at SS, -8.3 ps at TT and -20.9 ps at FF, on 1, 4 and 15 endpoints. The worst paths are scan paths into the intersector's stage-19 registers.
    * - Slew and capacitance
-     - 102 pins over the slew limit at SS, worst 0.385 ns against 0.32 ns, and none at TT or FF. One output is at 25.0 fF against 23.04 fF.
+     - 37 pins over the slew limit at SS, worst 0.439 ns against 0.32 ns, and none at TT or FF. No pin is over its capacitance limit.
    * - ECO stage
-     - Not run, because its detailed route has not completed on the full design
+     - It routes every net again rather than the changed nets alone, so each ECO takes a full detailed route (1 h 47 min on 14 threads for backend-10).
    * - Clock tree
-     - 11 clock pins over the 60 ps slew limit at TT, worst 130.8 ps, and one port register (``u_hit_commit.u_park.entry[4].u[14]``) clocked 51.4 ps after the mean arrival at SS against 50 ps. The constraint checks (sdc, constrained, exceptions) pass.
+     - The sign-off clocks and constraint checks have not finished on backend-10, and the project's clock report fails on one ``clk`` port register (see Port timing). On backend-9 the clocks check found 11 clock pins over the 60 ps slew limit at TT, worst 130.8 ps, and one port register (``u_hit_commit.u_park.entry[4].u[14]``) clocked 51.4 ps after the mean arrival at SS against 50 ps. The constraint checks (sdc, constrained, exceptions) passed on backend-9.
 
-The list with its causes is kept in ``signoff/pending``, and the backend-9
-run record gives each sign-off group's verdict.
+The list with its causes is kept in ``signoff/pending``, and the backend-10
+run record gives the verdict of each sign-off group that has finished.
 
 Outline and placement
 ---------------------
@@ -67,11 +67,11 @@ unit's sampler cache is placed. The die is the bounding rectangle.
    * - Core margin
      - 2.16 um on every side, the notch's edges included
    * - L-shaped core area
-     - 52,752 um2, 63.9% used by cells and macros (fill left out)
+     - 52,752 um2, 64.4% used by cells and macros (fill left out)
 
 The notch holds no cell, row, pin, supply strap or wire of the block
-(``scripts/check_floorplan.tcl`` on backend-9's finished database). Note
-that backend-9's abstract does not show this. ``salon_itu.lef`` obstructs
+(``scripts/check_floorplan.tcl`` on backend-10's finished database). Note
+that backend-10's abstract does not show this. ``salon_itu.lef`` obstructs
 every layer from M1 to Pad over the whole rectangle, the notch included,
 because the views stage writes it with occupied layers bloated to the
 outline. Until the abstract is cut to the L shape, you must edit its
@@ -87,7 +87,7 @@ Pins
 
 Signal pins sit on the die edge as 0.024 x 0.084 um shapes, on M4 on the
 west and east edges and on M5 on the north and south edges. Spans are pin
-centres, from backend-9's abstract.
+centres, from backend-10's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +151,7 @@ Power
 -----
 
 The block has one supply, VDD and VSS at 0.63 V at the slow corner, with
-its pins on its own M9 straps, as backend-9's abstract gives them. Each
+its pins on its own M9 straps, as backend-10's abstract gives them. Each
 net's straps are 1.6 um wide on a 21.6 um pitch, and the two nets alternate
 every 10.8 um. The straps run from y = 2.151 um to 176.049 um west of the
 notch and end at y = 105.92 um under it, 1 um short of the notch.
@@ -181,40 +181,40 @@ The specification allows a static drop of 3% per rail, 18.9 mV, from the
 chip's supply to any cell. The block's own drop and the chip grid's drop
 down to the M9 pins add, so the chip's share is what the block leaves.
 
-.. list-table:: Static drop on the bench workload, backend-9 (estimate)
+.. list-table:: Static drop on the bench workload, backend-10 (estimate)
    :header-rows: 1
 
    * - Rail
      - Block's own drop
      - Left for the chip grid
    * - VDD
-     - 1.86%, 11.7 mV
-     - 1.14%, 7.2 mV
+     - 1.87%, 11.8 mV
+     - 1.13%, 7.1 mV
    * - VSS
-     - 1.68%, 10.6 mV
-     - 1.32%, 8.3 mV
+     - 1.65%, 10.4 mV
+     - 1.35%, 8.5 mV
 
 The drop was computed by the sign-off ``ir`` check with ideal supplies at
 the M9 pins. It is an estimate, because the macros' power comes from their
 typical-only views. The specification's hand calculation, at the 74 mW
 that it assumed, gives 2.0%.
 
-.. list-table:: Power at SS, functional mode, bench workload, backend-9 (estimate)
+.. list-table:: Power at SS, functional mode, bench workload, backend-10 (estimate)
    :header-rows: 1
 
    * - Part
      - Power (mW)
    * - Total
-     - 70.8
+     - 70.9
    * - SRAM macros, as their views state
      - 28.5
    * - Clock network
-     - 11.5
+     - 11.6
    * - Leakage
      - 4.2
 
 The workload is the testbench's ``+test=workload`` run (3,200.5 ns,
-226.7 nJ), with box and triangle commands saturating together. Its
+227.1 nJ), with box and triangle commands saturating together. Its
 activity comes from a simulation without cell delays, so glitch power is
 left out.
 
@@ -224,11 +224,12 @@ Clocks
 ``clk`` and ``pclk`` have no phase relation. Each has one tree inside the
 block, rooted at its pin. For balancing, take the insertion delay from the
 pin to the flip-flops in the table below, from
-``scripts/clock_report.tcl`` on backend-9's extracted layout. Arrivals at SS
-are late and at FF early, with the 5% derate and a ``BUFx2_ASAP7_75t_L``
-driving the pin.
+``scripts/clock_report.tcl`` on backend-10's extracted layout. The report
+failed on backend-10 because of one port register (see Port timing), but it
+gives every insertion delay below. Arrivals at SS are late and at FF early,
+with the 5% derate and a ``BUFx2_ASAP7_75t_L`` driving the pin.
 
-.. list-table:: Insertion delay, backend-9 (ps)
+.. list-table:: Insertion delay, backend-10 (ps)
    :header-rows: 1
 
    * - Clock
@@ -239,36 +240,37 @@ driving the pin.
      - Port budget reference
    * - ``clk``
      - SS
-     - 451.4 / 481.7 / 564.4
-     - 475.2 to 493.2
-     - 268.6 to 448.5
-     - 446.5
+     - 436.6 / 481.3 / 557.1
+     - 476.9 to 494.2
+     - 268.6 to 448.6
+     - 446.1
    * - ``clk``
      - FF
-     - 228.4 / 249.9 / 288.9
-     - 247.0 to 257.4
-     - 137.9 to 233.4
-     - 270.1
+     - 221.4 / 249.7 / 294.2
+     - 248.2 to 257.8
+     - 137.8 to 233.2
+     - 269.9
    * - ``pclk``
      - SS
      - 141.6 / 147.4 / 150.0
      -
-     - 93.7 to 94.8
+     - 93.6 to 94.7
      - 134.5
    * - ``pclk``
      - FF
-     - 68.1 / 72.0 / 76.2
+     - 68.0 / 72.0 / 76.2
      -
-     - 44.0 to 44.3
-     - 78.9
+     - 43.9 to 44.3
+     - 78.8
 
 The reference column is the mean that the constraints compute for the
-port budgets (see Port timing). At SS it lies just below the report's
-earliest flip-flop arrival, and the two figures were not reconciled.
+port budgets (see Port timing). At SS the earliest port register that the
+report counts, 25.1 ps before this reference, arrives before the report's
+earliest flip-flop, and the two figures were not reconciled.
 
-Backend-9's timing models carry the tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on each clock pin: 357.9 to 485.5 ps at SS and
-220.4 to 298.5 ps at FF for ``clk``, 100.2 to 116.3 ps and 60.8 to 71.4 ps
+Backend-10's timing models carry the tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on each clock pin: 345.0 to 474.4 ps at SS and
+212.9 to 299.7 ps at FF for ``clk``, 100.2 to 116.2 ps and 60.7 to 71.4 ps
 for ``pclk`` (rising edge). They are written without the pin's driving
 cell. At SS they lie below the report's figures by more than that cell and
 the 5% derate explain, while at FF the ``clk`` arcs span a little more than
@@ -281,14 +283,16 @@ Port timing
 Every port path starts or ends at a register, and in functional mode no
 path runs from an input to an output. The budgets below are the time that
 the logic outside the block may use. They count from the mean clock arrival
-at the block's registers (the reference column above). In backend-9 the
+at the block's registers (the reference column above). In backend-10 the
 2,068 ``clk`` port registers that ``scripts/clock_report.tcl`` counts lie
-within -25.5 to +21.5 ps of that mean at SS, and the 52 ``pclk`` ones
-within -5.8 to +2.8 ps. The sign-off clocks check counts 2,084 ``clk`` port
-registers, and one of them (``u_hit_commit.u_park.entry[4].u[14]``) is
-51.4 ps late at SS. Clock the registers on
-your side of each interface at the same arrival, because any skew between
-them and the reference comes out of the budget.
+within -25.1 to +37.7 ps of that mean at SS, and the 52 ``pclk`` ones
+within -5.8 to +2.8 ps. The report fails on the latest ``clk`` register,
+which is outside its own 30 ps window but inside the 50 ps (5% of the
+period) of the sign-off clocks check. That check has not finished on
+backend-10. On backend-9 it counted 2,084 ``clk`` port registers against
+the report's 2,068. Clock the registers on your side of each interface at
+the same arrival, because any skew between them and the reference comes out
+of the budget.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -332,8 +336,8 @@ released through a two-stage synchronizer in its own domain. The registers
 reset synchronously from the synchronizer's output, so keep the clock
 running while the reset is asserted. The shortest assertion verified is
 4 ``pclk`` cycles for both resets together, by the four-state check on
-backend-9's netlist. An
-access in the first cycle after either reset ends is handled normally.
+backend-10's netlist. An access in the first cycle after either reset ends
+is handled normally.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +408,7 @@ chain's last flip-flop and ``scan_en``, so it is low in functional mode.
 ``scan_chains.txt`` in the flow folder lists every chain's flip-flops in
 shift order, one chain a line after its number and clock. The shift check
 (``scripts/scan_shift.sh``) passed 64 bits through every chain of
-backend-9's netlist at a 10 ns shift clock.
+backend-10's netlist at a 10 ns shift clock.
 
 In shift mode every port has the tester's timing: inputs change within
 3 ns after the shift clock's rising edge and outputs are strobed 7 ns after
@@ -516,12 +520,12 @@ Note the following about these views:
   measured on backend-7's views only, at 8 to 32 ps of setup and hold at SS
   on the ports compared (runs/views-1.rst). Note that hold at the level
   above on paths from the block's outputs is optimistic by the difference
-  between the early and late clock-to-output. On backend-9's sampled
-  outputs that difference is 6 to 14 ps at FF, and 207.5 ps on
+  between the early and late clock-to-output. On backend-10's sampled
+  outputs that difference is 6 to 14 ps at FF, and 208.6 ps on
   ``trv_cmd_ready``.
 - ``make check-views`` reads each view back in the tool that takes it and
   compares the timing models with the block's own timing at each corner.
-  ``make handoff`` builds the views first. On backend-9's views every rule
+  ``make handoff`` builds the views first. On backend-10's views every rule
   passed, and the models' setup, hold and late clock-to-output of the 16
   sampled ports lie within 1 ps of the block's own figures under the
   model's conditions at SS and FF.
@@ -537,7 +541,7 @@ at a time, because the stage and clock reports each hold the parasitics in
 memory. A failing check's output is kept as ``<check>.rpt.failed``. Add
 ``-k`` to get the other reports as well when one fails.
 
-.. list-table:: Own checks on backend-9
+.. list-table:: Own checks on backend-10
    :header-rows: 1
 
    * - Report
@@ -545,22 +549,22 @@ memory. A failing check's output is kept as ``<check>.rpt.failed``. Add
      - Result
    * - ``stage_report.rpt``
      - every intersector stage's longest path at least 679 ps at SS
-     - 787.5 ps (stage 7) to 962.2 ps (stage 11)
+     - 789.6 ps (stage 7) to 964.9 ps (stage 11)
    * - ``fanout_report.rpt``
      - no intersector register over 24 sinks, counted through buffers and inverters
      - worst 23 sinks
    * - ``clock_report.rpt``
      - every port register within 30 ps of its clock's mean arrival at SS and FF
-     - the table under Clocks
+     - failed on one ``clk`` port register at SS (``clock_report.rpt.failed``), insertion delays in the table under Clocks
    * - ``vt_share.rpt``
      - SLVT at most 32% of cells
-     - 8.37% of 162,185 cells
+     - 8.47% of 164,450 cells
    * - ``check_floorplan.rpt``
      - outline, notch, macros, pin sides, layers, supplies and scan flip-flops, utilization at most 70%
-     - 20 rules passed, 63.9%
+     - 20 rules passed, 64.4%
    * - ``region_utilization.rpt``
      - at most 85% in each floorplan region
-     - 33.8% (macro row) to 61.4% (south centre)
+     - 34.1% (macro row) to 62.2% (south centre)
 
 The chain trace of ``check_floorplan.tcl`` is off in these reports, as in
 the project's own checks, and the chains are checked by the shift
