@@ -261,3 +261,11 @@ shifted 64 bits through each of the 17 chains (31,123 flops; 1,941 to
 1,942 on ``clk``, 56 on ``pclk``) with no error (``SCAN PASS``), and
 ``scripts/four_state_reset.sh build/flow10/final.v`` found no unknown in 251
 ``clk`` and 50 ``pclk`` samples after reset (``FOUR-STATE PASS``).
+
+``make own-checks-bad`` (``tests/own_checks/run_bad_inputs.sh`` with
+``FLOW_DIR=build/flow10``) ran every own check on broken copies of this
+run's place-repair and tree databases and of its final netlist: each good
+input passed, and each broken one failed as it must, 20 cases in all
+(``OWN CHECKS ON BAD INPUTS: PASS``, 34 minutes, most of it the shift of a
+broken chain). The full shift of the good netlist is left to
+``scripts/scan_shift.sh`` above.
