@@ -44,10 +44,10 @@ runs on.
    * - ECO stage
      - It routes every net again rather than the changed nets alone, so each ECO takes a full detailed route (1 h 47 min on 14 threads for backend-10).
    * - Clock tree
-     - The sign-off clocks and constraint checks have not finished on backend-10, and the project's clock report fails on one ``clk`` port register (see Port timing). On backend-9 the clocks check found 11 clock pins over the 60 ps slew limit at TT, worst 130.8 ps, and one port register (``u_hit_commit.u_park.entry[4].u[14]``) clocked 51.4 ps after the mean arrival at SS against 50 ps. The constraint checks (sdc, constrained, exceptions) passed on backend-9.
+     - 6 of 31,127 clock pins over the 60 ps slew limit at TT, worst 99.2 ps at ``u_boundary_cand.q[182]_reg/CLK``. The sign-off port window passes, and the project's clock report fails on one ``clk`` port register at 37.7 ps against its own 30 ps (see Port timing). The constraint checks (sdc, constrained, exceptions) pass.
 
 The list with its causes is kept in ``signoff/pending``, and the backend-10
-run record gives the verdict of each sign-off group that has finished.
+run record gives each sign-off group's verdict.
 
 Outline and placement
 ---------------------
@@ -288,9 +288,10 @@ at the block's registers (the reference column above). In backend-10 the
 within -25.1 to +37.7 ps of that mean at SS, and the 52 ``pclk`` ones
 within -5.8 to +2.8 ps. The report fails on the latest ``clk`` register,
 which is outside its own 30 ps window but inside the 50 ps (5% of the
-period) of the sign-off clocks check. That check has not finished on
-backend-10. On backend-9 it counted 2,084 ``clk`` port registers against
-the report's 2,068. Clock the registers on your side of each interface at
+period) of the sign-off clocks check, which passes. That register is
+``u_hit_commit.u_park.budget_used[5]``, 37.7 ps after the mean at SS. The
+clocks check counts 2,084 ``clk`` port registers against the report's
+2,068. Clock the registers on your side of each interface at
 the same arrival, because any skew between them and the reference comes out
 of the budget.
 

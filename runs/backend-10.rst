@@ -205,12 +205,15 @@ under ``--record``; their own items are given here.
        capacitance miss
      - 102 slew pins, one output at 25.0 fF
    * - clocks
-     - see below
-     -
-     - 11 clock pins over 60 ps at TT, one port register 51.4 ps late
+     - OPEN
+     - 14 of 16: 6 of 31,127 clock pins over the 60 ps slew limit at TT in
+       each mode, worst ``u_boundary_cand.q[182]_reg/CLK`` at 99.2 ps; the
+       port window passes (6,701 s)
+     - 11 clock pins over 60 ps at TT (130.8 ps), one port register 51.4 ps late
    * - sdc, constrained, exceptions
-     - see below
-     -
+     - PASS
+     - 21, 19 and 3 of as many; 159,040 timed endpoints, 20 exceptions
+       (6,700 s)
      - PASS
    * - drc
      - PASS on its items
@@ -246,11 +249,13 @@ five of its six reports and **failed the clock report**::
 
 The clock report holds port registers to 30 ps of the mean arrival, inside
 the 50 ps (5% of the period) of the sign-off clocks check, and one register
-lies 37.7 ps after the mean at SS. The report does not name it; it was not
-traced, and the two gate-skew chains that the ECO left in place (the
-any-hit park's ``entry[1].u_closest_gate`` and ``entry[11].u_fill_gate``)
-and the one stage left at ``entry[4].u_fill_gate`` are the first
-suspects. Flop arrivals spread over 436.6 to 557.1 ps at SS (120.5 ps;
+lies 37.7 ps after the mean at SS, inside the sign-off limit, where the
+clocks check passes the port window. The clocks check names the latest
+port register, ``u_hit_commit.u_park.budget_used[5]`` (483.8 ps against a
+mean of 446.1 ps at SS, 0 of 2,084 over 50 ps). It captures the paths from
+``shd_ahit_ready`` that led backend-9's setup misses, so useful skew at that
+register is the likely cause; the chain in front of it was not checked.
+Flop arrivals spread over 436.6 to 557.1 ps at SS (120.5 ps;
 backend-9 113.1 ps).
 
 Own checks on the netlist

@@ -33,8 +33,10 @@ sign-off command's groups, each run on its own with `--only`, pass bench,
 goals, gatesim, structure, equiv, crossings, rtl, placement, grid,
 macros, lvs (no short or open), routing (no short, open or rule miss),
 drc (nothing beyond the rules that stock blocks break, on the deck's 130
-windows), power, ir, corners and parasitics (see `runs/backend-10.rst` for
-the clocks and sdc groups). Open are slack (setup -3.4 ps at SS on one
+windows), power, ir, corners, parasitics, sdc, constrained and
+exceptions. Open are clocks (6 clock pins over the 60 ps slew limit at TT,
+worst 99.2 ps behind a split leaf balancing pad, against backend-9's 11 at
+130.8 ps and one late port register), slack (setup -3.4 ps at SS on one
 endpoint; hold -2.9, -8.3 and -20.9 ps at SS, TT and FF on 1, 4 and 15
 endpoints, against backend-9's -17.1 ps on 36 and -22.7, -12.6 and
 -15.4 ps on 68, 81 and 351), electrical (37 slew pins at SS, 26 of them on
@@ -74,7 +76,7 @@ commit and run behind it.
 | SLVT share | at most 32% of cells | 8.47% on the finished layout (`scripts/vt_share.tcl` passes) | 07683fd, backend-10 |
 | Stage balance | every intersector stage at least 679 ps | shortest 789.6 ps (stage 7), longest 964.9 ps (stage 11) on the extracted layout (`scripts/stage_report.tcl` passes) | 07683fd, backend-10 |
 | Register fanout | no intersector register over 24 sinks | worst 23 sinks on the finished layout (`scripts/fanout_report.tcl` passes); 11 registers at 25 to 30 on backend-5's layout of the first frozen RTL | 07683fd, backend-10; 5223bc1, backend-5 |
-| Clock skew and port window | port registers near the mean arrival | on backend-10's extracted layout flop arrivals 436.6 to 557.1 ps at SS (120.5 ps apart, with useful skew) and 221.4 to 294.2 ps at FF; SRAM clock pins within 17.3 ps at SS; clock gates 268.6 to 448.6 ps at SS; the 2,068 `clk` port registers of `scripts/clock_report.tcl` within -25.1 to +37.7 ps of the mean arrival (446.1 ps) at SS and -15.8 to +21.0 ps at FF, all 52 `pclk` ones within -5.8 to +2.8 ps; **the own report fails on the one register at +37.7 ps against its 30 ps window** (the sign-off clocks check allows 50 ps). Backend-9: the sign-off clocks check failed on one port register 51.4 ps late and 11 clock pins at up to 130.8 ps of slew at TT, which the ECO stage's gate-skew trim and clock-leaf splits address (backend-10's clocks group: `runs/backend-10.rst`) | 07683fd, backend-10; 59d4daf, backend-9 |
+| Clock skew and port window | port registers near the mean arrival | on backend-10's extracted layout flop arrivals 436.6 to 557.1 ps at SS (120.5 ps apart, with useful skew) and 221.4 to 294.2 ps at FF; SRAM clock pins within 17.3 ps at SS; clock gates 268.6 to 448.6 ps at SS; the 2,068 `clk` port registers of `scripts/clock_report.tcl` within -25.1 to +37.7 ps of the mean arrival (446.1 ps) at SS and -15.8 to +21.0 ps at FF, all 52 `pclk` ones within -5.8 to +2.8 ps; **the own report fails on the one register at +37.7 ps (`u_hit_commit.u_park.budget_used[5]`) against its 30 ps window**; the sign-off clocks check passes the port window (50 ps) and **fails on 6 clock pins over 60 ps of slew at TT, worst 99.2 ps**. Backend-9: one port register 51.4 ps late and 11 clock pins at up to 130.8 ps | 07683fd, backend-10; 59d4daf, backend-9 |
 | Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,941 to 1,942 flops on `clk` (0.05%), 56 on `pclk`; `scan_out` gated by `scan_en`; the shift simulation (64 bits through all 17 chains) and the four-state check pass on the finished layout's netlist | 07683fd, backend-10 |
 | Static IR drop | 3% per rail | 2.0% by calculation; 1.87% (11.8 mV) at the bench workload's 70.9 mW, sign-off ir check (static, supplies ideal at the M9 pins) | specification, Power grid; 07683fd, backend-10 |
 | Signal layers | M1 to M7 | wires on M2 to M7, none on M1, M8 or M9; global routes without overflow in the routing stage; **no router marker after the ECO stage's whole-design route (43,170 after its first iteration, 0 after its fifth); sign-off routing and lvs checks pass**. Backend-9: no marker after seven iterations. Backend-7: 6,336 markers after two | 07683fd, backend-10; 59d4daf and 34b0ac8, backend-9; db866d1, backend-7 |
