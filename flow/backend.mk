@@ -53,7 +53,10 @@ ECO_CLOCK_SLEW_PS ?= 70
 # The second ECO round (flow/eco2.tcl) edits the first round's routed
 # database with the wires of its changed nets estimated, and routes the
 # whole design again as the first does. ECO2=0 passes eco.odb on unchanged.
-ECO2 ?= 1
+# It is off by default: its edits were measured in the session
+# (eco2_summary.rpt) but its detailed route has not run to the end, so no
+# routed layout of it has been measured, and make gives backend-10's layout.
+ECO2 ?= 0
 ECO2_SETUP_MARGIN_PS ?= 8
 # Backend-10 lost up to about 8 ps of hold at TT and SS between the first
 # round's timing and the routed layout on endpoints whose wires it knew
