@@ -32,17 +32,17 @@ ROUTE_SLACK_LIMIT_PS ?= 50
 ROUTE_END_ITER ?= 30
 # The ECO stage times the routed database on its extracted wires, edits it
 # (clock splits, gate skew, slew, setup and hold, flow/eco.tcl) and routes
-# again. ECO=0 passes the routed database on unchanged. ECO_REROUTE=all
-# (the default) drops every signal wire and routes the whole design again
-# from the global routes in a session of its own (flow/route_detail.tcl, on
-# ROUTE_THREADS, to ROUTE_END_ITER), since the router's first iterations
-# with the unchanged wires kept counted millions of markers on backend-6, -8
-# and -9 (signoff/pending); ECO_REROUTE=nets keeps them and routes only the
-# changed nets in the ECO session.
+# again in a session of its own (flow/route_detail.tcl, on ROUTE_THREADS, to
+# ROUTE_END_ITER). ECO=0 passes the routed database on unchanged.
+# ECO_REROUTE=all (the default) drops every signal wire and routes the whole
+# design again from the global routes. ECO_REROUTE=nets drops only the wires
+# of the changed nets and keeps every net's guides: the router then leaves
+# the kept wires alone in its first three iterations and routes the nets
+# that have no wire. The earlier trials on backend-8 and -9 had cleared the
+# kept nets' guides, which leaves the router unable to move a kept net off a
+# marker (signoff/pending).
 ECO ?= 1
 ECO_REROUTE ?= all
-# Iteration limit of the ECO session's own detailed routing (ECO_REROUTE=nets)
-ECO_END_ITER ?= 0
 # Margins that the ECO's edits add to the clk uncertainty, for the new routes
 ECO_SETUP_MARGIN_PS ?= 8
 ECO_HOLD_MARGIN_PS ?= 5
@@ -65,6 +65,8 @@ ECO2_HOLD_MARGIN_PS ?= 8
 # (about 52 ps at TT) and lie further than the radius from their driver
 ECO2_CLOCK_SLEW_PS ?= 70
 ECO2_CLOCK_RADIUS_UM ?= 20
+# Wires dropped before the round's route, as ECO_REROUTE
+ECO2_REROUTE ?= all
 # Move limits and slack margins of the setup repair after placement, the
 # clock tree and global routing
 PLACE_REPAIR_ITERATIONS ?= 300
@@ -75,7 +77,7 @@ ROUTE_REPAIR_ITERATIONS ?= 300
 export ROUTE_SLACK_LIMIT_PS ROUTE_THREADS ROUTE_END_ITER ROUTE_REPAIR_ITERATIONS
 export PLACE_REPAIR_ITERATIONS PLACE_REPAIR_MARGIN_PS CTS_REPAIR_ITERATIONS CTS_REPAIR_MARGIN_PS
 
-.PHONY: place_repair scan cts route_global route eco eco2-edit eco2 finish views
+.PHONY: place_repair scan cts route_global route eco-edit eco eco2-edit eco2 finish views
 
 $(FLOW_DIR)/place_repair.hash: $(FLOW_DIR)/place.odb FORCE
 	$(call hash_inputs,$(PLACE_REPAIR_INPUTS),iterations=$(PLACE_REPAIR_ITERATIONS) margin=$(PLACE_REPAIR_MARGIN_PS))
@@ -88,9 +90,9 @@ $(FLOW_DIR)/route_global.hash: $(FLOW_DIR)/cts.odb FORCE
 $(FLOW_DIR)/route.hash: $(FLOW_DIR)/route_global.odb FORCE
 	$(call hash_inputs,$(ROUTE_INPUTS),threads=$(ROUTE_THREADS) end_iter=$(ROUTE_END_ITER))
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.odb FORCE
-	$(call hash_inputs,$(ECO_INPUTS),eco=$(ECO) reroute=$(ECO_REROUTE) threads=$(ROUTE_THREADS) end_iter=$(ECO_END_ITER) route_end_iter=$(ROUTE_END_ITER) setup_margin=$(ECO_SETUP_MARGIN_PS) hold_margin=$(ECO_HOLD_MARGIN_PS) clock_slew=$(ECO_CLOCK_SLEW_PS))
+	$(call hash_inputs,$(ECO_INPUTS),eco=$(ECO) reroute=$(ECO_REROUTE) threads=$(ROUTE_THREADS) route_end_iter=$(ROUTE_END_ITER) setup_margin=$(ECO_SETUP_MARGIN_PS) hold_margin=$(ECO_HOLD_MARGIN_PS) clock_slew=$(ECO_CLOCK_SLEW_PS))
 $(FLOW_DIR)/eco2.hash: $(FLOW_DIR)/eco.odb FORCE
-	$(call hash_inputs,$(ECO2_INPUTS),eco2=$(ECO2) threads=$(ROUTE_THREADS) route_end_iter=$(ROUTE_END_ITER) setup_margin=$(ECO2_SETUP_MARGIN_PS) hold_margin=$(ECO2_HOLD_MARGIN_PS) clock_slew=$(ECO2_CLOCK_SLEW_PS) radius=$(ECO2_CLOCK_RADIUS_UM))
+	$(call hash_inputs,$(ECO2_INPUTS),eco2=$(ECO2) reroute=$(ECO2_REROUTE) threads=$(ROUTE_THREADS) route_end_iter=$(ROUTE_END_ITER) setup_margin=$(ECO2_SETUP_MARGIN_PS) hold_margin=$(ECO2_HOLD_MARGIN_PS) clock_slew=$(ECO2_CLOCK_SLEW_PS) radius=$(ECO2_CLOCK_RADIUS_UM))
 $(FLOW_DIR)/finish.hash: $(FLOW_DIR)/eco2.odb FORCE
 	$(call hash_inputs,$(FINISH_INPUTS))
 $(FLOW_DIR)/views.hash: $(FLOW_DIR)/final.odb FORCE
@@ -118,25 +120,25 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 
 # ECO=0 passes the routed database on unchanged, for a run that has to reach
 # the GDS first
-ECO_ENV := ECO_END_ITER=$(ECO_END_ITER) ECO_REROUTE=$(ECO_REROUTE) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS)
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
+ECO_ENV := ECO_REROUTE=$(ECO_REROUTE) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS)
+$(FLOW_DIR)/eco_edit.odb: $(FLOW_DIR)/eco.hash
 ifeq ($(ECO),0)
 	cp $(FLOW_DIR)/route.odb $@
 	echo "eco skipped: ECO=0" > $(FLOW_DIR)/eco_summary.rpt
 else
+	$(call run_stage,LD_PRELOAD=$(JEMALLOC) THREADS=$(BACKEND_THREADS) $(ECO_ENV) $(OPENROAD) flow/eco.tcl,eco)
+endif
+	@cat $(FLOW_DIR)/eco_summary.rpt
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_edit.odb
+ifeq ($(ECO),0)
+	cp $< $@
+else
 	@test -r $(JEMALLOC) || (echo "detailed routing needs $(JEMALLOC) (libjemalloc2)"; exit 1)
-	@rm -f $@ $(FLOW_DIR)/eco_edit.odb
-	@echo "running flow/eco.tcl into $(FLOW_DIR)/eco.log"
-	@LD_PRELOAD=$(JEMALLOC) THREADS=$(BACKEND_THREADS) $(ECO_ENV) $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_DIR)/eco.log; exit 1)
-ifeq ($(ECO_REROUTE),all)
 	$(call run_stage,LD_PRELOAD=$(JEMALLOC) ROUTE_IN=eco_edit.odb ROUTE_OUT=eco.odb ROUTE_REPORT=eco $(OPENROAD) flow/route_detail.tcl,eco_route)
 	@cat $(FLOW_DIR)/eco_detail_summary.rpt
 endif
-	@test -s $@
-endif
-	@cat $(FLOW_DIR)/eco_summary.rpt
 
-ECO2_ENV := ECO2_SETUP_MARGIN_PS=$(ECO2_SETUP_MARGIN_PS) ECO2_HOLD_MARGIN_PS=$(ECO2_HOLD_MARGIN_PS) ECO2_CLOCK_SLEW_PS=$(ECO2_CLOCK_SLEW_PS) ECO2_CLOCK_RADIUS_UM=$(ECO2_CLOCK_RADIUS_UM)
+ECO2_ENV := ECO2_REROUTE=$(ECO2_REROUTE) ECO2_SETUP_MARGIN_PS=$(ECO2_SETUP_MARGIN_PS) ECO2_HOLD_MARGIN_PS=$(ECO2_HOLD_MARGIN_PS) ECO2_CLOCK_SLEW_PS=$(ECO2_CLOCK_SLEW_PS) ECO2_CLOCK_RADIUS_UM=$(ECO2_CLOCK_RADIUS_UM)
 # The edits and the route are stages of their own, so that a route can
 # start again from the edited database
 $(FLOW_DIR)/eco2_edit.odb: $(FLOW_DIR)/eco2.hash
@@ -172,6 +174,7 @@ scan: $(FLOW_DIR)/scan.odb
 cts: $(FLOW_DIR)/cts.odb
 route_global: $(FLOW_DIR)/route_global.odb
 route: $(FLOW_DIR)/route.odb
+eco-edit: $(FLOW_DIR)/eco_edit.odb
 eco: $(FLOW_DIR)/eco.odb
 eco2-edit: $(FLOW_DIR)/eco2_edit.odb
 eco2: $(FLOW_DIR)/eco2.odb

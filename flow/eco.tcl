@@ -134,13 +134,11 @@ foreach inst $locked {
 check_placement -verbose
 
 # Drop the wires of every net whose pins changed or moved, or of every
-# signal net where ECO_REROUTE is all. The router's first iterations keep
-# the wires that a database holds and walk the whole die: on backend-9 they
-# counted 1,910,315 markers at 30% of the die around 993 changed nets (see
-# signoff/pending), so by default the stage routes every net again from its
-# global routes, which the database keeps.
+# signal net where ECO_REROUTE is all. Every net keeps its guides: the
+# router can move a kept net off a marker only inside them.
 set reroute_all [expr {$::env(ECO_REROUTE) eq "all"}]
 set rerouted 0
+set changed_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -155,6 +153,7 @@ foreach net [$block getNets] {
   }
   if {$changed} {
     incr rerouted
+    lappend changed_nets $net
   }
 }
 puts "Changed nets: $rerouted"
@@ -167,41 +166,22 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $out_dir/ec
 source flow/port_window.tcl
 report_port_window $out_dir/eco_port_window.rpt
 
-# Where every net is routed again, detailed routing runs in a session of
-# its own (flow/route_detail.tcl, from eco_edit.odb), without the timing
-# libraries and parasitics that this one holds.
-set summary [open $out_dir/eco_summary.rpt a]
-puts $summary "changed_nets $rerouted"
-puts $summary "reroute $::env(ECO_REROUTE)"
-close $summary
-if {$reroute_all} {
-  write_db $out_dir/eco_edit.odb
-  puts [exec cat $out_dir/eco_summary.rpt]
-  exit
-}
-
-# Clear the guides of every net that keeps its wires. The detailed router
-# assigns tracks to every guide it reads, and with all of them kept on
-# backend-5's layout it assigned as many segments as on the unrouted
-# database and then counted 2.4 million markers a quarter of the way into
-# its first iteration (backend-6).
-set kept 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr kept
+# Count the changed nets that global routing left without guides, which the
+# detailed router would skip
+set unguided 0
+foreach net $changed_nets {
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unguided
   }
 }
-puts "Routing in detail: $rerouted changed nets, $kept nets keep their wires"
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route \
-  -output_drc $out_dir/eco_drc.rpt \
-  -droute_end_iter $::env(ECO_END_ITER) \
-  -verbose 1
-write_db $out_dir/eco.odb
 
+# Detailed routing runs in a session of its own (flow/route_detail.tcl, from
+# eco_edit.odb), without the timing libraries and parasitics that this one
+# holds
 set summary [open $out_dir/eco_summary.rpt a]
-puts $summary "kept_nets $kept"
-puts $summary "drc_markers_listed [llength [lsearch -all -regexp [split [exec cat $out_dir/eco_drc.rpt] "\n"] {^violation type}]]"
+puts $summary "changed_nets $rerouted"
+puts $summary "changed_nets_without_guides $unguided"
+puts $summary "reroute $::env(ECO_REROUTE)"
 close $summary
+write_db $out_dir/eco_edit.odb
 puts [exec cat $out_dir/eco_summary.rpt]

@@ -114,9 +114,9 @@ unlock_cells
 check_placement -verbose
 estimate_changed_nets
 
-# Every signal wire is dropped and the design routed again from the global
-# routes in a session of its own, as in the first round
-set changed [drop_signal_wires]
+# Drop the changed nets' wires, or every signal wire where ECO2_REROUTE is
+# all, as in the first round; the route runs in a session of its own
+set changed [drop_signal_wires [expr {$::env(ECO2_REROUTE) eq "all"}]]
 puts "Changed nets: $changed"
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/eco2_congestion.rpt
 global_connect

@@ -300,15 +300,17 @@ proc unlock_cells {} {
   }
 }
 
-# Drop every signal wire; returns the number of nets whose pins changed
-proc drop_signal_wires {} {
+# Drop the wires of the nets whose pins changed, or of every signal net
+# where all is set; returns the number of changed nets
+proc drop_signal_wires {all} {
   set changed 0
   foreach net [signal_nets] {
-    if {[net_changed ::eco2_found [$net getName] [pin_places $net]]} {
+    set moved [net_changed ::eco2_found [$net getName] [pin_places $net]]
+    if {$moved} {
       incr changed
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {($moved || $all) && $wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }

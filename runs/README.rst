@@ -359,3 +359,13 @@ synthesized or placed standard-cell area plus 7,174 um2 of macros.
      - 0
      - 33,766
      - ``backend-10.rst``
+   * - backend-11
+     - 3f4ad13 (RTL), 30baa7e (second ECO round on backend-10's routed database)
+     - ECO edits on backend-10's extracted wires; the route of the whole design was cut by a machine restart in its first iteration
+     - +8.3 (edited, estimated wires)
+     - 0
+     - -6.4 (edited)
+     -
+     -
+     -
+     - ``backend-11.rst``

@@ -127,7 +127,7 @@ database, and the four-state reset check.
 | `make unit` | Runs the unit testbenches |
 | `make bench` | Runs the top-level testbench through the sign-off command |
 | `make synth`, `floorplan`, `pdn`, `place` | Flow stages, each from the previous checkpoint in `build/flow` |
-| `make place_repair`, `scan`, `cts`, `route_global`, `route`, `eco`, `eco2-edit`, `eco2`, `finish`, `views` | Stages after placement, to GDS, SPEF, LEF and Liberty (the ECO stage edits the routed database on its extracted wires and routes the whole design again, about 2 h; `ECO=0` passes the routed database on unchanged; the second ECO round, `eco2-edit` (the edits, about 10 min) and `eco2` (the route of the whole design again), is off by default since no routed layout of it has been measured, and `ECO2=1` runs it with `ECO2_SETUP_MARGIN_PS`, `ECO2_HOLD_MARGIN_PS`, `ECO2_CLOCK_SLEW_PS` and `ECO2_CLOCK_RADIUS_UM` as its margins and clock-split bounds; `ECO_REROUTE=nets` keeps the unchanged wires and routes only the changed nets, `ECO_SETUP_MARGIN_PS`, `ECO_HOLD_MARGIN_PS` and `ECO_CLOCK_SLEW_PS` set its margins and clock-slew limit; `ROUTE_THREADS` and `ROUTE_END_ITER` set detailed routing's threads and iteration limit, `ECO_END_ITER` that of the routing in the ECO session; `PLACE_REPAIR_ITERATIONS`, `CTS_REPAIR_ITERATIONS` and `ROUTE_REPAIR_ITERATIONS` bound the setup repair's moves after placement, the clock tree and global routing, and `PLACE_REPAIR_MARGIN_PS` and `CTS_REPAIR_MARGIN_PS` set the slack it aims at) |
+| `make place_repair`, `scan`, `cts`, `route_global`, `route`, `eco-edit`, `eco`, `eco2-edit`, `eco2`, `finish`, `views` | Stages after placement, to GDS, SPEF, LEF and Liberty (the ECO stage's edits, `eco-edit`, change the routed database on its extracted wires, and `eco` routes the whole design again, about 2 h; `ECO=0` passes the routed database on unchanged; the second ECO round, `eco2-edit` (the edits, about 10 min) and `eco2` (the route of the whole design again), is off by default since no routed layout of it has been measured, and `ECO2=1` runs it with `ECO2_SETUP_MARGIN_PS`, `ECO2_HOLD_MARGIN_PS`, `ECO2_CLOCK_SLEW_PS` and `ECO2_CLOCK_RADIUS_UM` as its margins and clock-split bounds; `ECO_REROUTE=nets` and `ECO2_REROUTE=nets` keep the unchanged nets' wires and route only the changed nets, `ECO_SETUP_MARGIN_PS`, `ECO_HOLD_MARGIN_PS` and `ECO_CLOCK_SLEW_PS` set its margins and clock-slew limit; `ROUTE_THREADS` and `ROUTE_END_ITER` set detailed routing's threads and iteration limit; `PLACE_REPAIR_ITERATIONS`, `CTS_REPAIR_ITERATIONS` and `ROUTE_REPAIR_ITERATIONS` bound the setup repair's moves after placement, the clock tree and global routing, and `PLACE_REPAIR_MARGIN_PS` and `CTS_REPAIR_MARGIN_PS` set the slack it aims at) |
 | `make signoff` | The whole flow, the sign-off command on every group and the project's own checks |
 | `make reports` | The stage, fanout, clock, SLVT-share, floorplan and region reports from the final database, into the flow folder's `reports/` |
 | `make check-views`, `make handoff` | Reads each hand-off view back in the tool that takes it and compares the timing models with the block's own timing; `handoff` builds the views first |
