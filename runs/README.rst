@@ -369,3 +369,13 @@ synthesized or placed standard-cell area plus 7,174 um2 of macros.
      -
      -
      - ``backend-11.rst``
+   * - backend-12
+     - 3f4ad13 (RTL), 11a61e1 (make from an empty build folder on a new machine)
+     - detailed routing clean after seven iterations, every figure equal to backend-9's, 2.2 to 2.7 times slower per iteration; the routed database was lost before the ECO stage
+     - -23.4 (global routes)
+     - -652
+     - -14.1 (global routes)
+     - 0
+     - 0
+     -
+     - ``backend-12.rst``

@@ -42,9 +42,21 @@ endpoints, against backend-9's -17.1 ps on 36 and -22.7, -12.6 and
 -15.4 ps on 68, 81 and 351), electrical (37 slew pins at SS, 26 of them on
 ECO hold pads in front of the micromap cache, against backend-9's 102 and
 one capacitance miss) and the items of `signoff/pending`. The clocks and
-sdc groups take about two hours each on this machine, so no whole sign-off
-run, which keeps one OpenROAD session at a time, has been made, and
-release 1.0 has not been made.
+sdc groups take about two hours each, and no whole sign-off run has been
+made.
+
+Release 1.0 has not been made. Its build is make from an empty build folder
+at the release commit, then the whole sign-off run and the release run
+(about two hours each, side by side). On the present build machine that
+does not fit in one working session: make from an empty build folder at
+11a61e1 (`runs/backend-12.rst`) repeated every figure of backend-9 through
+detailed routing, but routing took 2.2 to 2.7 times as long per iteration,
+and the ECO stage routes the whole design a second time. The ECO stage's
+changed-net route (`ECO_REROUTE=nets`, 812da27), which keeps the unchanged
+wires and every net's guides, is the way to shorten it, but it has not yet run on the full design. The second
+ECO round (`runs/backend-11.rst`) took backend-10's edited figures to setup
++8.3 ps and hold -6.4 ps at FF on estimated wires, but its route was cut by
+a machine restart, so `make` leaves it off.
 
 The earlier layouts are recorded in `runs/`. Backend-7 (route-global-7 C's
 global routes, two detailed-routing iterations) left 6,336 router markers,
