@@ -122,7 +122,7 @@ bench:
 
 # The test command: model self-tests, the bench with coverage and mutants, the
 # flow through global placement with its checks, the early sign-off on the
-# placed database, and the four-state reset check. The function checks run
+# placed database, the four-state reset check and the random-start run. The function checks run
 # beside synthesis and placement, and the early sign-off beside the flow's
 # checks. Each part writes its own log in build/ci_logs, which is printed when
 # the part ends, and the target fails when any part failed.
@@ -147,6 +147,7 @@ ci:
 	start model taskset -c $$check_cores $(PYTHON) model/test_model.py; \
 	start function taskset -c $$check_cores $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci; \
 	start four_state taskset -c $$check_cores scripts/four_state_reset.sh; \
+	start random_start taskset -c $$check_cores scripts/random_start.sh; \
 	start place $(CI_MAKE) place $(CI_FLOW_ARGS) THREADS=8; \
 	while [ $${#parts[@]} -gt 0 ]; do \
 	  wait -n -p pid "$${!parts[@]}" && status=0 || status=$$?; \

@@ -116,7 +116,7 @@
       "+test=micromap",
       "+test=burst",
       "+test=backpressure +pclk_ns=13.7",
-      "+test=reset_main",
+      "+test=reset_edge",
       "+test=reset_apb",
       "+test=rays",
       "+test=workload",

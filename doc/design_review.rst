@@ -63,8 +63,8 @@ column names the run or report that covers it.
    * - R10
      - A synchronous reset left each ready high on the resetting edge, so a transfer was taken and lost.
      - moderate
-     - Every ready is a flip-flop held low by the domain's synchronized reset.
-     - ``+test=reset_main`` and ``+test=reset_apb`` (valid held on every input through each reset)
+     - Every port ready is a flip-flop of its own that clears from the domain's synchronized reset at the first clock edge of a reset, one edge before the logic behind it, so it changes only at a clock edge.
+     - ``+test=reset_edge``, which runs ``+test=reset_main`` first, and ``+test=reset_apb`` (valid held on every input through each reset, resets asserted between clock edges)
    * - R11
      - The region under the notch was planned at 96% local density.
      - serious

@@ -222,7 +222,8 @@ Clocks
 ------
 
 ``clk`` and ``pclk`` have no phase relation. Each has one tree inside the
-block, rooted at its pin. For balancing, take the insertion delay from the
+block, rooted at its pin. ``pclk`` can be stopped while the APB port is
+unused, because the ``clk`` domain does not depend on it. For balancing, take the insertion delay from the
 pin to the flip-flops in the table below, from
 ``scripts/clock_report.tcl`` on backend-10's extracted layout. The report
 failed on backend-10 because of one port register (see Port timing), but it
@@ -281,7 +282,10 @@ Port timing
 -----------
 
 Every port path starts or ends at a register, and in functional mode no
-path runs from an input to an output. The budgets below are the time that
+path runs from an input to an output. Every ready and valid is a register of
+its own that clears from its domain's synchronized reset at the first clock
+edge of a reset, so no output changes between clock edges, not even when a
+reset is asserted. The budgets below are the time that
 the logic outside the block may use. They count from the mean clock arrival
 at the block's registers (the reference column above). In backend-10 the
 2,068 ``clk`` port registers that ``scripts/clock_report.tcl`` counts lie
@@ -321,8 +325,9 @@ of the budget.
 
 The constraints drive every input with a ``BUFx2_ASAP7_75t_L`` and load
 every output with 3 fF, and derate cells and nets by 0.95 and 1.05 (the
-SRAM macros by 0.90 and 1.10). ``rst_n`` and ``presetn`` are bounded to
-their synchronizers within one period of their clock, with no hold check.
+SRAM macros by 0.90 and 1.10). ``rst_n`` and ``presetn`` reach only the
+clear pins of their synchronizers, and are bounded there within one period of
+their clock, with no hold check.
 The ``clk`` and ``pclk`` crossings inside the block are bounded to 1 ns.
 
 The constraints are ``flow/sdc/func.sdc`` and ``flow/sdc/shift.sdc``. They
@@ -335,10 +340,21 @@ Resets
 Each reset can be asserted alone, at any time and asynchronously. It is
 released through a two-stage synchronizer in its own domain. The registers
 reset synchronously from the synchronizer's output, so keep the clock
-running while the reset is asserted. The shortest assertion verified is
-4 ``pclk`` cycles for both resets together, by the four-state check on
-backend-10's netlist. An access in the first cycle after either reset ends
-is handled normally.
+running while the reset is asserted. Every ready falls at the first rising
+edge of its clock after the reset pin is asserted, and the logic behind it
+one edge later, so a transfer taken at that edge is lost with the rest of
+the work in flight. The readies rise again at the fourth rising ``clk`` edge
+after the release of ``rst_n``. An access in the first cycle after either
+reset ends, counted from the release of the reset pin, is handled normally.
+The shortest assertion verified is 4 ``pclk`` cycles for both resets
+together, by the four-state check on backend-10's netlist.
+
+The reset epoch has no reset, because it must step across resets. The block
+works from any start value, but in a four-state simulation the epoch stays
+unknown, the request tags carry the unknown, and every control output becomes
+unknown at the first L1 response. To avoid this, deposit any value on the
+three epoch flip-flops (``epoch[0]_reg`` to ``epoch[2]_reg`` in the netlist)
+before the first reset ends.
 
 .. list-table::
    :header-rows: 1

@@ -137,16 +137,19 @@ triangle or release command only when space for its result is reserved in the
 result queue, so results never stall the pipelines behind them. A readout
 waits until the result queue is empty and then sends its four words back to
 back. A candidate that is parked for the any-hit shader gives its result slot
-back, and takes one again when its response arrives, so a full park never
-stops commands of other rays. A response, and each entry discarded by an end of
-search, waits until a slot is free. Opaque commits and misses never wait.
+back, and takes one again when its response arrives. A full park holds no
+result slot, but a triangle command that waits for an entry holds the
+commands behind it in the command port. A response, and each entry discarded
+by an end of search, waits until a slot is free. Opaque commits and misses never wait.
 
 A readout returns the ray's hit record as it stands when the command is
 executed. The traversal unit must wait for the results of all tests of a ray
 before it reads the ray out or releases it. A release completes when no
 any-hit entry of the ray is left (a cancelled entry waits for its own
 response), and its result tells the traversal unit that the slot can be loaded
-again. A release of a slot that was never loaded completes at once.
+again. A release of a slot that was never loaded completes at once. A
+readout of a released slot returns its last record until the slot is loaded
+again.
 
 If both force flags are set, force opaque wins. If both cull flags are set,
 every triangle misses.
@@ -190,10 +193,10 @@ Results
      - Outcome: 0 miss, 1 committed as the new closest hit, 2 passed but not committed, 3 discarded by an earlier end of search
    * - triangle
      - [2]
-     - End of search, copied from the any-hit response
+     - End of search, copied from the any-hit response. For an entry freed at once by an end of search it is 0, and for a cancelled entry it is copied from the entry's own response.
    * - triangle
      - [3]
-     - The candidate went to the any-hit port
+     - The candidate was parked for the any-hit port, whether its request was sent or not
    * - readout
      - [33:32]
      - Word: 0 distance t, 1 primitive id, 2 barycentric u, 3 barycentric v. The four words of one readout leave in this order, back to back.
@@ -236,7 +239,8 @@ rejected) leaves after its state is written. A ray that breaks several rules is 
 rejected ray leaves the slot's earlier contents, its hit record included,
 unchanged. Loading a slot sets its hit record to distance
 tmax, primitive id 0xFFFFFFFF and barycentrics zero. Subnormal components are
-read as zero, and a tmin of -0 is stored as +0.
+read as zero, and a tmin of -0 is stored as +0. A tmax of -0 is stored and
+read back as -0.
 
 Any-hit requests and responses
 ------------------------------
@@ -277,20 +281,26 @@ return the epoch in its response.
 
 The park holds 32 entries. Requests leave in the order in which candidates are
 parked, and responses are taken at most one every two cycles. The t, u and v
-of a request and of the hit record are never -0, because their sign bits are
-cleared when the division ends. The shader must answer the requests of one ray in the order in which it
-received them. Responses of different rays may come in any order. A response
-is matched to the oldest entry of its ray whose request has been sent. It is
-dropped, and counted in ``AHIT_DROPS``, when its epoch is not the current one
-or its ray has no such entry.
+of a request and of a committed hit are never -0, because their sign bits are
+cleared when the division ends. The shader must answer the requests of one
+ray in the order in which it received them. Responses of different rays may
+come in any order. A response is matched to the oldest entry of its ray whose
+request has been sent, and a request counts as sent once it is offered on
+``shd_ahit``. A response is dropped, and counted in ``AHIT_DROPS``, when its
+epoch is not the current one or its ray has no such entry.
 
 An accepted candidate commits if its t is below the ray's closest hit at the
 commit stage (outcome 1), otherwise it gives outcome 2, as does an ignored
-candidate. End of search discards the ray's younger entries. An entry whose
-request has not been sent is freed at once with outcome 3. An entry whose
-request has been sent is marked cancelled, keeps its place, and is freed with
-outcome 3 when its own response arrives, whatever that response says. This
-keeps a late response from being matched to a later candidate of the ray.
+candidate. End of search discards the ray's younger entries. A response is
+matched, and its end of search takes effect, only when it has a result slot.
+Until then requests of the ray's younger entries may still be sent, and such
+entries are cancelled and freed with outcome 3 on their own responses. An
+entry whose request has not been sent is freed at once with outcome 3. An
+entry whose request has been sent is marked cancelled, keeps its place, and is
+freed with outcome 3 when its own response arrives, whatever that response
+says. This keeps a late response from being matched to a later candidate of
+the ray. A candidate of the ray that is parked after the end of search has
+taken effect is sent as usual.
 
 L1 requests and responses
 -------------------------
@@ -459,7 +469,7 @@ read-only register completes normally and has no effect.
      - ``OMM_UNKNOWN``
      - RW
      - 0
-     - Candidates sent to the any-hit port with an unknown micromap state (2 or 3), which includes micromaps not decoded in time
+     - Candidates parked for the any-hit port with an unknown micromap state (2 or 3), including those discarded before their request is sent and micromaps not decoded in time
 
 Counters count events in ``clk`` and saturate at 0xFFFFFFFF. A write to a
 counter clears it. When a write and a counted event fall in the same ``clk``
@@ -487,6 +497,8 @@ Where requests meet
      - They commit in the order in which they reach the commit stage, and each compares against the record as the other left it.
    * - An APB write and a counter event
      - The write wins.
+   * - A ``CTRL`` or ``OMM_INVAL`` write and a triangle test in flight
+     - The test may see the setting and the cache from before or after the write. A test whose command is accepted after a ``CTRL`` write completes sees the new setting. For an invalidation the rule under Registers holds.
    * - A ray load and a command for the same slot
      - The order is free. The traversal unit must not issue commands for a slot before its load result, or load a slot before its release result.
    * - A node command and a triangle command for one ray
@@ -502,13 +514,30 @@ two-stage synchronizer in their own domain. ``rst_n`` clears the whole ``clk``
 domain: rays in flight, tags, any-hit entries, the micromap tags and the
 counters. The ray-state memories keep their contents, but every slot must be
 loaded again before use. The reset epoch steps by one at each ``clk`` reset,
-so an L1 or any-hit response to a request from before the reset is dropped.
-While ``clk`` is in reset every ready of the block is low, and an APB access
-completes with ``apb_pslverr`` set and no effect.
+so an L1 or any-hit response to a request from one of the last seven resets
+is dropped. The L1 and the shader must not hold a response across eight
+``clk`` resets.
+
+Every output changes only at a rising edge of its own clock. The readies
+and valids fall at the first rising ``clk`` edge after ``rst_n`` is
+asserted. A transfer taken at that edge enters logic that is not yet in
+reset, and is lost with the rest of the work in flight one edge later.
+While ``rst_n`` is asserted a sender may withdraw valid, and the traversal
+unit must withdraw its commands. The readies rise again at the fourth rising
+``clk`` edge after the release of ``rst_n`` (the fifth when the release falls
+close to an edge), and an APB access completes with ``apb_pslverr`` set and
+no effect while ``clk`` is in reset.
 
 ``presetn`` clears the APB slave alone. An access in progress is abandoned,
 and a request it had already passed to ``clk`` may or may not take effect.
 ``CTRL``, the counters and the micromap cache are in the ``clk`` domain and
 keep their values.
 
-An access in the first cycle after either reset ends is handled normally.
+``apb_pready`` falls at the first rising ``pclk`` edge after ``presetn`` is
+asserted. An access that completes at that edge returns its data and
+``apb_pslverr`` as they were given.
+
+An access in the first cycle after either reset ends, counted from the
+release of the reset pin, is handled normally. An APB access whose setup
+phase is the first ``pclk`` cycle after ``rst_n`` rises completes normally at
+every phase of ``pclk``.

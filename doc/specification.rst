@@ -232,12 +232,17 @@ Units
    * - Registers
      - ``apb_regs``
      - APB3 slave on ``pclk``, configuration and counters on ``clk``
+   * - Unit-test adder and edge function
+     - ``fp32_add``, ``fp32_edge``
+     - The intersector's adder and edge function as stand-alone units for the unit testbenches. They are not instantiated in the block.
 
 Unit interfaces
 ~~~~~~~~~~~~~~~
 
-Inside the block every unit runs on ``clk`` and resets synchronously on
-``rst``, the synchronized main reset. The rules below hold between the units.
+Inside the block every unit runs on ``clk`` and resets synchronously from its
+own registered copy of ``rst``, the synchronized main reset, one edge after
+``rst``. The port readies and valids also clear from ``rst`` itself, one
+edge earlier. The rules below hold between the units.
 
 - ``tri_isect`` takes a triangle job when ``tri_ready`` is high, at most one
   every 6 cycles, and issues one vertex every two cycles. Every job gives

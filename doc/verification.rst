@@ -48,6 +48,8 @@ Runs
      - The sustained workload, with box and triangle commands saturating together, any-hit accepts and ray loads in the window
    * - ``+test=short_rays``
      - A ray mix at the edge of the divider envelope
+   * - ``+test=reset_edge``
+     - The whole ``reset_main`` run, then ``rst_n`` alone and ``presetn`` alone, each asserted at 10, 20, 50 and 80% of its clock's period after a rising edge, with results, L1 lines or any-hit requests and an APB read in flight. ``presetn`` is also asserted 20 and 80% of a period into the ``pclk`` cycle in which ``apb_pready`` is high, and that read must return the ID value. Each reset is followed by an ID read in the first cycle after it and by a full pass of the traffic.
 
 Results of different commands may leave in any order, so the bench matches
 each result to its command by ray and cookie. A node test's mask can depend on
@@ -63,6 +65,49 @@ that count is 32, and every opaque hit among them is held to the latency
 bound. In every run, a line request for a triangle that may go to the shader
 is an error while the count is 32. The park run prints how long the park was
 full and what completed in that time.
+
+Resets and output timing
+------------------------
+
+In every run the testbench watches each output and fails when one changes at
+a time other than the time step of a rising edge of its own clock: ``clk``
+for the ``trv_``, ``shd_`` and ``l1_`` ports and scan chains 0 to 15, and
+``pclk`` for the ``apb_`` ports and chain 16. The check starts at the third
+``clk`` edge of the power-on reset.
+
+A ready may still be high at the first ``clk`` edge after ``rst_n`` is
+asserted, because the units enter reset one edge later, and a transfer at
+that edge is lost with the rest of the work. From the second edge in reset
+every ready and valid must be low. The readies must stay low for four edges
+after the release and must all be high at the fifth, which holds because the
+testbench releases ``rst_n`` 0.3 ns after a ``clk`` edge. An APB access may
+complete at the first ``pclk`` edge after ``presetn`` is asserted, and its
+data and ``apb_pslverr`` are then checked as usual.
+
+``+test=reset_edge`` has no case files of its own. It uses the data of the
+``reset_main`` case, runs that case's program to its end, and then replays
+the case's first traffic block once for each reset and once more without
+one. It stands in for ``+test=reset_main`` in the sign-off bench runs, which
+are limited to 12. While ``rst_n`` is
+asserted the testbench withdraws its queued rays and commands, as the
+traversal unit must.
+
+Random start
+------------
+
+The testbench turns the assertions off at time zero and on again when the
+power-on ``rst_n`` is released, so every assertion must hold from the release
+on. The sign-off runs start every register at zero, which hides an assertion
+that compares registers without a reset. Run ``scripts/random_start.sh`` to
+start them from random values instead. It builds the testbench with Verilator
+(``--x-initial unique``) and runs ``+test=box``, ``+test=anyhit`` and
+``+test=reset_edge`` with seeds 1 to 3 (``+verilator+rand+reset+2``). A run
+fails on a failed assertion, a testbench error or a missing ``BENCH PASS``,
+and the script ends with ``RANDOM-START PASS`` or ``RANDOM-START FAIL``. It
+takes under a minute on 4 cores and writes into ``build/checks/random_start``
+(set ``RANDOM_START_DIR`` for another folder).
+Icarus cannot parse the RTL with its assertions, so the four-state check does
+not cover them.
 
 Figures
 -------

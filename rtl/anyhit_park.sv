@@ -521,10 +521,11 @@ module anyhit_park
     end
   end
 
-  // The port's ready is a copy that drives nothing else, so it can sit by its pin
+  // The port's ready is a copy that drives nothing else, so it can sit by its pin. It
+  // also clears from rst_port, the synchronizer's reset, one edge before the park.
   (* keep *)
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_port) begin
       shd_ahres_ready <= 1'b0;
     end else begin
       shd_ahres_ready <= !response_valid_next;

@@ -158,7 +158,10 @@ module apb_regs #(
     end
   end
 
-  assign apb_pready = pready_reg & ~prst;
+  // pready leaves its register, which clears at the first pclk edge of a reset, so it
+  // changes only at a pclk edge. An access that completes at that edge was answered
+  // from u_prdata and apb_pslverr, which hold their values through that cycle.
+  assign apb_pready = pready_reg;
 
   // Hold the request fields for the clk side
   gated_register #(.WIDTH(43)) u_held (

@@ -543,10 +543,11 @@ module cmd_if
     end
   end
 
-  // The port's ready is a copy that drives nothing else, so it can sit by its pin
+  // The port's ready is a copy that drives nothing else, so it can sit by its pin. It
+  // also clears from rst_port, the synchronizer's reset, one edge before this unit.
   (* keep *)
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_port) begin
       l1_rsp_ready <= 1'b0;
     end else begin
       l1_rsp_ready <= response_ready_next;

@@ -949,8 +949,10 @@ module hit_commit
       result_not_full: assert (result_count_next <= 4'(RESULT_DEPTH));
       write_registered: assert (fwd_valid == (commit_valid && commit_slot && commit_closer) && rec_write == fwd_valid
           && fwd_valid_int == fwd_valid);
-      forward_registered: assert (fwd_ray == commit_ray && fwd_t_port == commit_t && fwd_ray_int == commit_ray
-          && fwd_t_int == commit_t);
+      // The commit and forward registers have no reset and load together, so they
+      // are compared only once a load has made them valid.
+      forward_registered: assert (!(commit_valid || fwd_valid_int) || (fwd_ray == commit_ray
+          && fwd_t_port == commit_t && fwd_ray_int == commit_ray && fwd_t_int == commit_t));
       head_live_copy: assert (head.live == queue_live[queue_read]);
       head_ready_registered: assert (head_ready == (head.live && head.divided
           && (!head.lookup || head.looked || head_lookup_now)));

@@ -7,6 +7,7 @@ module ray_loader
 ) (
     input  logic         clk,
     input  logic         rst,
+    input  logic         rst_port,
     input  logic         scan_en,
 
     input  logic         shd_ray_valid,
@@ -148,10 +149,11 @@ module ray_loader
 
   assign ready_next = ~transfer & (spacing <= 4'd1) & fill_free_next;
 
-  // The port's ready is a copy that drives nothing else, so it can sit by its pin
+  // The port's ready is a copy that drives nothing else, so it can sit by its pin. It
+  // also clears from rst_port, the synchronizer's reset, one edge before the loader.
   (* keep *)
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_port) begin
       shd_ray_ready <= 1'b0;
     end else begin
       shd_ray_ready <= ready_next;

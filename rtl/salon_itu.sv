@@ -76,11 +76,6 @@ module salon_itu
   logic         rst_result;
   logic         rst_apb;
 
-  // readies of the ports, each from a register of its own
-  logic         cmd_ready;
-  logic         ray_ready;
-  logic         rsp_ready;
-  logic         ahres_ready;
 
   // registers
   logic         omm_enable;
@@ -262,13 +257,11 @@ module salon_itu
     end
   end
 
-  // Each ready leaves its own register, which its unit clears from its reset copy.
-  // The reset asserts between edges, and the copies follow it at the next edge, so
-  // the synchronized reset itself holds every ready low from the moment it asserts.
-  assign trv_cmd_ready   = cmd_ready & rst_n_sync;
-  assign shd_ray_ready   = ray_ready & rst_n_sync;
-  assign l1_rsp_ready    = rsp_ready & rst_n_sync;
-  assign shd_ahres_ready = ahres_ready & rst_n_sync;
+  // Each port ready and valid leaves a register of its own, which clears from rst
+  // at the first clk edge of a reset, one edge before the units' reset copies, so
+  // every output changes only at a clk edge. A transfer taken at that first edge
+  // enters logic that is not yet in reset and is cleared one edge later with all
+  // other work in flight.
 
   // Scan chains are stitched after placement
   assign scan_out = '0;
@@ -280,13 +273,13 @@ module salon_itu
       .scan_en              (scan_en),
       .epoch                (epoch),
       .trv_cmd_valid        (trv_cmd_valid),
-      .trv_cmd_ready        (cmd_ready),
+      .trv_cmd_ready        (trv_cmd_ready),
       .trv_cmd_data         (trv_cmd_data),
       .l1_req_valid         (l1_req_valid),
       .l1_req_ready         (l1_req_ready),
       .l1_req_data          (l1_req_data),
       .l1_rsp_valid         (l1_rsp_valid),
-      .l1_rsp_ready         (rsp_ready),
+      .l1_rsp_ready         (l1_rsp_ready),
       .l1_rsp_tag           (l1_rsp_tag),
       .l1_rsp_data          (l1_rsp_data),
       .result_free          (result_free),
@@ -394,9 +387,10 @@ module salon_itu
   ray_loader #(.FREE_WIDTH(RESULT_FREE_WIDTH)) u_ray_loader (
       .clk              (clk),
       .rst              (rst_loader),
+      .rst_port         (rst),
       .scan_en          (scan_en),
       .shd_ray_valid    (shd_ray_valid),
-      .shd_ray_ready    (ray_ready),
+      .shd_ray_ready    (shd_ray_ready),
       .shd_ray_data     (shd_ray_data),
       .result_free      (result_free),
       .result_reserve   (reserve_loader),
@@ -557,7 +551,7 @@ module salon_itu
       .shd_ahit_ready     (shd_ahit_ready),
       .shd_ahit_data      (shd_ahit_data),
       .shd_ahres_valid    (shd_ahres_valid),
-      .shd_ahres_ready    (ahres_ready),
+      .shd_ahres_ready    (shd_ahres_ready),
       .shd_ahres_data     (shd_ahres_data),
       .res_valid          (commit_valid),
       .res                (commit_result),

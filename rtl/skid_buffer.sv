@@ -90,12 +90,13 @@ module skid_buffer #(
   end
 
   // A port's ready leaves a copy of ready_reg that drives nothing else, so it can sit
-  // by its pin. The top level also holds it low with the synchronizer's reset, which
-  // asserts between edges, ahead of the unit's registered copy.
+  // by its pin. It also clears from rst_port, the synchronizer's reset, at the first
+  // edge of a reset, one edge before the logic behind it, so the port accepts
+  // nothing while the reset is asserted and changes only at a clock edge.
   if (PORT_IN) begin : g_port_in
     (* keep *)
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst || rst_port) begin
         in_ready_port <= 1'b0;
       end else begin
         in_ready_port <= ready_next;

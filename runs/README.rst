@@ -379,3 +379,13 @@ synthesized or placed standard-cell area plus 7,174 um2 of macros.
      - 0
      -
      - ``backend-12.rst``
+   * - reset-edge
+     - the RTL change after 5575fcf (bench and random-start runs)
+     - RTL and bench only: ``+test=reset_edge`` and ``scripts/random_start.sh`` fail on 3f4ad13's RTL and pass on the mended RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``reset-edge.rst``

@@ -37,8 +37,9 @@ reason = "scan flip-flops are swapped in at placement and the chains are stitche
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
+to = ["u_clk_reset.stage1_reg", "u_clk_reset.stage2_reg", "u_pclk_reset.stage1_reg", "u_pclk_reset.stage2_reg"]
 modes = ["func"]
-reason = "asynchronous resets, each released through a two-stage synchronizer in its own domain"
+reason = "asynchronous resets, each reaching only the clear pins of the two-stage synchronizer in its own domain, which releases it"
 
 # APB handshake between pclk and clk
 [[crossing]]

@@ -60,6 +60,10 @@ module l1_model #(
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "box";
     end
+    // The reset_edge run uses the reset_main case
+    if (test_name == "reset_edge") begin
+      test_name = "reset_main";
+    end
     $readmemh($sformatf("tests/cases/%s.mem.hex", test_name), memory);
     random_state = 32'h1d872b41;
     cycle = 0;

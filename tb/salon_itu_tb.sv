@@ -13,6 +13,8 @@ module salon_itu_tb;
   localparam int LATENCY_LIMIT = 64;
   localparam int ANSWER_WAIT_LIMIT = 2000;
   localparam int PARK_ENTRIES = 32;
+  localparam real EDGE_TOLERANCE_NS = 0.0005;
+  localparam int READY_RETURN_EDGES = 5;
 
   // program opcodes
   localparam logic [7:0] OP_END            = 8'h00;
@@ -38,6 +40,7 @@ module salon_itu_tb;
   localparam logic [7:0] OP_DRAIN          = 8'h17;
   localparam logic [7:0] OP_WAIT_REQUESTS  = 8'h18;
   localparam logic [7:0] OP_WAIT_LOADED    = 8'h19;
+  localparam logic [7:0] OP_RESET_EDGE     = 8'h1A;
 
   // command and ray conditions
   localparam int COND_NOW = 0;
@@ -71,6 +74,8 @@ module salon_itu_tb;
   logic pclk = 1'b0;
   logic rst_n = 1'b1;
   logic presetn = 1'b1;
+  realtime clk_rise = -1.0;
+  realtime pclk_rise = -1.0;
 
   logic         trv_cmd_valid;
   logic         trv_cmd_ready;
@@ -207,10 +212,22 @@ module salon_itu_tb;
     presetn = 1'b0;
   end
 
+  // Hold the assertions off until the power-on reset is released. Some runs start every
+  // register from random state, reset copies included, so nothing holds before the reset
+  // has acted, and from the release on every assertion must hold.
+  initial begin
+    $assertoff;
+    wait (!rst_n);
+    @(posedge rst_n);
+    $asserton;
+    $display("bench: assertions on from the release of rst_n at %0.3f ns", $realtime);
+  end
+
   initial begin
     #0.2;
     #0.3;
     forever begin
+      clk_rise = $realtime;
       clk = 1'b1;
       #(clk_period / 2.0);
       clk = 1'b0;
@@ -221,6 +238,7 @@ module salon_itu_tb;
   initial begin
     #0.37;
     forever begin
+      pclk_rise = $realtime;
       pclk = 1'b1;
       #(pclk_period / 2.0);
       pclk = 1'b0;
@@ -252,20 +270,51 @@ module salon_itu_tb;
     presetn = 1'b1;
   end
 
+  // Assert one reset at a fraction of its clock's period after a rising edge, or after
+  // apb_pready rises, so that it lands in the cycle in which an access completes.
+  event    edge_reset_assert;
+  bit      edge_reset_apb = 1'b0;
+  bit      edge_reset_pready = 1'b0;
+  int      edge_reset_percent = 0;
+
+  initial forever begin
+    @(edge_reset_assert);
+    if (edge_reset_apb) begin
+      if (edge_reset_pready) begin
+        @(posedge apb_pready);
+      end else begin
+        @(posedge pclk);
+      end
+      #(pclk_period * real'(edge_reset_percent) / 100.0);
+      presetn = 1'b0;
+      $display("bench: presetn asserted at %0.3f ns, %0d%% of a pclk period after %0s", $realtime,
+               edge_reset_percent, edge_reset_pready ? "apb_pready rose" : "a pclk edge");
+    end else begin
+      @(posedge clk);
+      #(clk_period * real'(edge_reset_percent) / 100.0);
+      rst_n = 1'b0;
+      $display("bench: rst_n asserted at %0.3f ns, %0d%% of a clk period after an edge", $realtime,
+               edge_reset_percent);
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // case data
 
   string        test_name;
+  string        case_name;
   logic [127:0] program_memory [PROGRAM_WORDS];
   logic [319:0] ray_table [RAYS];
   logic [255:0] expect_table [COMMANDS];
 
+  // The reset_edge run builds its program from the reset_main case and uses its data.
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "box";
     end
-    $readmemh($sformatf("tests/cases/%s.rays.hex", test_name), ray_table);
-    $readmemh($sformatf("tests/cases/%s.exp.hex", test_name), expect_table);
+    case_name = test_name == "reset_edge" ? "reset_main" : test_name;
+    $readmemh($sformatf("tests/cases/%s.rays.hex", case_name), ray_table);
+    $readmemh($sformatf("tests/cases/%s.exp.hex", case_name), expect_table);
   end
 
   // ---------------------------------------------------------------------------
@@ -398,6 +447,8 @@ module salon_itu_tb;
 
   // resets
   bit          main_reset_active = 1'b0;
+  int          main_reset_edges = 0;
+  int          main_release_edges = 0;
 
   // figures
   int          max_latency = -1;
@@ -518,6 +569,8 @@ module salon_itu_tb;
   bit          apb_current_check;
   int          apb_background_gap = 0;
   int          apb_background_count = 0;
+  int          apb_reset_edges = 0;
+  int          apb_abandon_count = 0;
 
   initial begin
     apb_psel = 1'b0;
@@ -541,15 +594,26 @@ module salon_itu_tb;
   endfunction
 
   always @(posedge pclk) begin
-    if (!presetn) begin
-      if (apb_pready) begin
-        report_error("apb_pready high while presetn is asserted");
-      end
+    bit answered_in_reset;
+
+    // Let an access complete at the first edge after presetn is asserted, because
+    // apb_pready leaves a register that clears only at that edge.
+    apb_reset_edges = presetn ? 0 : apb_reset_edges + 1;
+    answered_in_reset = !presetn && apb_reset_edges == 1 && apb_state == APB_ACCESS && apb_pready;
+    if (answered_in_reset) begin
+      $display("apb: access to 0x%03h completed at the first pclk edge after presetn", apb_current_address);
+    end
+    if (!presetn && apb_reset_edges > 1 && apb_pready) begin
+      report_error("apb_pready high while presetn is asserted");
+    end
+
+    if (!presetn && !answered_in_reset) begin
       if (apb_state != APB_IDLE) begin
         apb_state = APB_IDLE;
         if (!apb_current_background) begin
           $display("apb: access to 0x%03h abandoned by presetn", apb_current_address);
           apb_done_count++;
+          apb_abandon_count++;
         end
       end
       apb_psel <= apb_hold_in_reset;
@@ -625,6 +689,39 @@ module salon_itu_tb;
       endcase
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // output timing
+
+  // Every output may change only in the time step of a rising edge of its own clock.
+  // The check starts once the power-on reset has acted.
+  bit edge_check_on = 1'b0;
+
+  function automatic void check_edge(string port, bit on_pclk);
+    realtime since;
+    if (!edge_check_on) return;
+    since = $realtime - (on_pclk ? pclk_rise : clk_rise);
+    if (since > EDGE_TOLERANCE_NS) begin
+      report_error($sformatf("%s changed at %0.3f ns, %0.3f ns after the last rising %0s edge", port, $realtime,
+                             since, on_pclk ? "pclk" : "clk"));
+    end
+  endfunction
+
+  always @(trv_cmd_ready) check_edge("trv_cmd_ready", 1'b0);
+  always @(trv_res_valid) check_edge("trv_res_valid", 1'b0);
+  always @(trv_res_data) check_edge("trv_res_data", 1'b0);
+  always @(shd_ray_ready) check_edge("shd_ray_ready", 1'b0);
+  always @(shd_ahit_valid) check_edge("shd_ahit_valid", 1'b0);
+  always @(shd_ahit_data) check_edge("shd_ahit_data", 1'b0);
+  always @(shd_ahres_ready) check_edge("shd_ahres_ready", 1'b0);
+  always @(l1_req_valid) check_edge("l1_req_valid", 1'b0);
+  always @(l1_req_data) check_edge("l1_req_data", 1'b0);
+  always @(l1_rsp_ready) check_edge("l1_rsp_ready", 1'b0);
+  always @(apb_prdata) check_edge("apb_prdata", 1'b1);
+  always @(apb_pready) check_edge("apb_pready", 1'b1);
+  always @(apb_pslverr) check_edge("apb_pslverr", 1'b1);
+  always @(scan_out[15:0]) check_edge("scan_out[15:0]", 1'b0);
+  always @(scan_out[16]) check_edge("scan_out[16]", 1'b1);
 
   // ---------------------------------------------------------------------------
   // monitors
@@ -1260,6 +1357,9 @@ module salon_itu_tb;
   int          poll_count = 0;
   longint      reset_started = 0;
   longint      reset_length = 0;
+  int          reset_abandons = 0;
+  int          program_length = 0;
+  logic [127:0] case_program [PROGRAM_WORDS];
 
   function automatic bit apb_complete();
     return apb_done_count != apb_seen;
@@ -1279,10 +1379,102 @@ module salon_itu_tb;
       end
       file = $sformatf("tests/cases/workload_lanes%0d.prog.hex", lanes == 1 ? 1 : 2);
     end else begin
-      file = $sformatf("tests/cases/%s.prog.hex", test_name);
+      file = $sformatf("tests/cases/%s.prog.hex", case_name);
     end
     $display("bench: test %s, program %s, %0d box lanes", test_name, file, lanes);
     $readmemh(file, program_memory);
+    if (test_name == "reset_edge") begin
+      build_reset_edge_program();
+    end
+  endtask
+
+  function automatic void add_op(logic [7:0] code, logic [23:0] a, logic [31:0] b);
+    program_memory[program_length] = {code, a, b, 64'd0};
+    program_length++;
+  endfunction
+
+  // Run the whole case, then replay its first traffic block once for each reset, with the
+  // reset placed in its traffic, and once more to the end without one.
+  task automatic build_reset_edge_program();
+    int traffic_end;
+    int case_end;
+    int rounds;
+    int on_apb [10] = '{0, 0, 0, 0, 1, 1, 1, 1, 1, 1};
+    int in_pready [10] = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1};
+    int percent [10] = '{10, 20, 50, 80, 10, 20, 50, 80, 20, 80};
+    int traffic_cycles [10] = '{200, 450, 700, 950, 300, 550, 800, 1050, 400, 650};
+    int reset_cycles [10] = '{40, 60, 40, 60, 6, 9, 6, 9, 6, 9};
+    for (int k = 0; k < PROGRAM_WORDS; k++) case_program[k] = program_memory[k];
+
+    // Find the traffic block: rays and commands after the setup and the L1 mode
+    traffic_end = 2;
+    while (traffic_end < PROGRAM_WORDS && (case_program[traffic_end][127:120] == OP_RAY ||
+                                           case_program[traffic_end][127:120] == OP_CMD)) begin
+      traffic_end++;
+    end
+    if (case_program[0][127:120] != OP_SETUP || case_program[1][127:120] != OP_L1_MODE ||
+        case_program[traffic_end][127:120] != OP_QUIET || traffic_end < 40) begin
+      report_error($sformatf("%s program does not start with a traffic block", case_name));
+    end
+
+    case_end = 0;
+    while (case_end < PROGRAM_WORDS - 1 && case_program[case_end][127:120] != OP_END) case_end++;
+
+    program_length = 0;
+    for (int k = 0; k < case_end; k++) program_memory[program_length++] = case_program[k];
+    add_op(OP_QUIET, 24'd0, 32'd0);
+    rounds = 0;
+    for (int round = 0; round <= 10; round++) begin
+      program_memory[program_length++] = case_program[1];
+      for (int k = 2; k < traffic_end; k++) program_memory[program_length++] = case_program[k];
+      if (round < 10) begin
+        add_op(OP_WAIT, 24'(traffic_cycles[round]), 32'd0);
+        add_op(OP_RESET_EDGE, 24'(percent[round] | on_apb[round] << 8 | in_pready[round] << 9),
+               32'(reset_cycles[round]));
+        rounds++;
+      end
+      add_op(OP_QUIET, 24'd0, 32'd0);
+    end
+
+    // Counters since the last rst_n, across the presetn rounds
+    for (int k = COUNT_L1_DROPS; k <= COUNT_COMMITS; k++) add_op(OP_APB_COUNTER, 24'(k), 32'd0);
+    add_op(OP_END, 24'd0, 32'd0);
+    $display("bench: reset_edge program of %0d steps, the %0d steps of %s, then %0d resets in its first traffic block of %0d steps",
+             program_length, case_end, case_name, rounds, traffic_end - 2);
+  endtask
+
+  // Clear what an earlier pass of the program left for a command that is queued again
+  task automatic clear_command(int id);
+    issued[id] = 1'b0;
+    done[id] = 1'b0;
+    lost[id] = 1'b0;
+    line_cycle[id] = -1;
+    line_sequence[id] = -1;
+    result_cycle[id] = 0;
+    requested[id] = 1'b0;
+    responded[id] = 1'b0;
+    response_accept[id] = 1'b0;
+    response_end[id] = 1'b0;
+    response_due[id] = 0;
+    response_epoch[id] = '0;
+    response_stale[id] = 1'b0;
+    readout_words[id] = 0;
+  endtask
+
+  // Withdraw the queued rays and commands, as the shader and the traversal unit do while
+  // rst_n is asserted
+  task automatic withdraw_traffic();
+    foreach (command_queue[i]) lost[command_queue[i].index] = 1'b1;
+    $display("bench: %0d rays and %0d commands withdrawn", ray_queue.size(), command_queue.size());
+    command_queue.delete();
+    ray_queue.delete();
+    command_presenting = 1'b0;
+    ray_presenting = 1'b0;
+    command_gap = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_rays_queued[s] = slot_rays_sent[s];
+      slot_commands_queued[s] = slot_commands_sent[s];
+    end
   endtask
 
   // Run the bench's start: release the resets and read the configuration.
@@ -1363,6 +1555,7 @@ module salon_itu_tb;
           queued_t entry;
           logic [7:0] slot;
           slot = command_slot(int'(a));
+          clear_command(int'(a));
           entry.index = int'(a);
           entry.condition = int'(b);
           entry.gap = int'(c);
@@ -1530,6 +1723,82 @@ module salon_itu_tb;
               end
             end
             4: begin
+              if (apb_complete()) begin
+                step = 0;
+                advance = 1'b1;
+              end
+            end
+            default: step = 0;
+          endcase
+        end
+        OP_RESET_EDGE: begin
+          bit on_apb;
+          bit in_pready;
+          on_apb = a[8];
+          in_pready = a[9];
+          case (step)
+            // Read ID once results and an L1 line or an any-hit request are in flight, and
+            // place the reset in the access, or in its last cycle
+            0: begin
+              if ((total_outstanding() >= 2 && (l1_busy || parked > 0)) || everything_quiet()) begin
+                $display("bench: cycle %0d, %0d results, %0d any-hit requests, L1 busy %0d, ray %0d and command %0d offered",
+                         cycle, total_outstanding(), parked, l1_busy, ray_presenting, command_presenting);
+                start_apb(1'b0, 12'h000, '0, ID_VALUE, 32'hFFFF_FFFF, in_pready ? 0 : 2, 1'b1, $realtime);
+                apb_hold_in_reset = on_apb;
+                reset_abandons = apb_abandon_count;
+                edge_reset_apb = on_apb;
+                edge_reset_pready = in_pready;
+                edge_reset_percent = int'(a[7:0]);
+                step = 1;
+              end
+            end
+            1: begin
+              if (apb_state == APB_ACCESS) begin
+                $display("bench: %0s %0d%% into a cycle of %0s, in an ID read", on_apb ? "presetn" : "rst_n", a[7:0],
+                         in_pready ? "apb_pready" : on_apb ? "pclk" : "clk");
+                -> edge_reset_assert;
+                step = 2;
+              end
+            end
+            2: begin
+              if (on_apb ? !presetn : !rst_n) begin
+                reset_started = cycle;
+                if (!on_apb) withdraw_traffic();
+                step = 3;
+              end
+            end
+
+            // Release presetn, or try a write while clk is in reset
+            3: begin
+              if (on_apb) begin
+                if (cycle >= reset_started + longint'(real'(b) * pclk_period / clk_period)) begin
+                  -> apb_reset_release;
+                  step = 4;
+                end
+              end else if (apb_complete()) begin
+                start_apb(1'b1, 12'h004, 32'h0, '0, '0, 1, 1'b1, $realtime);
+                step = 4;
+              end
+            end
+
+            // Read ID in the first cycle after the reset
+            4: begin
+              if (on_apb) begin
+                if (presetn) begin
+                  if (in_pready && apb_abandon_count != reset_abandons) begin
+                    report_error("ID read answered in the pclk cycle in which presetn was asserted was abandoned");
+                  end
+                  apb_hold_in_reset = 1'b0;
+                  start_apb(1'b0, 12'h000, '0, ID_VALUE, 32'hFFFF_FFFF, 0, 1'b1, $realtime);
+                  step = 5;
+                end
+              end else if (apb_complete() && cycle >= reset_started + longint'(b)) begin
+                -> main_reset_release;
+                start_apb(1'b0, 12'h000, '0, ID_VALUE, 32'hFFFF_FFFF, 0, 1'b1, $realtime + 0.31);
+                step = 5;
+              end
+            end
+            5: begin
               if (apb_complete()) begin
                 step = 0;
                 advance = 1'b1;
@@ -1713,13 +1982,41 @@ module salon_itu_tb;
     l1_copy <= 1'b0;
     l1_inject <= 1'b0;
 
+    // Count the edges since rst_n was asserted or released
     if (!rst_n) begin
-      // No port may accept a transfer while the logic behind it is in reset. The power-on
-      // reset is given two edges to act first, because gate-level runs start from random state.
-      if ((trv_cmd_ready || shd_ray_ready || shd_ahres_ready || l1_rsp_ready) && cycle > 2) begin
-        report_error($sformatf("ready high in reset: cmd %0d ray %0d ahres %0d l1 %0d", trv_cmd_ready,
-                               shd_ray_ready, shd_ahres_ready, l1_rsp_ready));
+      main_reset_edges++;
+      main_release_edges = 0;
+    end else begin
+      main_reset_edges = 0;
+      if (main_release_edges <= READY_RETURN_EDGES) main_release_edges++;
+    end
+
+    // The port registers clear at the first edge after rst_n is asserted and the units one
+    // edge later, so a transfer may still be taken at that first edge. The readies rise at
+    // the fourth edge after the release, so the fifth is the first to see them high. The
+    // power-on reset is given two edges to act first, because gate-level runs start from
+    // random state.
+    if (cycle > 2) begin
+      edge_check_on = 1'b1;
+      if (!rst_n && main_reset_edges > 1 && (trv_cmd_ready || shd_ray_ready || shd_ahres_ready || l1_rsp_ready ||
+                                             trv_res_valid || shd_ahit_valid || l1_req_valid)) begin
+        report_error($sformatf("ready or valid high in reset: cmd %0d ray %0d ahres %0d l1 %0d, res %0d ahit %0d req %0d",
+                               trv_cmd_ready, shd_ray_ready, shd_ahres_ready, l1_rsp_ready, trv_res_valid,
+                               shd_ahit_valid, l1_req_valid));
       end
+      if (rst_n && main_release_edges < READY_RETURN_EDGES &&
+          (trv_cmd_ready || shd_ray_ready || shd_ahres_ready || l1_rsp_ready)) begin
+        report_error($sformatf("ready high %0d edges after rst_n was released: cmd %0d ray %0d ahres %0d l1 %0d",
+                               main_release_edges, trv_cmd_ready, shd_ray_ready, shd_ahres_ready, l1_rsp_ready));
+      end
+      if (rst_n && main_release_edges == READY_RETURN_EDGES &&
+          !(trv_cmd_ready && shd_ray_ready && shd_ahres_ready && l1_rsp_ready)) begin
+        report_error($sformatf("ready still low %0d edges after rst_n was released: cmd %0d ray %0d ahres %0d l1 %0d",
+                               main_release_edges, trv_cmd_ready, shd_ray_ready, shd_ahres_ready, l1_rsp_ready));
+      end
+    end
+
+    if (!rst_n) begin
       if (!main_reset_active) begin
         main_reset_active = 1'b1;
         forget_main_state();

@@ -87,18 +87,20 @@ set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$pclk_outside -max 2500 [get_ports {scan_out[16]}]
 set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[16]}]
 
-# Bound the reset inputs and drop their hold checks. Both are asynchronous and
-# reach only their domain's two-stage synchronizer. A bound of one period keeps
-# the assertion at both stages within the same cycle; the zero input delays
-# only give the bound a clocked start.
+# Bound the reset inputs at their synchronizers and drop their hold checks.
+# Both are asynchronous and reach only the clear pins of their domain's
+# two-stage synchronizer. A bound of one period keeps the assertion at both
+# stages within the same cycle. The synchronized reset leaves the second
+# stage and is timed as a clocked path from the zero input delay, which also
+# gives the bound a clocked start.
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_input_delay {*}$pclk_outside 0 [get_ports presetn]
 # Bound the main reset to its synchronizer
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_clk_reset.stage*_reg/RESETN}]
 # No hold check on the asynchronous main reset
 set_false_path -hold -from [get_ports rst_n]
 # Bound the APB reset to its synchronizer
-set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn] -to [get_pins {u_pclk_reset.stage*_reg/RESETN}]
 # No hold check on the asynchronous APB reset
 set_false_path -hold -from [get_ports presetn]
 

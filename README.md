@@ -18,9 +18,10 @@ at the northeast, and the densest wiring under the L1 response pins on the
 north edge. `doc/salon_itu_place.png` is the layout of run route-global-7 C
 at its global routes.
 
-The block is **not signed off**. The RTL is frozen at 3f4ad13, and the
-outline is fixed at the RTL freeze's 356.4 x 178.2 um. The best layout is
-run backend-10 (`runs/backend-10.rst`): the ECO stage of 07683fd on
+The block is **not signed off**. The RTL changed after its freeze at
+3f4ad13 to mend the port readies under reset (see RTL freeze), and the
+layouts below are of 3f4ad13's RTL. The outline is fixed at the RTL
+freeze's 356.4 x 178.2 um. The best layout is run backend-10 (`runs/backend-10.rst`): the ECO stage of 07683fd on
 backend-9's routed database, which splits slow clock leaves, takes
 useful skew off clock gates, repairs slew, setup and hold on the extracted
 wires with margins, and then routes the whole design again from its global
@@ -100,7 +101,20 @@ Coverage and mutants run in CI on every commit.
 
 ## RTL freeze
 
-The RTL is frozen at 3f4ad13. Two changes followed the first freeze at
+The RTL was frozen at 3f4ad13 and has changed once since, for a failing
+test. The port readies
+(`trv_cmd_ready`, `shd_ray_ready`, `l1_rsp_ready`, `shd_ahres_ready`) were
+the AND of a ready register and the reset synchronizer's output, which the
+reset pin clears between clock edges, and `apb_pready` the same with the APB
+reset. Each is now a register that clears from the synchronized reset at
+the first clock edge of a reset, so no output changes between clock edges.
+`+test=reset_edge` asserts each reset at several offsets between clock
+edges and failed before the change. The same change guards the
+`forward_registered` assertion of `hit_commit`, which compared registers
+without a reset after power-up (`scripts/random_start.sh` failed before it).
+Backend-10 and the earlier layouts are of 3f4ad13's RTL.
+
+Two changes followed the first freeze at
 a5b29d0, each from a report. b1381cb splits the loads of the intersector
 registers that drove 25 to 30 sinks on backend-5's layout (fanout report)
 over kept register copies. 3f4ad13 registers the any-hit park's response
@@ -131,7 +145,9 @@ The test command, which CI runs:
 It runs the reference model's self-tests, `signoff run signoff/salon_itu.toml
 --only lock,design,bench,coverage,mutants`, the flow through global placement
 with its constraint and floorplan checks, `signoff run --early` on the placed
-database, and the four-state reset check.
+database, the four-state reset check and the random-start run
+(`scripts/random_start.sh`, the bench from random register values with
+assertions on from the release of reset).
 
 | Target | What it does |
 |---|---|
