@@ -1928,22 +1928,7 @@ module salon_itu_tb;
     trv_res_ready = 1'b0;
     shd_ahit_ready = 1'b0;
     for (int k = 0; k < 262144; k++) by_cookie[k] = -1;
-    for (int id = 0; id < COMMANDS; id++) begin
-      issued[id] = 1'b0;
-      done[id] = 1'b0;
-      lost[id] = 1'b0;
-      line_cycle[id] = -1;
-      line_sequence[id] = -1;
-      result_cycle[id] = 0;
-      requested[id] = 1'b0;
-      responded[id] = 1'b0;
-      response_accept[id] = 1'b0;
-      response_end[id] = 1'b0;
-      response_due[id] = 0;
-      response_epoch[id] = '0;
-      response_stale[id] = 1'b0;
-      readout_words[id] = 0;
-    end
+    for (int id = 0; id < COMMANDS; id++) clear_command(id);
     for (int s = 0; s < SLOTS; s++) begin
       slot_loaded[s] = 1'b0;
       slot_released[s] = 1'b1;

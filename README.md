@@ -101,8 +101,8 @@ Coverage and mutants run in CI on every commit.
 
 ## RTL freeze
 
-The RTL was frozen at 3f4ad13 and has changed once since, for a failing
-test. The port readies
+The RTL was frozen at 3f4ad13 and has changed once since, at 41be8f5, for
+a failing test. The port readies
 (`trv_cmd_ready`, `shd_ray_ready`, `l1_rsp_ready`, `shd_ahres_ready`) were
 the AND of a ready register and the reset synchronizer's output, which the
 reset pin clears between clock edges, and `apb_pready` the same with the APB
