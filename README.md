@@ -11,53 +11,47 @@ flat block, `salon_itu`, with five SRAM macros, closed on ASAP7 at 1.0 GHz
 
 ![Layout of salon_itu](doc/salon_itu_final.png)
 
-The picture is the finished layout of run backend-10, drawn by
+The picture is the finished layout of run backend-13, drawn by
 `flow/finish.tcl` without the power grid: the four ray-state macros in a
 row at the south-west, the micromap cache south of centre, the notch empty
 at the northeast, and the densest wiring under the L1 response pins on the
 north edge. `doc/salon_itu_place.png` is the layout of run route-global-7 C
 at its global routes.
 
-The block is **not signed off**. The RTL changed after its freeze at
-3f4ad13 to mend the port readies under reset (see RTL freeze), and the
-layouts below are of 3f4ad13's RTL. The outline is fixed at the RTL
-freeze's 356.4 x 178.2 um. The best layout is run backend-10 (`runs/backend-10.rst`): the ECO stage of 07683fd on
-backend-9's routed database, which splits slow clock leaves, takes
-useful skew off clock gates, repairs slew, setup and hold on the extracted
-wires with margins, and then routes the whole design again from its global
-routes (no router marker after five iterations, 1 h 47 min on 14 threads).
-Backend-9 (`runs/backend-9.rst`) is make from an empty build folder
-(59d4daf, and 34b0ac8 for detailed routing) through detailed routing that
-converged to no marker; the whole build from synthesis to GDS took
-2 h 43 min, and the ECO stage adds about 2 h. On backend-10's layout the
-sign-off command's groups, each run on its own with `--only`, pass bench,
-goals, gatesim, structure, equiv, crossings, rtl, placement, grid,
-macros, lvs (no short or open), routing (no short, open or rule miss),
-drc (nothing beyond the rules that stock blocks break, on the deck's 130
-windows), power, ir, corners, parasitics, sdc, constrained and
-exceptions. Open are clocks (6 clock pins over the 60 ps slew limit at TT,
-worst 99.2 ps behind a split leaf balancing pad, against backend-9's 11 at
-130.8 ps and one late port register), slack (setup -3.4 ps at SS on one
-endpoint; hold -2.9, -8.3 and -20.9 ps at SS, TT and FF on 1, 4 and 15
-endpoints, against backend-9's -17.1 ps on 36 and -22.7, -12.6 and
--15.4 ps on 68, 81 and 351), electrical (37 slew pins at SS, 26 of them on
-ECO hold pads in front of the micromap cache, against backend-9's 102 and
-one capacitance miss) and the items of `signoff/pending`. The clocks and
-sdc groups take about two hours each, and no whole sign-off run has been
-made.
+The block is **not signed off**. The RTL was frozen at 3f4ad13 and changed
+once since, at 41be8f5, to mend the port readies under reset (see RTL
+freeze). Run backend-13 (`runs/backend-13.rst`) is that RTL built with make
+from an empty build folder: detailed routing converged to no router marker
+in seven iterations (1 h 36 min on 14 threads), and the layout was
+finished without the ECO stage. The whole build from synthesis to GDS took
+2 h 41 min on the build machine. On backend-13's layout the sign-off
+command's groups, each run on its own with `--only`, pass bench, coverage,
+mutants, gatesim, size, structure, equiv, rtl, crossings, placement, grid,
+macros, routing, drc, lvs, power, ir, corners and parasitics, and antenna
+and frozen have nothing to judge. Open are slack (setup -24.5 ps at SS on
+71 endpoints, hold -9.9, -6.6 and -22.8 ps at SS, TT and FF on 30, 47 and
+328 endpoints), electrical (98 slew pins at SS and one capacitance miss at
+each corner), and the items of `signoff/pending`. The clocks and sdc groups
+(sdc, constrained, exceptions) had not ended on backend-13 when this was
+written. No whole sign-off run has been made.
+
+The ECO stage is off by default (`ECO=1` runs it), so `make` gives
+backend-13's layout. It edits the routed database on its extracted wires
+and then routes the whole design again, which took 1 h 47 min for
+backend-10. On backend-13 its edits took setup to -23.4 ps and hold to
++0.1 ps at FF on estimated wires, but it was not routed: its changed-net
+route (`ECO_REROUTE=nets`), which keeps the unchanged wires and every net's
+guides, still took every net into track assignment and was stopped for
+memory at the start of its first iteration, beside the sign-off groups.
+Backend-10 (`runs/backend-10.rst`), the ECO stage on backend-9's layout of
+3f4ad13's RTL, is the best-timed layout so far (setup -3.4 ps on one
+endpoint, hold -20.9 ps at FF, 37 slew pins), but its readies fall between
+clock edges under reset, so it is no longer the hand-off layout. The second
+ECO round (`runs/backend-11.rst`, 30baa7e) is off by default too, since its
+route has never run to the end.
 
 Release 1.0 has not been made. Its build is make from an empty build folder
-at the release commit, then the whole sign-off run and the release run
-(about two hours each, side by side). On the present build machine that
-does not fit in one working session: make from an empty build folder at
-11a61e1 (`runs/backend-12.rst`) repeated every figure of backend-9 through
-detailed routing, but routing took 2.2 to 2.7 times as long per iteration,
-and the ECO stage routes the whole design a second time. The ECO stage's
-changed-net route (`ECO_REROUTE=nets`, 812da27), which keeps the unchanged
-wires and every net's guides, is the way to shorten it, but it has not yet run on the full design. The second
-ECO round (`runs/backend-11.rst`) took backend-10's edited figures to setup
-+8.3 ps and hold -6.4 ps at FF on estimated wires, but its route was cut by
-a machine restart, so `make` leaves it off.
+at the release commit, then the whole sign-off run and the release run.
 
 The earlier layouts are recorded in `runs/`. Backend-7 (route-global-7 C's
 global routes, two detailed-routing iterations) left 6,336 router markers,
@@ -67,9 +61,8 @@ routes, and route-global-9 derated M2 to M7 further for global routing,
 which took M2's demand down 40%. The ECO stage's earlier form kept the
 routed wires of every unchanged net and routed only the changed ones: on
 backend-6, backend-8 and backend-9 its first routing iteration counted
-millions of markers and was stopped, which is why it now routes every net
-again. Backend-5 and backend-6 were the layouts of the first frozen RTL
-(a5b29d0).
+millions of markers and was stopped. Backend-5 and backend-6 were the
+layouts of the first frozen RTL (a5b29d0).
 
 The table gives each target against the latest measured result and the
 commit and run behind it.
@@ -78,24 +71,24 @@ commit and run behind it.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | frozen RTL of 3f4ad13: -2.8 ps after the tree, -23.4 ps (TNS -0.65 ns) on the global routes; -15.3 ps (TNS -0.15 ns) on backend-9's extracted layout; **-4.8 ps (TNS -0.02 ns) on backend-10's extracted layout after the ECO stage (not met); the sign-off slack check -3.4 ps on one endpoint (`u_hit_commit.head[29]`) in func mode, no shift-mode miss** (backend-9: -17.1 ps on 36). Backend-7: -42.8 ps. First frozen RTL (a5b29d0): -131.6 ps on backend-5's layout | 07683fd, backend-10; 59d4daf and 34b0ac8, backend-9; db866d1, backend-7; 5223bc1, backend-5 |
-| Hold | met at SS and FF, uncertainty 8 ps | -14.1 ps at FF on the global routes with pads; -15.4 ps at FF (TNS -0.85 ns) on backend-9's extracted layout; **-20.9 ps at FF (TNS -0.07 ns) on backend-10's (not met); sign-off hold -2.9, -8.3 and -20.9 ps at SS, TT and FF in both modes (1, 4 and 15 endpoints)**, worst a scan path with no pad into `u_tri_isect.stage19_candidate_hold` whose capture clock arrives 56 ps late (backend-9: -22.7, -12.6 and -15.4 ps on 68, 81 and 351). Backend-7: -32.1 ps at FF | 07683fd, backend-10; 59d4daf and 34b0ac8, backend-9; db866d1, backend-7 |
-| Triangle rate | at most 6.0 cycles a triangle | 6.000 | 3f4ad13, bench `+test=workload`, sign-off goals (backend-10) |
-| Box rate | at most 1.0 cycle a box per lane | 0.999 | 3f4ad13, bench `+test=workload`, sign-off goals (backend-10) |
-| Opaque-hit latency | at most 64 cycles | 59 (sign-off figure) | 3f4ad13, bench, sign-off goals (backend-10) |
+| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | **-24.5 ps (TNS -0.69 ns) on backend-13's extracted layout (not met), the sign-off slack check the same on 71 endpoints in func mode, none in shift mode**, worst in the intersector's stage-13 edge product; -11.2 ps after the tree and -46.2 ps (TNS -3.87 ns) on the global routes. Backend-10 (3f4ad13's RTL, after the ECO stage): -3.4 ps on one endpoint. Backend-9: -15.3 ps. First frozen RTL (a5b29d0): -131.6 ps on backend-5's layout | 41be8f5, backend-13; 07683fd, backend-10; 59d4daf and 34b0ac8, backend-9; 5223bc1, backend-5 |
+| Hold | met at SS and FF, uncertainty 8 ps | -6.3 ps at FF on the global routes with pads; **-22.8 ps at FF (TNS -0.97 ns) on backend-13's extracted layout (not met); sign-off hold -9.9, -6.6 and -22.8 ps at SS, TT and FF in both modes (30, 47 and 328 endpoints)**, worst at SS and TT the input `shd_ray_data[268]` into the ray loader, at FF a scan path into `u_tri_isect.stage19_candidate_hold`. Backend-10: -2.9, -8.3 and -20.9 ps | 41be8f5, backend-13; 07683fd, backend-10 |
+| Triangle rate | at most 6.0 cycles a triangle | 6.000 | 41be8f5, bench `+test=workload`, sign-off bench |
+| Box rate | at most 1.0 cycle a box per lane | 0.999 | 41be8f5, bench `+test=workload`, sign-off bench |
+| Opaque-hit latency | at most 64 cycles | 59 (sign-off figure) | 41be8f5, sign-off bench |
 | Closest-hit update | one cycle, with bypass to the next test | asserted in `hit_commit`, checked at the ports | a5b29d0, bench `+test=triangle` |
 | Outline | at most 63,511 um2, fixed at RTL freeze | 356.4 x 178.2 um (63,510.5 um2), notch corner at (237.6, 106.92), set by `flow/floorplan.tcl` | 785ca96 |
-| Starting utilization | 54% | 54.0% by the floorplan's count; 64.4% over the L-shaped core on backend-10's finished layout with the tree, repair and hold pads (fill left out), regions 34.1% (macro row) to 62.2% (south centre) (`scripts/region_utilization.tcl`, `scripts/check_floorplan.tcl` pass) | 3f4ad13, route-global-7 C; 07683fd, backend-10 |
-| SLVT share | at most 32% of cells | 8.47% on the finished layout (`scripts/vt_share.tcl` passes) | 07683fd, backend-10 |
-| Stage balance | every intersector stage at least 679 ps | shortest 789.6 ps (stage 7), longest 964.9 ps (stage 11) on the extracted layout (`scripts/stage_report.tcl` passes) | 07683fd, backend-10 |
-| Register fanout | no intersector register over 24 sinks | worst 23 sinks on the finished layout (`scripts/fanout_report.tcl` passes); 11 registers at 25 to 30 on backend-5's layout of the first frozen RTL | 07683fd, backend-10; 5223bc1, backend-5 |
-| Clock skew and port window | port registers near the mean arrival | on backend-10's extracted layout flop arrivals 436.6 to 557.1 ps at SS (120.5 ps apart, with useful skew) and 221.4 to 294.2 ps at FF; SRAM clock pins within 17.3 ps at SS; clock gates 268.6 to 448.6 ps at SS; the 2,068 `clk` port registers of `scripts/clock_report.tcl` within -25.1 to +37.7 ps of the mean arrival (446.1 ps) at SS and -15.8 to +21.0 ps at FF, all 52 `pclk` ones within -5.8 to +2.8 ps; **the own report fails on the one register at +37.7 ps (`u_hit_commit.u_park.budget_used[5]`) against its 30 ps window**; the sign-off clocks check passes the port window (50 ps) and **fails on 6 clock pins over 60 ps of slew at TT, worst 99.2 ps**. Backend-9: one port register 51.4 ps late and 11 clock pins at up to 130.8 ps | 07683fd, backend-10; 59d4daf, backend-9 |
+| Starting utilization | 54% | 54.0% by the floorplan's count; 63.8% over the L-shaped core on backend-13's finished layout with the tree, repair and hold pads (fill left out), regions 32.1% (macro row) to 61.5% (south centre) (`scripts/region_utilization.tcl`, `scripts/check_floorplan.tcl` pass) | 41be8f5, backend-13 |
+| SLVT share | at most 32% of cells | 8.02% on the finished layout (`scripts/vt_share.tcl` passes) | 41be8f5, backend-13 |
+| Stage balance | every intersector stage at least 679 ps | shortest 801.7 ps (stage 7), longest 938.1 ps (stage 13) on the extracted layout (`scripts/stage_report.tcl` passes) | 41be8f5, backend-13 |
+| Register fanout | no intersector register over 24 sinks | worst 21 sinks on the finished layout (`scripts/fanout_report.tcl` passes); 11 registers at 25 to 30 on backend-5's layout of the first frozen RTL | 41be8f5, backend-13; 5223bc1, backend-5 |
+| Clock skew and port window | port registers near the mean arrival | on backend-13's extracted layout flop arrivals 449.8 to 552.2 ps at SS (102.5 ps apart, with useful skew) and 233.6 to 290.3 ps at FF; SRAM clock pins within 26.2 ps at SS; clock gates 267.7 to 478.4 ps at SS; the 2,027 `clk` port registers of `scripts/clock_report.tcl` within -20.1 to +27.0 ps of the mean arrival (446.7 ps) at SS and -12.1 to +16.8 ps at FF, all 51 `pclk` ones within -1.7 to +1.5 ps; the own report passes (30 ps window). The sign-off clocks check had not ended on backend-13. Backend-10: 120.5 ps of flop spread at SS, one port register at +37.7 ps and 6 clock pins over 60 ps of slew at TT | 41be8f5, backend-13; 07683fd, backend-10 |
 | Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,941 to 1,942 flops on `clk` (0.05%), 56 on `pclk`; `scan_out` gated by `scan_en`; the shift simulation (64 bits through all 17 chains) and the four-state check pass on the finished layout's netlist | 07683fd, backend-10 |
-| Static IR drop | 3% per rail | 2.0% by calculation; 1.87% (11.8 mV) at the bench workload's 70.9 mW, sign-off ir check (static, supplies ideal at the M9 pins) | specification, Power grid; 07683fd, backend-10 |
-| Signal layers | M1 to M7 | wires on M2 to M7, none on M1, M8 or M9; global routes without overflow in the routing stage; **no router marker after the ECO stage's whole-design route (43,170 after its first iteration, 0 after its fifth); sign-off routing and lvs checks pass**. Backend-9: no marker after seven iterations. Backend-7: 6,336 markers after two | 07683fd, backend-10; 59d4daf and 34b0ac8, backend-9; db866d1, backend-7 |
-| Cells | about 52,000 (estimate) | 148,275 synthesized at 3f4ad13 (sign-off size check), 164,450 in backend-10's finished layout (fill and taps left out) | 3f4ad13; 07683fd, backend-10 |
-| Coverage | 90% of lines and branches | 97.9% lines, 96.0% branches | 3f4ad13, sign-off coverage check (backend-9's function group) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 3f4ad13, runs/mutants.rst; sign-off mutants check (backend-9's function group) |
+| Static IR drop | 3% per rail | 2.0% by calculation; 2.11% (13.3 mV) at the bench workload's 71.1 mW, sign-off ir check (static, supplies ideal at the M9 pins) | specification, Power grid; 41be8f5, backend-13 |
+| Signal layers | M1 to M7 | wires on M2 to M7, none on M1, M8 or M9; global routes without overflow; **no router marker after seven iterations (41,673 after the first); sign-off routing, lvs and drc checks pass** | 41be8f5, backend-13 |
+| Cells | about 52,000 (estimate) | 148,338 synthesized at 41be8f5 (sign-off size check), 161,410 in backend-13's finished layout (fill and taps left out) | 41be8f5, backend-13 |
+| Coverage | 90% of lines and branches | 97.9% lines, 96.0% branches | 41be8f5, sign-off coverage check |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 41be8f5, sign-off mutants check; runs/mutants.rst |
 
 Coverage and mutants run in CI on every commit.
 
@@ -112,7 +105,8 @@ the first clock edge of a reset, so no output changes between clock edges.
 edges and failed before the change. The same change guards the
 `forward_registered` assertion of `hit_commit`, which compared registers
 without a reset after power-up (`scripts/random_start.sh` failed before it).
-Backend-10 and the earlier layouts are of 3f4ad13's RTL.
+Backend-13 is the layout of 41be8f5's RTL, and backend-10 and the earlier
+layouts are of 3f4ad13's.
 
 Two changes followed the first freeze at
 a5b29d0, each from a report. b1381cb splits the loads of the intersector
@@ -155,7 +149,7 @@ assertions on from the release of reset).
 | `make unit` | Runs the unit testbenches |
 | `make bench` | Runs the top-level testbench through the sign-off command |
 | `make synth`, `floorplan`, `pdn`, `place` | Flow stages, each from the previous checkpoint in `build/flow` |
-| `make place_repair`, `scan`, `cts`, `route_global`, `route`, `eco-edit`, `eco`, `eco2-edit`, `eco2`, `finish`, `views` | Stages after placement, to GDS, SPEF, LEF and Liberty (the ECO stage's edits, `eco-edit`, change the routed database on its extracted wires, and `eco` routes the whole design again, about 2 h; `ECO=0` passes the routed database on unchanged; the second ECO round, `eco2-edit` (the edits, about 10 min) and `eco2` (the route of the whole design again), is off by default since no routed layout of it has been measured, and `ECO2=1` runs it with `ECO2_SETUP_MARGIN_PS`, `ECO2_HOLD_MARGIN_PS`, `ECO2_CLOCK_SLEW_PS` and `ECO2_CLOCK_RADIUS_UM` as its margins and clock-split bounds; `ECO_REROUTE=nets` and `ECO2_REROUTE=nets` keep the unchanged nets' wires and route only the changed nets, `ECO_SETUP_MARGIN_PS`, `ECO_HOLD_MARGIN_PS` and `ECO_CLOCK_SLEW_PS` set its margins and clock-slew limit; `ROUTE_THREADS` and `ROUTE_END_ITER` set detailed routing's threads and iteration limit; `PLACE_REPAIR_ITERATIONS`, `CTS_REPAIR_ITERATIONS` and `ROUTE_REPAIR_ITERATIONS` bound the setup repair's moves after placement, the clock tree and global routing, and `PLACE_REPAIR_MARGIN_PS` and `CTS_REPAIR_MARGIN_PS` set the slack it aims at) |
+| `make place_repair`, `scan`, `cts`, `route_global`, `route`, `eco-edit`, `eco`, `eco2-edit`, `eco2`, `finish`, `views` | Stages after placement, to GDS, SPEF, LEF and Liberty (the ECO stage is off by default and passes the routed database on unchanged; with `ECO=1` its edits, `eco-edit`, change the routed database on its extracted wires, and `eco` routes the whole design again, about 2 h; the second ECO round, `eco2-edit` (the edits, about 10 min) and `eco2` (the route of the whole design again), is off by default since no routed layout of it has been measured, and `ECO2=1` runs it with `ECO2_SETUP_MARGIN_PS`, `ECO2_HOLD_MARGIN_PS`, `ECO2_CLOCK_SLEW_PS` and `ECO2_CLOCK_RADIUS_UM` as its margins and clock-split bounds; `ECO_REROUTE=nets` and `ECO2_REROUTE=nets` keep the unchanged nets' wires and route only the changed nets, `ECO_SETUP_MARGIN_PS`, `ECO_HOLD_MARGIN_PS` and `ECO_CLOCK_SLEW_PS` set its margins and clock-slew limit; `ROUTE_THREADS` and `ROUTE_END_ITER` set detailed routing's threads and iteration limit; `PLACE_REPAIR_ITERATIONS`, `CTS_REPAIR_ITERATIONS` and `ROUTE_REPAIR_ITERATIONS` bound the setup repair's moves after placement, the clock tree and global routing, and `PLACE_REPAIR_MARGIN_PS` and `CTS_REPAIR_MARGIN_PS` set the slack it aims at) |
 | `make signoff` | The whole flow, the sign-off command on every group and the project's own checks |
 | `make reports` | The stage, fanout, clock, SLVT-share, floorplan and region reports from the final database, into the flow folder's `reports/` |
 | `make check-views`, `make handoff` | Reads each hand-off view back in the tool that takes it and compares the timing models with the block's own timing; `handoff` builds the views first |
@@ -174,8 +168,10 @@ fell back to a few GB between quarters. Backend-9's whole route, seven
 iterations in 1 h 35 min, peaked at 47.8 GB in its first two iterations
 and used at most 0.7 GB of swap; from the fourth iteration on it stayed
 under 15 GB. The ECO stage's route of the whole design (backend-10) took
-1 h 47 min and peaked at the same 47.8 GB. On a 48 GB machine give detailed
-routing swap and run nothing else beside it.
+1 h 47 min and peaked at the same 47.8 GB, and backend-13's route 1 h 36 min
+at 47.8 GB. On a 48 GB machine give detailed routing swap and run nothing
+else beside it. The thread count is one of the routing stage's inputs, so
+make with another `ROUTE_THREADS` routes the design again.
 
 ## Documents
 
