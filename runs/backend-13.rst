@@ -81,6 +81,12 @@ was started beside the sign-off groups. Its track assignment still took
 every net (844,099 vertical and 642,525 horizontal wire segments, as a full
 route does), and 30 s into its first iteration the machine had 25 MB of
 memory left, so it was stopped by a watcher before it could count a marker.
+Started again at lower priority beside the two sign-off groups that were
+still running, it reached 10% of its first iteration in 1 min 45 s at
+24.8 GB, where the routing stage's full route had taken 55 s and 16.7 GB,
+and the watcher stopped it at 1.3 GB of memory left. The kept wires
+therefore save neither the router's memory nor its track assignment, and a
+changed-net route is about as costly as the whole design's.
 No routed layout of the ECO stage exists for this RTL, and make's default
 (``ECO=1``, the whole design routed again) has not run on it.
 

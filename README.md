@@ -41,8 +41,9 @@ and then routes the whole design again, which took 1 h 47 min for
 backend-10. On backend-13 its edits took setup to -23.4 ps and hold to
 +0.1 ps at FF on estimated wires, but it was not routed: its changed-net
 route (`ECO_REROUTE=nets`), which keeps the unchanged wires and every net's
-guides, still took every net into track assignment and was stopped for
-memory at the start of its first iteration, beside the sign-off groups.
+guides, still took every net into track assignment, reached 10% of its first
+iteration with more memory than the full route (24.8 against 16.7 GB), and
+was stopped for memory beside the sign-off groups.
 Backend-10 (`runs/backend-10.rst`), the ECO stage on backend-9's layout of
 3f4ad13's RTL, is the best-timed layout so far (setup -3.4 ps on one
 endpoint, hold -20.9 ps at FF, 37 slew pins), but its readies fall between
