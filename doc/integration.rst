@@ -7,21 +7,21 @@ holds five SRAM macros, and has every port registered at its boundary. This
 guide gives what you need to place, power, clock, reset and test it, and
 lists the views that the flow builds.
 
-The figures below are from run backend-10 unless the text names another
-run. Backend-10 was built at 07683fd by the ECO stage, which edited the
-routed database of run backend-9 (the frozen RTL of 3f4ad13) and routed the
-whole design again. Figures that rest on the SRAM macros' views, which are
-typical only, are marked as estimates.
+The figures below are from run backend-13 unless the text names another
+run. Backend-13 was built at 41be8f5 from an empty build folder with make
+through detailed routing, and finished without the ECO stage (``ECO=0``).
+Figures that rest on the SRAM macros' views, which are typical only, are
+marked as estimates.
 
 Status
 ------
 
-Backend-10 is **not signed off**. It reached a GDS, a netlist, parasitics,
+Backend-13 is **not signed off**. It reached a GDS, a netlist, parasitics,
 timing models and an abstract, and the items below are open. You can use
 its views to plan the floorplan, the power grid and the clock tree of the
 chip, but not to sign off timing or layout at the chip level.
 
-Detailed routing of backend-10 converged to no router marker in 5
+Detailed routing of backend-13 converged to no router marker in 7
 iterations. The sign-off routing check finds no short, no open net and no
 broken rule of the technology LEF, and the LVS check finds no short and no
 open. Note that the kit has no LVS deck, so the LVS check traces the GDS's
@@ -34,19 +34,19 @@ runs on.
    :header-rows: 1
 
    * - Open item
-     - Backend-10
+     - Backend-13
    * - Setup at SS, functional mode
-     - -3.4 ps on 1 of 63,465 endpoints, from ``u_hit_commit.queue_read[0]`` to ``u_hit_commit.head[29]``. No shift-mode setup path misses.
+     - -24.5 ps on 71 of 63,463 endpoints, worst from ``u_tri_isect.u_edge.stage12_edge_summed[17]`` to ``u_tri_isect.stage13_product_edge_significand[55]``. No shift-mode setup path misses.
    * - Hold, both modes
-     - -2.9 ps at SS, -8.3 ps at TT and -20.9 ps at FF, on 1, 4 and 15 endpoints. The worst paths are scan paths into the intersector's stage-19 registers.
+     - -9.9 ps at SS, -6.6 ps at TT and -22.8 ps at FF, on 30, 47 and 328 endpoints. At SS and TT the worst path runs from the input ``shd_ray_data[268]`` to ``u_ray_loader.g_ray[1].u_ray.q[5]``, and at FF it is a scan path from ``u_omm_decode.fill_run_length`` to the SI pin of ``u_tri_isect.stage19_candidate_hold.value[136]``.
    * - Slew and capacitance
-     - 37 pins over the slew limit at SS, worst 0.439 ns against 0.32 ns, and none at TT or FF. No pin is over its capacitance limit.
+     - 98 pins over the slew limit at SS, worst 0.398 ns against 0.32 ns, and none at TT or FF. One pin at each corner is over its 23.04 fF capacitance limit, at 23.27 fF (SS), 23.32 fF (TT) and 23.73 fF (FF).
    * - ECO stage
-     - It routes every net again rather than the changed nets alone, so each ECO takes a full detailed route (1 h 47 min on 14 threads for backend-10).
+     - Not used for this layout. Its route of the whole design takes about as long as detailed routing (1 h 47 min on 14 threads on backend-10 of the older RTL, against 1 h 36 min for backend-13's detailed routing), and its route of the changed nets alone (``ECO_REROUTE=nets``) was stopped at the start of its first iteration for memory.
    * - Clock tree
-     - 6 of 31,127 clock pins over the 60 ps slew limit at TT, worst 99.2 ps at ``u_boundary_cand.q[182]_reg/CLK``. The sign-off port window passes, and the project's clock report fails on one ``clk`` port register at 37.7 ps against its own 30 ps (see Port timing). The constraint checks (sdc, constrained, exceptions) pass.
+     - The sign-off clocks check had not finished on backend-13. On backend-10 (older RTL) it found 6 of 31,127 clock pins over the 60 ps slew limit at TT, worst 99.2 ps at ``u_boundary_cand.q[182]_reg/CLK``, and passed the port window. The project's clock report passes on backend-13 (see Port timing). The constraint checks (sdc, constrained, exceptions) had not finished either, and passed on backend-10.
 
-The list with its causes is kept in ``signoff/pending``, and the backend-10
+The list with its causes is kept in ``signoff/pending``, and the backend-13
 run record gives each sign-off group's verdict.
 
 Outline and placement
@@ -67,11 +67,11 @@ unit's sampler cache is placed. The die is the bounding rectangle.
    * - Core margin
      - 2.16 um on every side, the notch's edges included
    * - L-shaped core area
-     - 52,752 um2, 64.4% used by cells and macros (fill left out)
+     - 52,752 um2, 63.8% used by cells and macros (fill left out)
 
 The notch holds no cell, row, pin, supply strap or wire of the block
-(``scripts/check_floorplan.tcl`` on backend-10's finished database). Note
-that backend-10's abstract does not show this. ``salon_itu.lef`` obstructs
+(``scripts/check_floorplan.tcl`` on backend-13's finished database). Note
+that backend-13's abstract does not show this. ``salon_itu.lef`` obstructs
 every layer from M1 to Pad over the whole rectangle, the notch included,
 because the views stage writes it with occupied layers bloated to the
 outline. Until the abstract is cut to the L shape, you must edit its
@@ -87,7 +87,7 @@ Pins
 
 Signal pins sit on the die edge as 0.024 x 0.084 um shapes, on M4 on the
 west and east edges and on M5 on the north and south edges. Spans are pin
-centres, from backend-10's abstract.
+centres, from backend-13's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,7 @@ centres, from backend-10's abstract.
      - 132
      - West
      - M4
-     - y 88.24 to 149.96
+     - y 88.24 to 134.22
    * - ``l1_req_*``, ``l1_rsp_*``
      - 572
      - North, west of the notch
@@ -111,7 +111,7 @@ centres, from backend-10's abstract.
      - 290
      - South
      - M5
-     - x 111.28 to 210.25
+     - x 111.28 to 204.88
    * - ``shd_ahit_*``, ``shd_ahres_*``
      - 153
      - South
@@ -126,12 +126,12 @@ centres, from backend-10's abstract.
      - 81
      - East, below the notch
      - M4
-     - y 53.48 to 63.66
+     - y 53.48 to 61.16
    * - ``pclk``, ``presetn``
      - 2
      - East
      - M4
-     - y 45.61 and 48.30
+     - y 44.84 and 49.84
    * - ``scan_in``, ``scan_en``
      - 18
      - East
@@ -151,7 +151,7 @@ Power
 -----
 
 The block has one supply, VDD and VSS at 0.63 V at the slow corner, with
-its pins on its own M9 straps, as backend-10's abstract gives them. Each
+its pins on its own M9 straps, as backend-13's abstract gives them. Each
 net's straps are 1.6 um wide on a 21.6 um pitch, and the two nets alternate
 every 10.8 um. The straps run from y = 2.151 um to 176.049 um west of the
 notch and end at y = 105.92 um under it, 1 um short of the notch.
@@ -181,40 +181,40 @@ The specification allows a static drop of 3% per rail, 18.9 mV, from the
 chip's supply to any cell. The block's own drop and the chip grid's drop
 down to the M9 pins add, so the chip's share is what the block leaves.
 
-.. list-table:: Static drop on the bench workload, backend-10 (estimate)
+.. list-table:: Static drop on the bench workload, backend-13 (estimate)
    :header-rows: 1
 
    * - Rail
      - Block's own drop
      - Left for the chip grid
    * - VDD
-     - 1.87%, 11.8 mV
-     - 1.13%, 7.1 mV
+     - 2.11%, 13.3 mV
+     - 0.89%, 5.6 mV
    * - VSS
-     - 1.65%, 10.4 mV
-     - 1.35%, 8.5 mV
+     - 1.95%, 12.3 mV
+     - 1.05%, 6.6 mV
 
 The drop was computed by the sign-off ``ir`` check with ideal supplies at
 the M9 pins. It is an estimate, because the macros' power comes from their
 typical-only views. The specification's hand calculation, at the 74 mW
 that it assumed, gives 2.0%.
 
-.. list-table:: Power at SS, functional mode, bench workload, backend-10 (estimate)
+.. list-table:: Power at SS, functional mode, bench workload, backend-13 (estimate)
    :header-rows: 1
 
    * - Part
      - Power (mW)
    * - Total
-     - 70.9
+     - 71.1
    * - SRAM macros, as their views state
      - 28.5
    * - Clock network
-     - 11.6
+     - 12.0
    * - Leakage
      - 4.2
 
 The workload is the testbench's ``+test=workload`` run (3,200.5 ns,
-227.1 nJ), with box and triangle commands saturating together. Its
+227.4 nJ), with box and triangle commands saturating together. Its
 activity comes from a simulation without cell delays, so glitch power is
 left out.
 
@@ -225,12 +225,11 @@ Clocks
 block, rooted at its pin. ``pclk`` can be stopped while the APB port is
 unused, because the ``clk`` domain does not depend on it. For balancing, take the insertion delay from the
 pin to the flip-flops in the table below, from
-``scripts/clock_report.tcl`` on backend-10's extracted layout. The report
-failed on backend-10 because of one port register (see Port timing), but it
-gives every insertion delay below. Arrivals at SS are late and at FF early,
-with the 5% derate and a ``BUFx2_ASAP7_75t_L`` driving the pin.
+``scripts/clock_report.tcl`` on backend-13's extracted layout. Arrivals at
+SS are late and at FF early, with the 5% derate and a ``BUFx2_ASAP7_75t_L``
+driving the pin.
 
-.. list-table:: Insertion delay, backend-10 (ps)
+.. list-table:: Insertion delay, backend-13 (ps)
    :header-rows: 1
 
    * - Clock
@@ -241,42 +240,45 @@ with the 5% derate and a ``BUFx2_ASAP7_75t_L`` driving the pin.
      - Port budget reference
    * - ``clk``
      - SS
-     - 436.6 / 481.3 / 557.1
-     - 476.9 to 494.2
-     - 268.6 to 448.6
-     - 446.1
+     - 449.8 / 481.9 / 552.2
+     - 479.3 to 505.4
+     - 267.7 to 478.4
+     - 446.7
    * - ``clk``
      - FF
-     - 221.4 / 249.7 / 294.2
-     - 248.2 to 257.8
-     - 137.8 to 233.2
-     - 269.9
+     - 233.6 / 250.5 / 290.3
+     - 250.3 to 263.9
+     - 137.8 to 251.1
+     - 270.8
    * - ``pclk``
      - SS
-     - 141.6 / 147.4 / 150.0
+     - 147.9 / 149.9 / 151.5
      -
-     - 93.6 to 94.7
-     - 134.5
+     - 96.7 to 98.3
+     - 136.9
    * - ``pclk``
      - FF
-     - 68.0 / 72.0 / 76.2
+     - 71.2 / 73.1 / 76.7
      -
-     - 43.9 to 44.3
-     - 78.8
+     - 45.3 to 46.1
+     - 80.0
 
 The reference column is the mean that the constraints compute for the
-port budgets (see Port timing). At SS the earliest port register that the
-report counts, 25.1 ps before this reference, arrives before the report's
-earliest flip-flop, and the two figures were not reconciled.
+port budgets (see Port timing). At SS the earliest ``clk`` port register
+that the report counts, 20.1 ps before this reference, arrives before the
+report's earliest flip-flop. The ``pclk`` reference lies below every
+``pclk`` flip-flop at SS and above every one at FF. These figures were not
+reconciled.
 
-Backend-10's timing models carry the tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on each clock pin: 345.0 to 474.4 ps at SS and
-212.9 to 299.7 ps at FF for ``clk``, 100.2 to 116.2 ps and 60.7 to 71.4 ps
+Backend-13's timing models carry the tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on each clock pin: 354.6 to 469.7 ps at SS and
+226.6 to 295.7 ps at FF for ``clk``, 105.6 to 116.8 ps and 63.6 to 71.4 ps
 for ``pclk`` (rising edge). They are written without the pin's driving
 cell. At SS they lie below the report's figures by more than that cell and
-the 5% derate explain, while at FF the ``clk`` arcs span a little more than
-the report's flip-flop arrivals. The difference was not traced, so check
-the arcs against the report before you balance from them.
+the 5% derate explain, except at the latest ``clk`` flip-flop, while at FF
+the ``clk`` arcs span a little more than the report's flip-flop arrivals.
+The difference was not traced, so check the arcs against the report before
+you balance from them.
 
 Port timing
 -----------
@@ -287,16 +289,14 @@ its own that clears from its domain's synchronized reset at the first clock
 edge of a reset, so no output changes between clock edges, not even when a
 reset is asserted. The budgets below are the time that
 the logic outside the block may use. They count from the mean clock arrival
-at the block's registers (the reference column above). In backend-10 the
-2,068 ``clk`` port registers that ``scripts/clock_report.tcl`` counts lie
-within -25.1 to +37.7 ps of that mean at SS, and the 52 ``pclk`` ones
-within -5.8 to +2.8 ps. The report fails on the latest ``clk`` register,
-which is outside its own 30 ps window but inside the 50 ps (5% of the
-period) of the sign-off clocks check, which passes. That register is
-``u_hit_commit.u_park.budget_used[5]``, 37.7 ps after the mean at SS. The
-clocks check counts 2,084 ``clk`` port registers against the report's
-2,068. Clock the registers on your side of each interface at
-the same arrival, because any skew between them and the reference comes out
+at the block's registers (the reference column above). In backend-13 the
+2,027 ``clk`` port registers that ``scripts/clock_report.tcl`` counts lie
+within -20.1 to +27.0 ps of that mean at SS, and the 51 ``pclk`` ones
+within -1.7 to +1.5 ps, so all are inside the report's own 30 ps window.
+The sign-off clocks check allows 50 ps (5% of the period) and had not
+finished on backend-13. On backend-10 (older RTL) it counted 2,084 ``clk``
+port registers where the report counted 2,068. Clock the registers on
+your side of each interface at the same arrival, because any skew between them and the reference comes out
 of the budget.
 
 .. list-table:: Functional mode
@@ -347,7 +347,7 @@ the work in flight. The readies rise again at the fourth rising ``clk`` edge
 after the release of ``rst_n``. An access in the first cycle after either
 reset ends, counted from the release of the reset pin, is handled normally.
 The shortest assertion verified is 4 ``pclk`` cycles for both resets
-together, by the four-state check on backend-10's netlist.
+together, by the four-state check on backend-13's netlist.
 
 The reset epoch has no reset, because it must step across resets. The block
 works from any start value, but in a four-state simulation the epoch stays
@@ -425,7 +425,7 @@ chain's last flip-flop and ``scan_en``, so it is low in functional mode.
 ``scan_chains.txt`` in the flow folder lists every chain's flip-flops in
 shift order, one chain a line after its number and clock. The shift check
 (``scripts/scan_shift.sh``) passed 64 bits through every chain of
-backend-10's netlist at a 10 ns shift clock.
+backend-13's netlist at a 10 ns shift clock.
 
 In shift mode every port has the tester's timing: inputs change within
 3 ns after the shift clock's rising edge and outputs are strobed 7 ns after
@@ -537,12 +537,12 @@ Note the following about these views:
   measured on backend-7's views only, at 8 to 32 ps of setup and hold at SS
   on the ports compared (runs/views-1.rst). Note that hold at the level
   above on paths from the block's outputs is optimistic by the difference
-  between the early and late clock-to-output. On backend-10's sampled
-  outputs that difference is 6 to 14 ps at FF, and 208.6 ps on
-  ``trv_cmd_ready``.
+  between the early and late clock-to-output. On backend-13's sampled
+  outputs that difference is 6.3 to 14.5 ps at FF, ``trv_cmd_ready``
+  included.
 - ``make check-views`` reads each view back in the tool that takes it and
   compares the timing models with the block's own timing at each corner.
-  ``make handoff`` builds the views first. On backend-10's views every rule
+  ``make handoff`` builds the views first. On backend-13's views every rule
   passed, and the models' setup, hold and late clock-to-output of the 16
   sampled ports lie within 1 ps of the block's own figures under the
   model's conditions at SS and FF.
@@ -558,7 +558,7 @@ at a time, because the stage and clock reports each hold the parasitics in
 memory. A failing check's output is kept as ``<check>.rpt.failed``. Add
 ``-k`` to get the other reports as well when one fails.
 
-.. list-table:: Own checks on backend-10
+.. list-table:: Own checks on backend-13
    :header-rows: 1
 
    * - Report
@@ -566,22 +566,22 @@ memory. A failing check's output is kept as ``<check>.rpt.failed``. Add
      - Result
    * - ``stage_report.rpt``
      - every intersector stage's longest path at least 679 ps at SS
-     - 789.6 ps (stage 7) to 964.9 ps (stage 11)
+     - 801.7 ps (stage 7) to 938.1 ps (stage 13)
    * - ``fanout_report.rpt``
      - no intersector register over 24 sinks, counted through buffers and inverters
-     - worst 23 sinks
+     - worst 21 sinks
    * - ``clock_report.rpt``
      - every port register within 30 ps of its clock's mean arrival at SS and FF
-     - failed on one ``clk`` port register at SS (``clock_report.rpt.failed``), insertion delays in the table under Clocks
+     - passed, ``clk`` port registers within -20.1 to +27.0 ps at SS, insertion delays in the table under Clocks
    * - ``vt_share.rpt``
      - SLVT at most 32% of cells
-     - 8.47% of 164,450 cells
+     - 8.02% of 161,410 cells
    * - ``check_floorplan.rpt``
      - outline, notch, macros, pin sides, layers, supplies and scan flip-flops, utilization at most 70%
-     - 20 rules passed, 64.4%
+     - 20 rules passed, 63.8%
    * - ``region_utilization.rpt``
      - at most 85% in each floorplan region
-     - 34.1% (macro row) to 62.2% (south centre)
+     - 32.1% (macro row) to 61.5% (south centre)
 
 The chain trace of ``check_floorplan.tcl`` is off in these reports, as in
 the project's own checks, and the chains are checked by the shift
