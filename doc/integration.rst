@@ -43,8 +43,11 @@ runs on.
      - 98 pins over the slew limit at SS, worst 0.398 ns against 0.32 ns, and none at TT or FF. One pin at each corner is over its 23.04 fF capacitance limit, at 23.27 fF (SS), 23.32 fF (TT) and 23.73 fF (FF).
    * - ECO stage
      - Not used for this layout. Its route of the whole design takes about as long as detailed routing (1 h 47 min on 14 threads on backend-10 of the older RTL, against 1 h 36 min for backend-13's detailed routing), and its route of the changed nets alone (``ECO_REROUTE=nets``) was stopped at the start of its first iteration for memory.
-   * - Clock tree
-     - The sign-off clocks check had not finished on backend-13. On backend-10 (older RTL) it found 6 of 31,127 clock pins over the 60 ps slew limit at TT, worst 99.2 ps at ``u_boundary_cand.q[182]_reg/CLK``, and passed the port window. The project's clock report passes on backend-13 (see Port timing). The constraint checks (sdc, constrained, exceptions) had not finished either, and passed on backend-10.
+
+The sign-off clocks check passes on backend-13: the worst clock pin slew is
+48.4 ps against 60 ps, and the farthest port register lies 47.3 ps from the
+mean arrival against 50 ps. The constraint checks (sdc, constrained,
+exceptions) pass as well.
 
 The list with its causes is kept in ``signoff/pending``, and the backend-13
 run record gives each sign-off group's verdict.
@@ -293,11 +296,12 @@ at the block's registers (the reference column above). In backend-13 the
 2,027 ``clk`` port registers that ``scripts/clock_report.tcl`` counts lie
 within -20.1 to +27.0 ps of that mean at SS, and the 51 ``pclk`` ones
 within -1.7 to +1.5 ps, so all are inside the report's own 30 ps window.
-The sign-off clocks check allows 50 ps (5% of the period) and had not
-finished on backend-13. On backend-10 (older RTL) it counted 2,084 ``clk``
-port registers where the report counted 2,068. Clock the registers on
-your side of each interface at the same arrival, because any skew between them and the reference comes out
-of the budget.
+The sign-off clocks check, which allows 50 ps (5% of the period), passes
+on backend-13 with its farthest port register 47.3 ps from the mean. It
+counts port registers that the report leaves out, and why the two counts
+differ was not traced. Clock the registers on your side of each interface
+at the same arrival, because any skew between them and the reference comes
+out of the budget.
 
 .. list-table:: Functional mode
    :header-rows: 1

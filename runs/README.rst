@@ -391,7 +391,7 @@ synthesized or placed standard-cell area plus 7,174 um2 of macros.
      - ``reset-edge.rst``
    * - backend-13
      - 41be8f5 (make from an empty build folder; finished with ECO=0)
-     - detailed routing clean after seven iterations; finished, views and reports; sign-off groups: slack and electrical open
+     - detailed routing clean after seven iterations; finished, views and reports; sign-off groups: clocks, sdc, routing, drc and lvs pass; slack and electrical open
      - -24.5
      - -691
      - -22.8
