@@ -98,8 +98,13 @@ finished layout of ``build/flow0``, several side by side.
 
 PASS: bench, coverage and mutants (at 41be8f5, before the layout), gatesim,
 size, structure, equiv, rtl, crossings, placement, grid, macros, routing,
-drc, lvs, power, ir, corners and parasitics. N/A: antenna (the kit has no
-antenna rules) and frozen (nothing is frozen).
+drc, lvs, power, ir, corners, parasitics, sdc, constrained and exceptions,
+and clocks on all 17 of its items (worst clock pin slew 48.4 ps against
+60 ps, port registers within 47.3 ps of the mean arrival against 50 ps, flop
+skew 98.2 ps). The clocks group failed only on the pending row of
+backend-10's clock pins, which nothing now fails under, and the row was
+removed. N/A: antenna (the kit has no antenna rules) and frozen (nothing is
+frozen). The clocks and sdc groups took 2 h each.
 
 Open::
 
@@ -113,10 +118,20 @@ at the clear pins of their synchronizers' two stages, which the narrowed
 reset entry names. Power at SS on the bench workload is 71.05 mW and the
 static drop 2.11% (13.3 mV).
 
+Hand-off and own checks
+-----------------------
+
+On ``build/flow0`` (``ECO=0`` on each make command): ``make reports`` passed
+all six reports (floorplan 63.8% of the L-shaped core, regions 32.1% to
+61.5%, SLVT 8.02%, stage paths 801.7 to 938.1 ps, worst register fanout 21
+sinks, clock report with every port register within 30 ps), ``make
+handoff`` ended with VIEWS PASS, and the scan shift check (64 bits through
+all 17 chains) and the four-state reset check passed on ``final.v``.
+
 Not run
 -------
 
-The clocks group and the sdc, constrained and exceptions group had not
-ended when this record was written. No whole sign-off run was made. The
+No whole sign-off run was made, and the record group (figures against
+``runs/signoff.csv``) was not run on this layout. The
 crossings check was not run on 3f4ad13's netlist, so it was not shown that
 the narrowed entry reports the old gate from a reset pin to the ports.

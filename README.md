@@ -27,13 +27,14 @@ finished without the ECO stage. The whole build from synthesis to GDS took
 2 h 41 min on the build machine. On backend-13's layout the sign-off
 command's groups, each run on its own with `--only`, pass bench, coverage,
 mutants, gatesim, size, structure, equiv, rtl, crossings, placement, grid,
-macros, routing, drc, lvs, power, ir, corners and parasitics, and antenna
-and frozen have nothing to judge. Open are slack (setup -24.5 ps at SS on
+macros, routing, drc, lvs, power, ir, corners, parasitics, clocks (worst
+clock pin slew 48.4 ps, farthest port register 47.3 ps from the mean), sdc,
+constrained and exceptions, and antenna and frozen have nothing to judge.
+Open are slack (setup -24.5 ps at SS on
 71 endpoints, hold -9.9, -6.6 and -22.8 ps at SS, TT and FF on 30, 47 and
 328 endpoints), electrical (98 slew pins at SS and one capacitance miss at
-each corner), and the items of `signoff/pending`. The clocks and sdc groups
-(sdc, constrained, exceptions) had not ended on backend-13 when this was
-written. No whole sign-off run has been made.
+each corner) and the items of `signoff/pending`. The clocks and sdc groups
+took two hours each. No whole sign-off run has been made.
 
 The ECO stage is off by default (`ECO=1` runs it), so `make` gives
 backend-13's layout. It edits the routed database on its extracted wires
@@ -83,8 +84,8 @@ commit and run behind it.
 | SLVT share | at most 32% of cells | 8.02% on the finished layout (`scripts/vt_share.tcl` passes) | 41be8f5, backend-13 |
 | Stage balance | every intersector stage at least 679 ps | shortest 801.7 ps (stage 7), longest 938.1 ps (stage 13) on the extracted layout (`scripts/stage_report.tcl` passes) | 41be8f5, backend-13 |
 | Register fanout | no intersector register over 24 sinks | worst 21 sinks on the finished layout (`scripts/fanout_report.tcl` passes); 11 registers at 25 to 30 on backend-5's layout of the first frozen RTL | 41be8f5, backend-13; 5223bc1, backend-5 |
-| Clock skew and port window | port registers near the mean arrival | on backend-13's extracted layout flop arrivals 449.8 to 552.2 ps at SS (102.5 ps apart, with useful skew) and 233.6 to 290.3 ps at FF; SRAM clock pins within 26.2 ps at SS; clock gates 267.7 to 478.4 ps at SS; the 2,027 `clk` port registers of `scripts/clock_report.tcl` within -20.1 to +27.0 ps of the mean arrival (446.7 ps) at SS and -12.1 to +16.8 ps at FF, all 51 `pclk` ones within -1.7 to +1.5 ps; the own report passes (30 ps window). The sign-off clocks check had not ended on backend-13. Backend-10: 120.5 ps of flop spread at SS, one port register at +37.7 ps and 6 clock pins over 60 ps of slew at TT | 41be8f5, backend-13; 07683fd, backend-10 |
-| Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,941 to 1,942 flops on `clk` (0.05%), 56 on `pclk`; `scan_out` gated by `scan_en`; the shift simulation (64 bits through all 17 chains) and the four-state check pass on the finished layout's netlist | 07683fd, backend-10 |
+| Clock skew and port window | port registers near the mean arrival | on backend-13's extracted layout flop arrivals 449.8 to 552.2 ps at SS (102.5 ps apart, with useful skew) and 233.6 to 290.3 ps at FF; SRAM clock pins within 26.2 ps at SS; clock gates 267.7 to 478.4 ps at SS; the 2,027 `clk` port registers of `scripts/clock_report.tcl` within -20.1 to +27.0 ps of the mean arrival (446.7 ps) at SS and -12.1 to +16.8 ps at FF, all 51 `pclk` ones within -1.7 to +1.5 ps; the own report passes (30 ps window); **the sign-off clocks check passes (worst clock pin slew 48.4 ps at TT against 60 ps, farthest port register 47.3 ps from the mean against 50 ps)**. Backend-10: 120.5 ps of flop spread at SS, one port register at +37.7 ps and 6 clock pins over 60 ps of slew at TT | 41be8f5, backend-13; 07683fd, backend-10 |
+| Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,941 to 1,942 flops on `clk` (0.05%), 56 on `pclk`; `scan_out` gated by `scan_en`; the shift simulation (64 bits through all 17 chains) and the four-state check pass on the finished layout's netlist | 41be8f5, backend-13 |
 | Static IR drop | 3% per rail | 2.0% by calculation; 2.11% (13.3 mV) at the bench workload's 71.1 mW, sign-off ir check (static, supplies ideal at the M9 pins) | specification, Power grid; 41be8f5, backend-13 |
 | Signal layers | M1 to M7 | wires on M2 to M7, none on M1, M8 or M9; global routes without overflow; **no router marker after seven iterations (41,673 after the first); sign-off routing, lvs and drc checks pass** | 41be8f5, backend-13 |
 | Cells | about 52,000 (estimate) | 148,338 synthesized at 41be8f5 (sign-off size check), 161,410 in backend-13's finished layout (fill and taps left out) | 41be8f5, backend-13 |
