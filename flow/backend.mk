@@ -40,10 +40,8 @@ ROUTE_END_ITER ?= 30
 # the kept wires alone in its first three iterations and routes the nets
 # that have no wire. The earlier trials on backend-8 and -9 had cleared the
 # kept nets' guides, which leaves the router unable to move a kept net off a
-# marker (signoff/pending). The stage is off by default, because it has not
-# been routed on the present RTL and make then gives the measured layout
-# (backend-13); ECO=1 runs it.
-ECO ?= 0
+# marker (signoff/pending). The stage is on by default; ECO=0 skips it.
+ECO ?= 1
 ECO_REROUTE ?= all
 # Margins that the ECO's edits add to the clk uncertainty, for the new routes
 ECO_SETUP_MARGIN_PS ?= 8

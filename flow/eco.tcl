@@ -72,15 +72,18 @@ foreach inst [$block getInsts] {
 # useful-skew stages off clock gates where setup allows
 # (flow/eco_clock.tcl). Then repair slew and capacitance with the scan case
 # analysis lifted, as the routing stage does, with 10% to spare for the new
-# wires; swap failing paths to SLVT and delay the clocks of registers that
-# still miss setup where their launched paths allow, both against a setup
-# margin of ECO_SETUP_MARGIN_PS; and pad hold at every corner loaded, first
+# wires; repair setup by the resizer (sizing, pin swaps, cloning and load
+# splitting on the critical paths), then swap the paths that still fail to
+# SLVT and delay the clocks of registers that still miss setup where their
+# launched paths allow, all against a setup margin of ECO_SETUP_MARGIN_PS;
+# and pad hold at every corner loaded, first
 # with the large delay cells where setup has 100 ps to spare, then with
 # small buffers where it has 40, both against a hold margin of
 # ECO_HOLD_MARGIN_PS. The margins are added to the clock's uncertainty
 # while the edits run, since the routes that follow will differ from these
-# extracted wires by a few picoseconds. The resizer's setup repair is left
-# out: after the swap it stopped with EST-0104 in routing.
+# extracted wires by a few picoseconds. The resizer runs while it can: it
+# times the extracted wires and the nets it changes by wire load, and is not
+# called again after the SLVT swap and the clock edits.
 set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
 
@@ -105,6 +108,8 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 set_clock_uncertainty -setup [expr {30 + $setup_margin}] [get_clocks clk]
+repair_timing -setup -skip_last_gasp -max_passes 20
+report_slack setup_repaired
 source flow/vt_swap.tcl
 swap_failing_paths_to_slvt 5 24 ""
 source flow/useful_skew.tcl
