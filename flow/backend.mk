@@ -7,8 +7,7 @@ CTS_INPUTS := flow/cts.tcl flow/clock_balance.tcl flow/port_window.tcl flow/vt_s
 ROUTE_GLOBAL_INPUTS := flow/route.tcl flow/useful_skew.tcl flow/vt_swap.tcl flow/scan_order.tcl flow/scan_out_gate.tcl flow/hold_pad.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/cts.odb
 ROUTE_INPUTS := flow/route_detail.tcl $(FLOW_DIR)/route_global.odb
 ECO_INPUTS := flow/eco.tcl flow/eco_clock.tcl flow/net_names.tcl flow/route_detail.tcl flow/scan_out_gate.tcl flow/vt_swap.tcl flow/useful_skew.tcl flow/hold_pad.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/route.odb
-ECO2_INPUTS := flow/eco2.tcl flow/eco_round2.tcl flow/net_names.tcl flow/route_detail.tcl flow/vt_swap.tcl flow/useful_skew.tcl flow/hold_pad.tcl flow/port_window.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/eco.odb
-FINISH_INPUTS := flow/finish.tcl flow/net_names.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/eco2.odb
+FINISH_INPUTS := flow/finish.tcl flow/net_names.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/eco.odb
 VIEWS_INPUTS := flow/views.tcl $(sort $(wildcard flow/sdc/*.sdc)) $(FLOW_DIR)/final.odb
 
 # Four threads outside detailed routing. Detailed routing takes ROUTE_THREADS
@@ -50,23 +49,6 @@ ECO_HOLD_MARGIN_PS ?= 5
 # is 60 ps at the typical corner, and backend-9's worst pin read 130.8 ps
 # there, 159.5 ps at SS and 81.9 ps at FF
 ECO_CLOCK_SLEW_PS ?= 70
-# The second ECO round (flow/eco2.tcl) edits the first round's routed
-# database with the wires of its changed nets estimated, and routes the
-# whole design again as the first does. ECO2=0 passes eco.odb on unchanged.
-# It is off by default: its edits were measured in the session
-# (eco2_summary.rpt) but its detailed route has not run to the end, so no
-# routed layout of it has been measured, and make gives backend-10's layout.
-ECO2 ?= 0
-ECO2_SETUP_MARGIN_PS ?= 8
-# Backend-10 lost up to about 8 ps of hold at TT and SS between the first
-# round's timing and the routed layout on endpoints whose wires it knew
-ECO2_HOLD_MARGIN_PS ?= 8
-# Sink clusters of clock nets whose register pins see more than this at SS
-# (about 52 ps at TT) and lie further than the radius from their driver
-ECO2_CLOCK_SLEW_PS ?= 70
-ECO2_CLOCK_RADIUS_UM ?= 20
-# Wires dropped before the round's route, as ECO_REROUTE
-ECO2_REROUTE ?= all
 # Move limits and slack margins of the setup repair after placement, the
 # clock tree and global routing
 PLACE_REPAIR_ITERATIONS ?= 300
@@ -77,7 +59,7 @@ ROUTE_REPAIR_ITERATIONS ?= 300
 export ROUTE_SLACK_LIMIT_PS ROUTE_THREADS ROUTE_END_ITER ROUTE_REPAIR_ITERATIONS
 export PLACE_REPAIR_ITERATIONS PLACE_REPAIR_MARGIN_PS CTS_REPAIR_ITERATIONS CTS_REPAIR_MARGIN_PS
 
-.PHONY: place_repair scan cts route_global route eco-edit eco eco2-edit eco2 finish views
+.PHONY: place_repair scan cts route_global route eco-edit eco finish views
 
 $(FLOW_DIR)/place_repair.hash: $(FLOW_DIR)/place.odb FORCE
 	$(call hash_inputs,$(PLACE_REPAIR_INPUTS),iterations=$(PLACE_REPAIR_ITERATIONS) margin=$(PLACE_REPAIR_MARGIN_PS))
@@ -91,9 +73,7 @@ $(FLOW_DIR)/route.hash: $(FLOW_DIR)/route_global.odb FORCE
 	$(call hash_inputs,$(ROUTE_INPUTS),threads=$(ROUTE_THREADS) end_iter=$(ROUTE_END_ITER))
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.odb FORCE
 	$(call hash_inputs,$(ECO_INPUTS),eco=$(ECO) reroute=$(ECO_REROUTE) threads=$(ROUTE_THREADS) route_end_iter=$(ROUTE_END_ITER) setup_margin=$(ECO_SETUP_MARGIN_PS) hold_margin=$(ECO_HOLD_MARGIN_PS) clock_slew=$(ECO_CLOCK_SLEW_PS))
-$(FLOW_DIR)/eco2.hash: $(FLOW_DIR)/eco.odb FORCE
-	$(call hash_inputs,$(ECO2_INPUTS),eco2=$(ECO2) reroute=$(ECO2_REROUTE) threads=$(ROUTE_THREADS) route_end_iter=$(ROUTE_END_ITER) setup_margin=$(ECO2_SETUP_MARGIN_PS) hold_margin=$(ECO2_HOLD_MARGIN_PS) clock_slew=$(ECO2_CLOCK_SLEW_PS) radius=$(ECO2_CLOCK_RADIUS_UM))
-$(FLOW_DIR)/finish.hash: $(FLOW_DIR)/eco2.odb FORCE
+$(FLOW_DIR)/finish.hash: $(FLOW_DIR)/eco.odb FORCE
 	$(call hash_inputs,$(FINISH_INPUTS))
 $(FLOW_DIR)/views.hash: $(FLOW_DIR)/final.odb FORCE
 	$(call hash_inputs,$(VIEWS_INPUTS))
@@ -138,26 +118,6 @@ else
 	@cat $(FLOW_DIR)/eco_detail_summary.rpt
 endif
 
-ECO2_ENV := ECO2_REROUTE=$(ECO2_REROUTE) ECO2_SETUP_MARGIN_PS=$(ECO2_SETUP_MARGIN_PS) ECO2_HOLD_MARGIN_PS=$(ECO2_HOLD_MARGIN_PS) ECO2_CLOCK_SLEW_PS=$(ECO2_CLOCK_SLEW_PS) ECO2_CLOCK_RADIUS_UM=$(ECO2_CLOCK_RADIUS_UM)
-# The edits and the route are stages of their own, so that a route can
-# start again from the edited database
-$(FLOW_DIR)/eco2_edit.odb: $(FLOW_DIR)/eco2.hash
-ifeq ($(ECO2),0)
-	cp $(FLOW_DIR)/eco.odb $@
-	echo "eco2 skipped: ECO2=0" > $(FLOW_DIR)/eco2_summary.rpt
-else
-	$(call run_stage,THREADS=$(BACKEND_THREADS) $(ECO2_ENV) $(OPENROAD) flow/eco2.tcl,eco2)
-endif
-	@cat $(FLOW_DIR)/eco2_summary.rpt
-$(FLOW_DIR)/eco2.odb: $(FLOW_DIR)/eco2_edit.odb
-ifeq ($(ECO2),0)
-	cp $< $@
-else
-	@test -r $(JEMALLOC) || (echo "detailed routing needs $(JEMALLOC) (libjemalloc2)"; exit 1)
-	$(call run_stage,LD_PRELOAD=$(JEMALLOC) ROUTE_IN=eco2_edit.odb ROUTE_OUT=eco2.odb ROUTE_REPORT=eco2 $(OPENROAD) flow/route_detail.tcl,eco2_route)
-	@cat $(FLOW_DIR)/eco2_detail_summary.rpt
-endif
-
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.hash
 	$(call run_stage,THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/finish.tcl,finish)
 	@cat $(FLOW_DIR)/final_summary.rpt
@@ -176,7 +136,5 @@ route_global: $(FLOW_DIR)/route_global.odb
 route: $(FLOW_DIR)/route.odb
 eco-edit: $(FLOW_DIR)/eco_edit.odb
 eco: $(FLOW_DIR)/eco.odb
-eco2-edit: $(FLOW_DIR)/eco2_edit.odb
-eco2: $(FLOW_DIR)/eco2.odb
 finish: $(FLOW_DIR)/final.odb
 views: $(FLOW_DIR)/$(DESIGN_TOP)_ss.lib $(FLOW_DIR)/$(DESIGN_TOP)_ff.lib

@@ -1,7 +1,7 @@
 # Salon-ITU finishing
 set platform $::env(PLATFORM_DIR)
 set out_dir $::env(FLOW_DIR)
-read_db $out_dir/eco2.odb
+read_db $out_dir/eco.odb
 source flow/corners.tcl
 set block [ord::get_db_block]
 

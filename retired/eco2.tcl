@@ -1,3 +1,6 @@
+# Not part of the build: the layout does not use this second ECO round.
+# It runs at commit c1f6fcd, where it is flow/eco2.tcl and make runs it with
+# ECO2=1 (make eco2-edit eco2).
 # Salon-ITU second ECO round, on the routed database of the first
 #
 # Backend-10, the first round on backend-9 routed again in whole, left a

@@ -1,3 +1,6 @@
+# Not part of the build: the layout does not use this second ECO round.
+# It runs at commit c1f6fcd, where it is flow/eco_round2.tcl and make runs it with
+# ECO2=1 (make eco2-edit eco2).
 # Edits of the second ECO round (flow/eco2.tcl)
 
 # Clock leaves by sink cluster
