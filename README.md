@@ -11,60 +11,32 @@ flat block, `salon_itu`, with five SRAM macros, closed on ASAP7 at 1.0 GHz
 
 ![Layout of salon_itu](doc/salon_itu_final.png)
 
-The picture is the finished layout of run backend-13, drawn by
+The picture is the finished layout of run backend-14, drawn by
 `flow/finish.tcl` without the power grid: the four ray-state macros in a
 row at the south-west, the micromap cache south of centre, the notch empty
 at the northeast, and the densest wiring under the L1 response pins on the
 north edge. `doc/salon_itu_place.png` is the layout of run route-global-7 C
 at its global routes.
 
-The block is **not signed off**. The RTL was frozen at 3f4ad13 and changed
-once since, at 41be8f5, to mend the port readies under reset (see RTL
-freeze). Run backend-13 (`runs/backend-13.rst`) is that RTL built with make
-from an empty build folder: detailed routing converged to no router marker
-in seven iterations (1 h 36 min on 14 threads), and the layout was
-finished without the ECO stage. The whole build from synthesis to GDS took
-2 h 41 min on the build machine. On backend-13's layout the sign-off
-command's groups, each run on its own with `--only`, pass bench, coverage,
-mutants, gatesim, size, structure, equiv, rtl, crossings, placement, grid,
-macros, routing, drc, lvs, power, ir, corners, parasitics, clocks (worst
-clock pin slew 48.4 ps, farthest port register 47.3 ps from the mean), sdc,
-constrained and exceptions, and antenna and frozen have nothing to judge.
-Open are slack (setup -24.5 ps at SS on
-71 endpoints, hold -9.9, -6.6 and -22.8 ps at SS, TT and FF on 30, 47 and
-328 endpoints), electrical (98 slew pins at SS and one capacitance miss at
-each corner) and the items of `signoff/pending`. The clocks and sdc groups
-took two hours each. No whole sign-off run has been made.
+The block is **not signed off**. The hand-off layout is run backend-14
+(`runs/backend-14.rst`): the RTL of 41be8f5 built by make's default flow,
+in which the ECO stage edits the routed database on its extracted wires
+(slew, the resizer's setup repair, SLVT swaps, clock edits and hold pads)
+and routes the whole design again. On it the sign-off command's groups,
+each run on its own with `--only`, pass bench, coverage and mutants (at
+41be8f5), gatesim, size, structure, equiv, rtl, crossings, placement, grid,
+macros, routing, drc, lvs, power, ir, corners and parasitics, and antenna
+and frozen have nothing to judge. Open are slack (setup -3.05 ps at SS on
+2 endpoints, hold -1.5 ps at FF on 3, hold met at SS and TT) and
+electrical (10 slew pins at SS, no capacitance miss), with their causes in
+`signoff/pending`. No whole sign-off run has been made.
 
-The ECO stage is off by default (`ECO=1` runs it), so `make` gives
-backend-13's layout. It edits the routed database on its extracted wires
-and then routes the whole design again, which took 1 h 47 min for
-backend-10. On backend-13 its edits took setup to -23.4 ps and hold to
-+0.1 ps at FF on estimated wires, but it was not routed: its changed-net
-route (`ECO_REROUTE=nets`), which keeps the unchanged wires and every net's
-guides, still took every net into track assignment, reached 10% of its first
-iteration with more memory than the full route (24.8 against 16.7 GB), and
-was stopped for memory beside the sign-off groups.
-Backend-10 (`runs/backend-10.rst`), the ECO stage on backend-9's layout of
-3f4ad13's RTL, is the best-timed layout so far (setup -3.4 ps on one
-endpoint, hold -20.9 ps at FF, 37 slew pins), but its readies fall between
-clock edges under reset, so it is no longer the hand-off layout. The second
-ECO round (`runs/backend-11.rst`, 30baa7e) is off by default too, since its
-route has never run to the end.
+`retired/` holds the scripts of a second ECO round that the layout does
+not use; they run at c1f6fcd (`make ECO2=1 eco2-edit eco2`).
 
 Release 1.0 has not been made. Its build is make from an empty build folder
 at the release commit, then the whole sign-off run and the release run.
-
-The earlier layouts are recorded in `runs/`. Backend-7 (route-global-7 C's
-global routes, two detailed-routing iterations) left 6,336 router markers,
-254 LVS shorts and setup -42.8 ps. Route-global-8 C repaired the `scan_en`
-wires, delayed failing capture clocks and padded hold misses on the global
-routes, and route-global-9 derated M2 to M7 further for global routing,
-which took M2's demand down 40%. The ECO stage's earlier form kept the
-routed wires of every unchanged net and routed only the changed ones: on
-backend-6, backend-8 and backend-9 its first routing iteration counted
-millions of markers and was stopped. Backend-5 and backend-6 were the
-layouts of the first frozen RTL (a5b29d0).
+Earlier layouts and their runs are recorded in `runs/`.
 
 The table gives each target against the latest measured result and the
 commit and run behind it.
@@ -73,22 +45,22 @@ commit and run behind it.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | **-24.5 ps (TNS -0.69 ns) on backend-13's extracted layout (not met), the sign-off slack check the same on 71 endpoints in func mode, none in shift mode**, worst in the intersector's stage-13 edge product; -11.2 ps after the tree and -46.2 ps (TNS -3.87 ns) on the global routes. Backend-10 (3f4ad13's RTL, after the ECO stage): -3.4 ps on one endpoint. Backend-9: -15.3 ps. First frozen RTL (a5b29d0): -131.6 ps on backend-5's layout | 41be8f5, backend-13; 07683fd, backend-10; 59d4daf and 34b0ac8, backend-9; 5223bc1, backend-5 |
-| Hold | met at SS and FF, uncertainty 8 ps | -6.3 ps at FF on the global routes with pads; **-22.8 ps at FF (TNS -0.97 ns) on backend-13's extracted layout (not met); sign-off hold -9.9, -6.6 and -22.8 ps at SS, TT and FF in both modes (30, 47 and 328 endpoints)**, worst at SS and TT the input `shd_ray_data[268]` into the ray loader, at FF a scan path into `u_tri_isect.stage19_candidate_hold`. Backend-10: -2.9, -8.3 and -20.9 ps | 41be8f5, backend-13; 07683fd, backend-10 |
+| Main clock | 1.0 GHz at SS, setup uncertainty 30 ps | **-3.05 ps at SS on 2 of 63,463 endpoints in func mode (TNS -4.8 ps), sign-off slack check (not met)**, both from the input `shd_ahit_ready` into the any-hit park's `send_at_read` bits; none in shift mode; +1.1 ps on the flow's own timing after finishing; before the ECO stage -11.2 ps after the tree and -46.2 ps (TNS -3.87 ns) on the global routes | 41be8f5 (RTL), c1f6fcd (ECO stage), 77d308a (finishing), backend-14 |
+| Hold | met at SS and FF, uncertainty 8 ps | **met at SS (+4.3 ps) and TT (+3.3 ps); -1.5 ps at FF on 3 endpoints in both modes (TNS -3.0 ps, not met)**, sign-off slack check, worst `u_hit_commit.head[145]` to the park's `entry[11].prim[14]`, then two inputs `shd_ray_data` into the ray loader | 41be8f5 (RTL), c1f6fcd (ECO stage), 77d308a (finishing), backend-14 |
 | Triangle rate | at most 6.0 cycles a triangle | 6.000 | 41be8f5, bench `+test=workload`, sign-off bench |
 | Box rate | at most 1.0 cycle a box per lane | 0.999 | 41be8f5, bench `+test=workload`, sign-off bench |
 | Opaque-hit latency | at most 64 cycles | 59 (sign-off figure) | 41be8f5, sign-off bench |
 | Closest-hit update | one cycle, with bypass to the next test | asserted in `hit_commit`, checked at the ports | a5b29d0, bench `+test=triangle` |
 | Outline | at most 63,511 um2, fixed at RTL freeze | 356.4 x 178.2 um (63,510.5 um2), notch corner at (237.6, 106.92), set by `flow/floorplan.tcl` | 785ca96 |
-| Starting utilization | 54% | 54.0% by the floorplan's count; 63.8% over the L-shaped core on backend-13's finished layout with the tree, repair and hold pads (fill left out), regions 32.1% (macro row) to 61.5% (south centre) (`scripts/region_utilization.tcl`, `scripts/check_floorplan.tcl` pass) | 41be8f5, backend-13 |
-| SLVT share | at most 32% of cells | 8.02% on the finished layout (`scripts/vt_share.tcl` passes) | 41be8f5, backend-13 |
-| Stage balance | every intersector stage at least 679 ps | shortest 801.7 ps (stage 7), longest 938.1 ps (stage 13) on the extracted layout (`scripts/stage_report.tcl` passes) | 41be8f5, backend-13 |
-| Register fanout | no intersector register over 24 sinks | worst 21 sinks on the finished layout (`scripts/fanout_report.tcl` passes); 11 registers at 25 to 30 on backend-5's layout of the first frozen RTL | 41be8f5, backend-13; 5223bc1, backend-5 |
+| Starting utilization | 54% | 54.0% by the floorplan's count; 64.3% over the L-shaped core on the finished layout with the tree, repair and hold pads (fill left out), regions 32.6% (macro row) to 62.0% (south centre) (`scripts/region_utilization.tcl`, `scripts/check_floorplan.tcl` pass) | 41be8f5 (RTL), c1f6fcd (ECO stage), 77d308a (finishing), backend-14 |
+| SLVT share | at most 32% of cells | 8.10% on the finished layout (`scripts/vt_share.tcl` passes) | 41be8f5 (RTL), c1f6fcd (ECO stage), 77d308a (finishing), backend-14 |
+| Stage balance | every intersector stage at least 679 ps | shortest 801.0 ps (stage 7), longest 931.5 ps (stage 11) on the extracted layout (`scripts/stage_report.tcl` passes) | 41be8f5 (RTL), c1f6fcd (ECO stage), 77d308a (finishing), backend-14 |
+| Register fanout | no intersector register over 24 sinks | worst 21 sinks on the finished layout (`scripts/fanout_report.tcl` passes) | 41be8f5 (RTL), c1f6fcd (ECO stage), 77d308a (finishing), backend-14 |
 | Clock skew and port window | port registers near the mean arrival | on backend-13's extracted layout flop arrivals 449.8 to 552.2 ps at SS (102.5 ps apart, with useful skew) and 233.6 to 290.3 ps at FF; SRAM clock pins within 26.2 ps at SS; clock gates 267.7 to 478.4 ps at SS; the 2,027 `clk` port registers of `scripts/clock_report.tcl` within -20.1 to +27.0 ps of the mean arrival (446.7 ps) at SS and -12.1 to +16.8 ps at FF, all 51 `pclk` ones within -1.7 to +1.5 ps; the own report passes (30 ps window); **the sign-off clocks check passes (worst clock pin slew 48.4 ps at TT against 60 ps, farthest port register 47.3 ps from the mean against 50 ps)**. Backend-10: 120.5 ps of flop spread at SS, one port register at +37.7 ps and 6 clock pins over 60 ps of slew at TT | 41be8f5, backend-13; 07683fd, backend-10 |
 | Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,941 to 1,942 flops on `clk` (0.05%), 56 on `pclk`; `scan_out` gated by `scan_en`; the shift simulation (64 bits through all 17 chains) and the four-state check pass on the finished layout's netlist | 41be8f5, backend-13 |
-| Static IR drop | 3% per rail | 2.0% by calculation; 2.11% (13.3 mV) at the bench workload's 71.1 mW, sign-off ir check (static, supplies ideal at the M9 pins) | specification, Power grid; 41be8f5, backend-13 |
-| Signal layers | M1 to M7 | wires on M2 to M7, none on M1, M8 or M9; global routes without overflow; **no router marker after seven iterations (41,673 after the first); sign-off routing, lvs and drc checks pass** | 41be8f5, backend-13 |
-| Cells | about 52,000 (estimate) | 148,338 synthesized at 41be8f5 (sign-off size check), 161,410 in backend-13's finished layout (fill and taps left out) | 41be8f5, backend-13 |
+| Static IR drop | 3% per rail | 2.0% by calculation; 2.12% (13.3 mV) on VDD and 1.90% (12 mV) on VSS at the bench workload's 71.1 mW, sign-off ir check (static, supplies ideal at the M9 pins) | specification, Power grid; 41be8f5 (RTL), c1f6fcd (ECO stage), 77d308a (finishing), backend-14 |
+| Signal layers | M1 to M7 | wires on M2 to M7, none on M1, M8 or M9; global routes without overflow; **no router marker after the ECO stage's route of the whole design (42,198 after its first iteration, none after its eighth); sign-off routing, lvs and drc checks pass** | 41be8f5 (RTL), c1f6fcd (ECO stage), 77d308a (finishing), backend-14 |
+| Cells | about 52,000 (estimate) | 148,338 synthesized at 41be8f5 (sign-off size check), 163,778 in the finished layout (fill and taps left out) | 41be8f5 (RTL), c1f6fcd (ECO stage), 77d308a (finishing), backend-14 |
 | Coverage | 90% of lines and branches | 97.9% lines, 96.0% branches | 41be8f5, sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 41be8f5, sign-off mutants check; runs/mutants.rst |
 
@@ -107,8 +79,7 @@ the first clock edge of a reset, so no output changes between clock edges.
 edges and failed before the change. The same change guards the
 `forward_registered` assertion of `hit_commit`, which compared registers
 without a reset after power-up (`scripts/random_start.sh` failed before it).
-Backend-13 is the layout of 41be8f5's RTL, and backend-10 and the earlier
-layouts are of 3f4ad13's.
+The hand-off layout, backend-14, is of 41be8f5's RTL.
 
 Two changes followed the first freeze at
 a5b29d0, each from a report. b1381cb splits the loads of the intersector
@@ -151,7 +122,7 @@ assertions on from the release of reset).
 | `make unit` | Runs the unit testbenches |
 | `make bench` | Runs the top-level testbench through the sign-off command |
 | `make synth`, `floorplan`, `pdn`, `place` | Flow stages, each from the previous checkpoint in `build/flow` |
-| `make place_repair`, `scan`, `cts`, `route_global`, `route`, `eco-edit`, `eco`, `eco2-edit`, `eco2`, `finish`, `views` | Stages after placement, to GDS, SPEF, LEF and Liberty (the ECO stage is off by default and passes the routed database on unchanged; with `ECO=1` its edits, `eco-edit`, change the routed database on its extracted wires, and `eco` routes the whole design again, about 2 h; the second ECO round, `eco2-edit` (the edits, about 10 min) and `eco2` (the route of the whole design again), is off by default since no routed layout of it has been measured, and `ECO2=1` runs it with `ECO2_SETUP_MARGIN_PS`, `ECO2_HOLD_MARGIN_PS`, `ECO2_CLOCK_SLEW_PS` and `ECO2_CLOCK_RADIUS_UM` as its margins and clock-split bounds; `ECO_REROUTE=nets` and `ECO2_REROUTE=nets` keep the unchanged nets' wires and route only the changed nets, `ECO_SETUP_MARGIN_PS`, `ECO_HOLD_MARGIN_PS` and `ECO_CLOCK_SLEW_PS` set its margins and clock-slew limit; `ROUTE_THREADS` and `ROUTE_END_ITER` set detailed routing's threads and iteration limit; `PLACE_REPAIR_ITERATIONS`, `CTS_REPAIR_ITERATIONS` and `ROUTE_REPAIR_ITERATIONS` bound the setup repair's moves after placement, the clock tree and global routing, and `PLACE_REPAIR_MARGIN_PS` and `CTS_REPAIR_MARGIN_PS` set the slack it aims at) |
+| `make place_repair`, `scan`, `cts`, `route_global`, `route`, `eco-edit`, `eco`, `finish`, `views` | Stages after placement, to GDS, SPEF, LEF and Liberty. The ECO stage's edits (`eco-edit`, about 10 min) change the routed database on its extracted wires, and `eco` routes the whole design again (about 2 h); `ECO=0` passes the routed database on unchanged, `ECO_REROUTE=nets` keeps the unchanged nets' wires and routes only the changed nets, and `ECO_SETUP_MARGIN_PS`, `ECO_HOLD_MARGIN_PS` and `ECO_CLOCK_SLEW_PS` set its margins and clock-slew limit. `ROUTE_THREADS` and `ROUTE_END_ITER` set detailed routing's threads and iteration limit; `PLACE_REPAIR_ITERATIONS`, `CTS_REPAIR_ITERATIONS` and `ROUTE_REPAIR_ITERATIONS` bound the setup repair's moves after placement, the clock tree and global routing, and `PLACE_REPAIR_MARGIN_PS` and `CTS_REPAIR_MARGIN_PS` set the slack it aims at |
 | `make signoff` | The whole flow, the sign-off command on every group and the project's own checks |
 | `make reports` | The stage, fanout, clock, SLVT-share, floorplan and region reports from the final database, into the flow folder's `reports/` |
 | `make check-views`, `make handoff` | Reads each hand-off view back in the tool that takes it and compares the timing models with the block's own timing; `handoff` builds the views first |
@@ -161,19 +132,16 @@ A stage runs again only when the content of its inputs changes. Set
 `THREADS` to pin the thread count.
 
 Detailed routing holds the routed windows of a quarter of the die at a
-time, so its memory follows the die and not the thread count: about 36 GB a
-fifth into its first iteration at 8 threads as at 13 (run backend-4), and
-47 GB by its end under the C library's allocator (backend-7). make runs it
-under jemalloc, on 14 threads unless `ROUTE_THREADS` says otherwise: there
-the memory rose to 34 to 37 GB at the end of each quarter of the die and
-fell back to a few GB between quarters. Backend-9's whole route, seven
-iterations in 1 h 35 min, peaked at 47.8 GB in its first two iterations
-and used at most 0.7 GB of swap; from the fourth iteration on it stayed
-under 15 GB. The ECO stage's route of the whole design (backend-10) took
-1 h 47 min and peaked at the same 47.8 GB, and backend-13's route 1 h 36 min
-at 47.8 GB. On a 48 GB machine give detailed routing swap and run nothing
-else beside it. The thread count is one of the routing stage's inputs, so
-make with another `ROUTE_THREADS` routes the design again.
+time, so its memory follows the die and not the thread count. make runs it
+under jemalloc, on 14 threads unless `ROUTE_THREADS` says otherwise; the
+memory then rises to 34 to 37 GB at the end of each quarter of the first
+iterations and falls back to a few GB between quarters. The hand-off
+layout's two routes of the whole design, the routing stage's (backend-13,
+1 h 36 min) and the ECO stage's (backend-14, 1 h 48 min), each peaked at
+47.8 GB. On a 48 GB machine
+give detailed routing swap and run nothing else beside it. The thread count
+is one of the routing and ECO stages' inputs, so make with another
+`ROUTE_THREADS` routes the design again.
 
 ## Documents
 
