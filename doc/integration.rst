@@ -7,49 +7,48 @@ holds five SRAM macros, and has every port registered at its boundary. This
 guide gives what you need to place, power, clock, reset and test it, and
 lists the views that the flow builds.
 
-The figures below are from run backend-13 unless the text names another
-run. Backend-13 was built at 41be8f5 from an empty build folder with make
-through detailed routing, and finished without the ECO stage (``ECO=0``).
-Figures that rest on the SRAM macros' views, which are typical only, are
-marked as estimates.
+The figures below are from run backend-14 unless the text names another
+run. Backend-14 is the RTL of 41be8f5 built with make's default flow, whose
+ECO stage edits the routed database on its extracted wires and routes the
+whole design again. Figures that rest on the SRAM macros' views, which are
+typical only, are marked as estimates.
 
 Status
 ------
 
-Backend-13 is **not signed off**. It reached a GDS, a netlist, parasitics,
+Backend-14 is **not signed off**. It reached a GDS, a netlist, parasitics,
 timing models and an abstract, and the items below are open. You can use
 its views to plan the floorplan, the power grid and the clock tree of the
 chip, but not to sign off timing or layout at the chip level.
 
-Detailed routing of backend-13 converged to no router marker in 7
-iterations. The sign-off routing check finds no short, no open net and no
-broken rule of the technology LEF, and the LVS check finds no short and no
-open. Note that the kit has no LVS deck, so the LVS check traces the GDS's
-metal and vias to the cells' pins without extracting devices, and it takes
-the SRAM macros as their LEF pins. The DRC check finds nothing beyond the
-rules that a stock block breaks, on the 130 of 648 windows that the deck
-runs on.
+Detailed routing of backend-14 converged to no router marker. The sign-off
+routing check finds no short, no open net and no broken rule of the
+technology LEF, and the LVS check finds no short and no open. Note that the
+kit has no LVS deck, so the LVS check traces the GDS's metal and vias to
+the cells' pins without extracting devices, and it takes the SRAM macros as
+their LEF pins. The DRC check finds nothing beyond the rules that a stock
+block breaks, on the 130 of 648 windows that the deck runs on.
 
 .. list-table::
    :header-rows: 1
 
    * - Open item
-     - Backend-13
+     - Backend-14
    * - Setup at SS, functional mode
-     - -24.5 ps on 71 of 63,463 endpoints, worst from ``u_tri_isect.u_edge.stage12_edge_summed[17]`` to ``u_tri_isect.stage13_product_edge_significand[55]``. No shift-mode setup path misses.
+     - -3.05 ps on 2 of 63,463 endpoints, both from the input ``shd_ahit_ready`` to the any-hit park's ``send_at_read`` bits 19 and 1. No shift-mode setup path misses.
    * - Hold, both modes
-     - -9.9 ps at SS, -6.6 ps at TT and -22.8 ps at FF, on 30, 47 and 328 endpoints. At SS and TT the worst path runs from the input ``shd_ray_data[268]`` to ``u_ray_loader.g_ray[1].u_ray.q[5]``, and at FF it is a scan path from ``u_omm_decode.fill_run_length`` to the SI pin of ``u_tri_isect.stage19_candidate_hold.value[136]``.
-   * - Slew and capacitance
-     - 98 pins over the slew limit at SS, worst 0.398 ns against 0.32 ns, and none at TT or FF. One pin at each corner is over its 23.04 fF capacitance limit, at 23.27 fF (SS), 23.32 fF (TT) and 23.73 fF (FF).
+     - Met at SS and TT. -1.5 ps at FF on 3 endpoints, worst from ``u_hit_commit.head[145]`` to ``u_hit_commit.u_park.entry[11].prim[14]``, then two inputs ``shd_ray_data`` into the ray loader.
+   * - Slew
+     - 10 pins over the slew limit at SS, worst 0.372 ns against 0.32 ns, and none at TT or FF. No pin is over its capacitance limit.
    * - ECO stage
-     - Not used for this layout. Its route of the whole design takes about as long as detailed routing (1 h 47 min on 14 threads on backend-10 of the older RTL, against 1 h 36 min for backend-13's detailed routing), and its route of the changed nets alone (``ECO_REROUTE=nets``) was stopped at the start of its first iteration for memory.
+     - The stage routes the whole design again (1 h 48 min on 14 threads), and its route of the changed nets alone (``ECO_REROUTE=nets``) has not run to the end.
 
 The sign-off clocks check passes on backend-13: the worst clock pin slew is
 48.4 ps against 60 ps, and the farthest port register lies 47.3 ps from the
 mean arrival against 50 ps. The constraint checks (sdc, constrained,
 exceptions) pass as well.
 
-The list with its causes is kept in ``signoff/pending``, and the backend-13
+The list with its causes is kept in ``signoff/pending``, and the backend-14
 run record gives each sign-off group's verdict.
 
 Outline and placement
@@ -70,11 +69,11 @@ unit's sampler cache is placed. The die is the bounding rectangle.
    * - Core margin
      - 2.16 um on every side, the notch's edges included
    * - L-shaped core area
-     - 52,752 um2, 63.8% used by cells and macros (fill left out)
+     - 52,752 um2, 64.3% used by cells and macros (fill left out)
 
 The notch holds no cell, row, pin, supply strap or wire of the block
-(``scripts/check_floorplan.tcl`` on backend-13's finished database). Note
-that backend-13's abstract does not show this. ``salon_itu.lef`` obstructs
+(``scripts/check_floorplan.tcl`` on backend-14's finished database). Note
+that backend-14's abstract does not show this. ``salon_itu.lef`` obstructs
 every layer from M1 to Pad over the whole rectangle, the notch included,
 because the views stage writes it with occupied layers bloated to the
 outline. Until the abstract is cut to the L shape, you must edit its
@@ -90,7 +89,7 @@ Pins
 
 Signal pins sit on the die edge as 0.024 x 0.084 um shapes, on M4 on the
 west and east edges and on M5 on the north and south edges. Spans are pin
-centres, from backend-13's abstract.
+centres, from backend-14's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +153,7 @@ Power
 -----
 
 The block has one supply, VDD and VSS at 0.63 V at the slow corner, with
-its pins on its own M9 straps, as backend-13's abstract gives them. Each
+its pins on its own M9 straps, as backend-14's abstract gives them. Each
 net's straps are 1.6 um wide on a 21.6 um pitch, and the two nets alternate
 every 10.8 um. The straps run from y = 2.151 um to 176.049 um west of the
 notch and end at y = 105.92 um under it, 1 um short of the notch.
@@ -184,25 +183,25 @@ The specification allows a static drop of 3% per rail, 18.9 mV, from the
 chip's supply to any cell. The block's own drop and the chip grid's drop
 down to the M9 pins add, so the chip's share is what the block leaves.
 
-.. list-table:: Static drop on the bench workload, backend-13 (estimate)
+.. list-table:: Static drop on the bench workload, backend-14 (estimate)
    :header-rows: 1
 
    * - Rail
      - Block's own drop
      - Left for the chip grid
    * - VDD
-     - 2.11%, 13.3 mV
-     - 0.89%, 5.6 mV
+     - 2.12%, 13.3 mV
+     - 0.88%, 5.6 mV
    * - VSS
-     - 1.95%, 12.3 mV
-     - 1.05%, 6.6 mV
+     - 1.90%, 12.0 mV
+     - 1.10%, 6.9 mV
 
 The drop was computed by the sign-off ``ir`` check with ideal supplies at
 the M9 pins. It is an estimate, because the macros' power comes from their
 typical-only views. The specification's hand calculation, at the 74 mW
 that it assumed, gives 2.0%.
 
-.. list-table:: Power at SS, functional mode, bench workload, backend-13 (estimate)
+.. list-table:: Power at SS, functional mode, bench workload, backend-14 (estimate)
    :header-rows: 1
 
    * - Part
@@ -217,7 +216,7 @@ that it assumed, gives 2.0%.
      - 4.2
 
 The workload is the testbench's ``+test=workload`` run (3,200.5 ns,
-227.4 nJ), with box and triangle commands saturating together. Its
+227.7 nJ), with box and triangle commands saturating together. Its
 activity comes from a simulation without cell delays, so glitch power is
 left out.
 
@@ -228,11 +227,11 @@ Clocks
 block, rooted at its pin. ``pclk`` can be stopped while the APB port is
 unused, because the ``clk`` domain does not depend on it. For balancing, take the insertion delay from the
 pin to the flip-flops in the table below, from
-``scripts/clock_report.tcl`` on backend-13's extracted layout. Arrivals at
+``scripts/clock_report.tcl`` on backend-14's extracted layout. Arrivals at
 SS are late and at FF early, with the 5% derate and a ``BUFx2_ASAP7_75t_L``
 driving the pin.
 
-.. list-table:: Insertion delay, backend-13 (ps)
+.. list-table:: Insertion delay, backend-14 (ps)
    :header-rows: 1
 
    * - Clock
@@ -243,39 +242,39 @@ driving the pin.
      - Port budget reference
    * - ``clk``
      - SS
-     - 449.8 / 481.9 / 552.2
-     - 479.3 to 505.4
-     - 267.7 to 478.4
-     - 446.7
+     - 451.5 / 481.4 / 551.0
+     - 478.3 to 504.5
+     - 267.4 to 476.7
+     - 446.2
    * - ``clk``
      - FF
-     - 233.6 / 250.5 / 290.3
-     - 250.3 to 263.9
-     - 137.8 to 251.1
-     - 270.8
+     - 233.5 / 250.3 / 289.3
+     - 249.4 to 263.1
+     - 137.4 to 250.2
+     - 270.6
    * - ``pclk``
      - SS
-     - 147.9 / 149.9 / 151.5
+     - 147.9 / 149.9 / 151.7
      -
      - 96.7 to 98.3
      - 136.9
    * - ``pclk``
      - FF
-     - 71.2 / 73.1 / 76.7
+     - 71.2 / 73.2 / 76.7
      -
      - 45.3 to 46.1
      - 80.0
 
 The reference column is the mean that the constraints compute for the
 port budgets (see Port timing). At SS the earliest ``clk`` port register
-that the report counts, 20.1 ps before this reference, arrives before the
+that the report counts, 19.9 ps before this reference, arrives before the
 report's earliest flip-flop. The ``pclk`` reference lies below every
 ``pclk`` flip-flop at SS and above every one at FF. These figures were not
 reconciled.
 
-Backend-13's timing models carry the tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on each clock pin: 354.6 to 469.7 ps at SS and
-226.6 to 295.7 ps at FF for ``clk``, 105.6 to 116.8 ps and 63.6 to 71.4 ps
+Backend-14's timing models carry the tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on each clock pin: 356.4 to 468.6 ps at SS and
+226.6 to 294.8 ps at FF for ``clk``, 105.6 to 116.9 ps and 63.6 to 71.4 ps
 for ``pclk`` (rising edge). They are written without the pin's driving
 cell. At SS they lie below the report's figures by more than that cell and
 the 5% derate explain, except at the latest ``clk`` flip-flop, while at FF
@@ -292,10 +291,10 @@ its own that clears from its domain's synchronized reset at the first clock
 edge of a reset, so no output changes between clock edges, not even when a
 reset is asserted. The budgets below are the time that
 the logic outside the block may use. They count from the mean clock arrival
-at the block's registers (the reference column above). In backend-13 the
+at the block's registers (the reference column above). In backend-14 the
 2,027 ``clk`` port registers that ``scripts/clock_report.tcl`` counts lie
-within -20.1 to +27.0 ps of that mean at SS, and the 51 ``pclk`` ones
-within -1.7 to +1.5 ps, so all are inside the report's own 30 ps window.
+within -19.9 to +28.6 ps of that mean at SS, and the 51 ``pclk`` ones
+within -1.7 to +1.4 ps, so all are inside the report's own 30 ps window.
 The sign-off clocks check, which allows 50 ps (5% of the period), passes
 on backend-13 with its farthest port register 47.3 ps from the mean. It
 counts port registers that the report leaves out, and why the two counts
@@ -351,7 +350,7 @@ the work in flight. The readies rise again at the fourth rising ``clk`` edge
 after the release of ``rst_n``. An access in the first cycle after either
 reset ends, counted from the release of the reset pin, is handled normally.
 The shortest assertion verified is 4 ``pclk`` cycles for both resets
-together, by the four-state check on backend-13's netlist.
+together, by the four-state check on backend-14's netlist.
 
 The reset epoch has no reset, because it must step across resets. The block
 works from any start value, but in a four-state simulation the epoch stays
@@ -429,7 +428,7 @@ chain's last flip-flop and ``scan_en``, so it is low in functional mode.
 ``scan_chains.txt`` in the flow folder lists every chain's flip-flops in
 shift order, one chain a line after its number and clock. The shift check
 (``scripts/scan_shift.sh``) passed 64 bits through every chain of
-backend-13's netlist at a 10 ns shift clock.
+backend-14's netlist at a 10 ns shift clock.
 
 In shift mode every port has the tester's timing: inputs change within
 3 ns after the shift clock's rising edge and outputs are strobed 7 ns after
@@ -541,12 +540,12 @@ Note the following about these views:
   measured on backend-7's views only, at 8 to 32 ps of setup and hold at SS
   on the ports compared (runs/views-1.rst). Note that hold at the level
   above on paths from the block's outputs is optimistic by the difference
-  between the early and late clock-to-output. On backend-13's sampled
-  outputs that difference is 6.3 to 14.5 ps at FF, ``trv_cmd_ready``
+  between the early and late clock-to-output. On backend-14's sampled
+  outputs that difference is 6.3 to 14.9 ps at FF, ``trv_cmd_ready``
   included.
 - ``make check-views`` reads each view back in the tool that takes it and
   compares the timing models with the block's own timing at each corner.
-  ``make handoff`` builds the views first. On backend-13's views every rule
+  ``make handoff`` builds the views first. On backend-14's views every rule
   passed, and the models' setup, hold and late clock-to-output of the 16
   sampled ports lie within 1 ps of the block's own figures under the
   model's conditions at SS and FF.
@@ -562,7 +561,7 @@ at a time, because the stage and clock reports each hold the parasitics in
 memory. A failing check's output is kept as ``<check>.rpt.failed``. Add
 ``-k`` to get the other reports as well when one fails.
 
-.. list-table:: Own checks on backend-13
+.. list-table:: Own checks on backend-14
    :header-rows: 1
 
    * - Report
@@ -570,22 +569,22 @@ memory. A failing check's output is kept as ``<check>.rpt.failed``. Add
      - Result
    * - ``stage_report.rpt``
      - every intersector stage's longest path at least 679 ps at SS
-     - 801.7 ps (stage 7) to 938.1 ps (stage 13)
+     - 801.0 ps (stage 7) to 931.5 ps (stage 11)
    * - ``fanout_report.rpt``
      - no intersector register over 24 sinks, counted through buffers and inverters
      - worst 21 sinks
    * - ``clock_report.rpt``
      - every port register within 30 ps of its clock's mean arrival at SS and FF
-     - passed, ``clk`` port registers within -20.1 to +27.0 ps at SS, insertion delays in the table under Clocks
+     - passed, ``clk`` port registers within -19.9 to +28.6 ps at SS, insertion delays in the table under Clocks
    * - ``vt_share.rpt``
      - SLVT at most 32% of cells
-     - 8.02% of 161,410 cells
+     - 8.10% of 163,778 cells
    * - ``check_floorplan.rpt``
      - outline, notch, macros, pin sides, layers, supplies and scan flip-flops, utilization at most 70%
-     - 20 rules passed, 63.8%
+     - 20 rules passed, 64.3%
    * - ``region_utilization.rpt``
      - at most 85% in each floorplan region
-     - 32.1% (macro row) to 61.5% (south centre)
+     - 32.6% (macro row) to 62.0% (south centre)
 
 The chain trace of ``check_floorplan.tcl`` is off in these reports, as in
 the project's own checks, and the chains are checked by the shift

@@ -84,3 +84,77 @@ Four endpoints miss hold at FF, by up to 3.1 ps, all port-side registers
 2,027 ``clk`` port registers within -19.9 to +28.6 ps of the mean arrival
 (446.2 ps), the 51 ``pclk`` ones within -1.7 to +1.4 ps
 (``final_port_window.rpt``).
+
+Sign-off groups
+---------------
+
+Each group ran with ``--only``, ``--record`` and its own ``--out`` folder
+on ``build/flow``, several side by side.
+
+PASS: gatesim, size (148,338 synthesized cells), structure, equiv, rtl,
+crossings, placement, grid, macros, routing (1,227,060 um of wire), drc,
+lvs, power (71.14 mW at SS on the bench workload), ir (2.12% on VDD, 1.90%
+on VSS), corners and parasitics. N/A: antenna (the kit has no antenna
+rules) and frozen (nothing is frozen). Bench, coverage and mutants passed
+at 41be8f5, before the layout. The record item fails in the groups that
+write no figure, as it does for every ``--only`` run of such a group;
+``runs/signoff.csv`` holds the figures of the groups that write them.
+
+Open::
+
+   slack       setup/func/SS -3.05 ps, 2 of 63,463 endpoints, -4.8 ps in all
+               (shd_ahit_ready to u_hit_commit.u_park.send_at_read[19] and [1])
+               hold SS +4.3 ps, TT +3.3 ps (met); FF -1.5 ps on 3 endpoints, func and shift alike
+   electrical  slew/SS 10 pins, worst hold_pad_1_4491_0/A 0.372 ns (at most 0.32)
+               no capacitance miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - backend-10 (3f4ad13, after the ECO stage)
+     - backend-13 (41be8f5, no ECO stage)
+     - backend-14 (41be8f5, ECO stage)
+   * - Setup at SS, func
+     - -3.4 ps on 1 endpoint
+     - -24.5 ps on 71 endpoints, TNS -0.69 ns
+     - -3.05 ps on 2 endpoints, TNS -4.8 ps
+   * - Hold at SS
+     - -2.9 ps on 1 endpoint
+     - -9.9 ps on 30 endpoints
+     - met (+4.3 ps)
+   * - Hold at TT
+     - -8.3 ps on 4 endpoints
+     - -6.6 ps on 47 endpoints
+     - met (+3.3 ps)
+   * - Hold at FF
+     - -20.9 ps on 15 endpoints
+     - -22.8 ps on 328 endpoints
+     - -1.5 ps on 3 endpoints
+   * - Slew at SS
+     - 37 pins, worst 0.439 ns
+     - 98 pins, worst 0.398 ns
+     - 10 pins, worst 0.372 ns
+   * - Capacitance
+     - none over
+     - one pin a corner, up to 23.73 fF
+     - none over
+
+Every row is better than backend-10's except the number of setup
+endpoints, 2 against 1: the worst is 0.35 ps better and the total 1.4 ps
+worse. Both setup endpoints start at the input ``shd_ahit_ready``, whose
+path is SLVT throughout, so no flavour swap on the routed database can
+mend them; sizing would change cells' footprints and need another route.
+Six of the ten slew pins are the inputs of hold pads, five of them added
+by the ECO stage, which timed their new nets without wires; the other four
+are gate outputs (``_164444_``, ``_164133_``, ``_240455_``, ``_164112_``).
+
+Hand-off and own checks
+-----------------------
+
+On ``build/flow``: ``make reports`` passed all six reports (64.3% of the
+L-shaped core, regions 32.6% to 62.0%, SLVT 8.10%, stage paths 801.0 to
+931.5 ps, worst register fanout 21 sinks, every port register within 30 ps
+of its clock's mean arrival), ``make handoff`` ended with VIEWS PASS, and
+the scan shift check passed (64 bits through all 17 chains) on
+``final.v``.
