@@ -156,5 +156,6 @@ On ``build/flow``: ``make reports`` passed all six reports (64.3% of the
 L-shaped core, regions 32.6% to 62.0%, SLVT 8.10%, stage paths 801.0 to
 931.5 ps, worst register fanout 21 sinks, every port register within 30 ps
 of its clock's mean arrival), ``make handoff`` ended with VIEWS PASS, and
-the scan shift check passed (64 bits through all 17 chains) on
+the scan shift check (64 bits through all 17 chains) and the four-state
+reset check (251 ``clk`` and 50 ``pclk`` samples, none unknown) passed on
 ``final.v``.
