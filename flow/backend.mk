@@ -10,44 +10,32 @@ ECO_INPUTS := flow/eco.tcl flow/eco_clock.tcl flow/net_names.tcl flow/route_deta
 FINISH_INPUTS := flow/finish.tcl flow/net_names.tcl flow/corners.tcl $(SDC_FILE) $(FLOW_DIR)/eco.odb
 VIEWS_INPUTS := flow/views.tcl $(sort $(wildcard flow/sdc/*.sdc)) $(FLOW_DIR)/final.odb
 
-# Four threads outside detailed routing. Detailed routing takes ROUTE_THREADS
-# and holds the windows of a quarter of the die at a time: 34 to 37 GB at the
-# end of each quarter of its first iteration on backend-9, so two detailed
-# routes do not fit side by side on a 48 GB machine, and the one route gets
-# all but one core. The stage's hash holds the thread count, since a run is
-# repeated exactly only at a fixed count.
+# Four threads outside detailed routing. Detailed routing holds the windows
+# of a quarter of the die at a time (up to 47.8 GB), so it runs alone on all
+# but one core, and its stage hashes hold the thread count because a route
+# repeats exactly only at a fixed count.
 BACKEND_THREADS ?= 4
 ROUTE_THREADS ?= 14
-# Detailed routing runs under jemalloc (Debian's libjemalloc2). The router
-# keeps the routed windows of a quarter of the die until that quarter ends,
-# and with the C library's allocator the freed windows of one quarter were
-# not reused by the next: backend-7 held 47 GB from the second quarter on and
-# went 20 GB into swap. Under jemalloc the memory falls back to a few GB
-# between quarters (backend-9), and pin access took a third less CPU time on
-# the same database.
+# Run detailed routing under jemalloc (Debian's libjemalloc2), which returns
+# each finished quarter's windows. The C library's allocator kept them and
+# went 20 GB into swap.
 JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTE_SLACK_LIMIT_PS ?= 50
 # Iteration limit of detailed routing
 ROUTE_END_ITER ?= 30
-# The ECO stage times the routed database on its extracted wires, edits it
-# (clock splits, gate skew, slew, setup and hold, flow/eco.tcl) and routes
-# again in a session of its own (flow/route_detail.tcl, on ROUTE_THREADS, to
-# ROUTE_END_ITER). ECO=0 passes the routed database on unchanged.
-# ECO_REROUTE=all (the default) drops every signal wire and routes the whole
-# design again from the global routes. ECO_REROUTE=nets drops only the wires
-# of the changed nets and keeps every net's guides: the router then leaves
-# the kept wires alone in its first three iterations and routes the nets
-# that have no wire. The earlier trials on backend-8 and -9 had cleared the
-# kept nets' guides, which leaves the router unable to move a kept net off a
-# marker (signoff/pending). The stage is on by default; ECO=0 skips it.
+# ECO stage on the routed database (flow/eco.tcl), routed again by
+# flow/route_detail.tcl in a session of its own. ECO=0 passes the routed
+# database on unchanged. ECO_REROUTE=all drops every signal wire and routes
+# the whole design from the kept global routes. ECO_REROUTE=nets drops only
+# the changed nets' wires and keeps every net's guides, and has not routed
+# to the end on this design (signoff/pending).
 ECO ?= 1
 ECO_REROUTE ?= all
 # Margins that the ECO's edits add to the clk uncertainty, for the new routes
 ECO_SETUP_MARGIN_PS ?= 8
 ECO_HOLD_MARGIN_PS ?= 5
-# Slew at SS above which a register's clock net is split: the sign-off limit
-# is 60 ps at the typical corner, and backend-9's worst pin read 130.8 ps
-# there, 159.5 ps at SS and 81.9 ps at FF
+# Split a register's clock net above this slew at SS (about 52 ps at TT,
+# against the sign-off limit of 60 ps there)
 ECO_CLOCK_SLEW_PS ?= 70
 # Move limits and slack margins of the setup repair after placement, the
 # clock tree and global routing
