@@ -43,8 +43,8 @@ block breaks, on the 130 of 648 windows that the deck runs on.
    * - ECO stage
      - The stage routes the whole design again (1 h 48 min on 14 threads), and its route of the changed nets alone (``ECO_REROUTE=nets``) has not run to the end.
 
-The sign-off clocks check passes on backend-13: the worst clock pin slew is
-48.4 ps against 60 ps, and the farthest port register lies 47.3 ps from the
+The sign-off clocks check passes on backend-14: the worst clock pin slew is
+48.6 ps against 60 ps, and the farthest port register lies 47.0 ps from the
 mean arrival against 50 ps. The constraint checks (sdc, constrained,
 exceptions) pass as well.
 
@@ -296,9 +296,9 @@ at the block's registers (the reference column above). In backend-14 the
 within -19.9 to +28.6 ps of that mean at SS, and the 51 ``pclk`` ones
 within -1.7 to +1.4 ps, so all are inside the report's own 30 ps window.
 The sign-off clocks check, which allows 50 ps (5% of the period), passes
-on backend-13 with its farthest port register 47.3 ps from the mean. It
-counts port registers that the report leaves out, and why the two counts
-differ was not traced. Clock the registers on your side of each interface
+on backend-14 with the farthest of its 2,042 ``clk`` port registers 47.0 ps
+from the mean. It counts 15 port registers that the report leaves out, and
+why the two counts differ was not traced. Clock the registers on your side of each interface
 at the same arrival, because any skew between them and the reference comes
 out of the budget.
 

@@ -401,7 +401,7 @@ synthesized or placed standard-cell area plus 7,174 um2 of macros.
      - ``backend-13.rst``
    * - backend-14
      - 41be8f5 (RTL), c1f6fcd (ECO stage with the resizer's setup repair on backend-13's routed database), 77d308a (finishing)
-     - ECO edits on the extracted wires, whole design routed again clean in eight iterations (1 h 48 min), finished, views and reports; sign-off groups: routing, drc, lvs, power and ir pass; slack and electrical open
+     - ECO edits on the extracted wires, whole design routed again clean in eight iterations (1 h 48 min), finished, views and reports; sign-off groups: clocks, sdc, routing, drc, lvs, power and ir pass; slack and electrical open
      - -3.05
      - -4.8
      - -1.5

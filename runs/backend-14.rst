@@ -94,7 +94,11 @@ on ``build/flow``, several side by side.
 PASS: gatesim, size (148,338 synthesized cells), structure, equiv, rtl,
 crossings, placement, grid, macros, routing (1,227,060 um of wire), drc,
 lvs, power (71.14 mW at SS on the bench workload), ir (2.12% on VDD, 1.90%
-on VSS), corners and parasitics. N/A: antenna (the kit has no antenna
+on VSS), corners, parasitics, clocks (worst clock pin slew 48.6 ps at TT
+against 60 ps; the farthest of 2,042 ``clk`` port registers,
+``u_tri_isect.u_edge.stage9_edge_second_partial[44]``, 47.0 ps after the
+mean at SS against 50 ps), sdc, constrained and exceptions. The clocks and
+sdc groups took 2 h 14 min each. N/A: antenna (the kit has no antenna
 rules) and frozen (nothing is frozen). Bench, coverage and mutants passed
 at 41be8f5, before the layout. The record item fails in the groups that
 write no figure, as it does for every ``--only`` run of such a group;

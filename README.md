@@ -25,8 +25,9 @@ in which the ECO stage edits the routed database on its extracted wires
 and routes the whole design again. On it the sign-off command's groups,
 each run on its own with `--only`, pass bench, coverage and mutants (at
 41be8f5), gatesim, size, structure, equiv, rtl, crossings, placement, grid,
-macros, routing, drc, lvs, power, ir, corners and parasitics, and antenna
-and frozen have nothing to judge. Open are slack (setup -3.05 ps at SS on
+macros, routing, drc, lvs, power, ir, corners, parasitics, clocks (worst
+clock pin slew 48.6 ps, farthest port register 47.0 ps from the mean), sdc,
+constrained and exceptions, and antenna and frozen have nothing to judge. Open are slack (setup -3.05 ps at SS on
 2 endpoints, hold -1.5 ps at FF on 3, hold met at SS and TT) and
 electrical (10 slew pins at SS, no capacitance miss), with their causes in
 `signoff/pending`. No whole sign-off run has been made.
@@ -56,8 +57,8 @@ commit and run behind it.
 | SLVT share | at most 32% of cells | 8.10% on the finished layout (`scripts/vt_share.tcl` passes) | 41be8f5 (RTL), c1f6fcd (ECO stage), 77d308a (finishing), backend-14 |
 | Stage balance | every intersector stage at least 679 ps | shortest 801.0 ps (stage 7), longest 931.5 ps (stage 11) on the extracted layout (`scripts/stage_report.tcl` passes) | 41be8f5 (RTL), c1f6fcd (ECO stage), 77d308a (finishing), backend-14 |
 | Register fanout | no intersector register over 24 sinks | worst 21 sinks on the finished layout (`scripts/fanout_report.tcl` passes) | 41be8f5 (RTL), c1f6fcd (ECO stage), 77d308a (finishing), backend-14 |
-| Clock skew and port window | port registers near the mean arrival | on backend-13's extracted layout flop arrivals 449.8 to 552.2 ps at SS (102.5 ps apart, with useful skew) and 233.6 to 290.3 ps at FF; SRAM clock pins within 26.2 ps at SS; clock gates 267.7 to 478.4 ps at SS; the 2,027 `clk` port registers of `scripts/clock_report.tcl` within -20.1 to +27.0 ps of the mean arrival (446.7 ps) at SS and -12.1 to +16.8 ps at FF, all 51 `pclk` ones within -1.7 to +1.5 ps; the own report passes (30 ps window); **the sign-off clocks check passes (worst clock pin slew 48.4 ps at TT against 60 ps, farthest port register 47.3 ps from the mean against 50 ps)**. Backend-10: 120.5 ps of flop spread at SS, one port register at +37.7 ps and 6 clock pins over 60 ps of slew at TT | 41be8f5, backend-13; 07683fd, backend-10 |
-| Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,941 to 1,942 flops on `clk` (0.05%), 56 on `pclk`; `scan_out` gated by `scan_en`; the shift simulation (64 bits through all 17 chains) and the four-state check pass on the finished layout's netlist | 41be8f5, backend-13 |
+| Clock skew and port window | port registers near the mean arrival | on the extracted layout flop arrivals 451.5 to 551.0 ps at SS (99.4 ps apart, with useful skew) and 233.5 to 289.3 ps at FF; SRAM clock pins within 26.2 ps at SS; clock gates 267.4 to 476.7 ps at SS; the 2,027 `clk` port registers of `scripts/clock_report.tcl` within -19.9 to +28.6 ps of the mean arrival (446.2 ps) at SS and -12.7 to +16.8 ps at FF, all 51 `pclk` ones within -1.7 to +1.4 ps at SS; the own report passes (30 ps window); **the sign-off clocks check passes (worst clock pin slew 48.6 ps at TT against 60 ps, farthest of its 2,042 `clk` port registers 47.0 ps from the mean at SS against 50 ps)** | 41be8f5 (RTL), c1f6fcd (ECO stage), 77d308a (finishing), backend-14 |
+| Scan | 16 chains on `clk` within 10%, one on `pclk` | 1,941 to 1,942 flops on `clk` (0.05%), 56 on `pclk`; `scan_out` gated by `scan_en`; the shift simulation (64 bits through all 17 chains) and the four-state check pass on the finished layout's netlist | 41be8f5 (RTL), c1f6fcd (ECO stage), 77d308a (finishing), backend-14 |
 | Static IR drop | 3% per rail | 2.0% by calculation; 2.12% (13.3 mV) on VDD and 1.90% (12 mV) on VSS at the bench workload's 71.1 mW, sign-off ir check (static, supplies ideal at the M9 pins) | specification, Power grid; 41be8f5 (RTL), c1f6fcd (ECO stage), 77d308a (finishing), backend-14 |
 | Signal layers | M1 to M7 | wires on M2 to M7, none on M1, M8 or M9; global routes without overflow; **no router marker after the ECO stage's route of the whole design (42,198 after its first iteration, none after its eighth); sign-off routing, lvs and drc checks pass** | 41be8f5 (RTL), c1f6fcd (ECO stage), 77d308a (finishing), backend-14 |
 | Cells | about 52,000 (estimate) | 148,338 synthesized at 41be8f5 (sign-off size check), 163,778 in the finished layout (fill and taps left out) | 41be8f5 (RTL), c1f6fcd (ECO stage), 77d308a (finishing), backend-14 |
